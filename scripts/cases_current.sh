@@ -1,0 +1,11 @@
+#!/usr/bin/env bash
+# ============================================================================
+# cases_current.sh : committed cases equal a fresh generation
+# ============================================================================
+set -eu
+cd "$(dirname "$0")/.."
+scratch=build/ci/cases
+rm -rf "$scratch"
+mkdir -p "$scratch"
+python3 model/generate_cases.py --out "$scratch"
+diff -r -q tests/cases "$scratch" --exclude README.rst

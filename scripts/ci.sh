@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : landing checks, counted as passed and failed
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -n 30 "$log"
+    fi
+}
+
+# Verdict of one signoff run
+# A run passes when its last line is SIGNOFF PASS, OPEN or PARTIAL; FAIL and ERROR stop it.
+signoff_step() {
+    signoff run "$@" 2>&1 | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# Model and cases
+step model_check        make model-check
+step cases_current      scripts/cases_current.sh
+
+# Function
+step signoff_function   signoff_step signoff/kindula_ddc.toml --only lock,design,bench,mutants
+step four_state         make xcheck
+
+# Flow through global placement
+step flow_ci            make ci-flow
+step floorplan_targets  make check-floorplan
+step floorplan_fault    make check-floorplan-fault
+step signoff_early      signoff_step signoff/kindula_ddc.toml --early build/flow/3_3_place_gp.odb
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
