@@ -163,8 +163,10 @@ TLAST on either head differs from the expected value     ``framing``
 =======================================================  ====================
 
 An aborted line is discarded. It gives no record and no dropped-run count,
-its line buffer is released for the next line, and the offset loop's bias
-returns to the value it had at the start of the line. The aligner notes the
+its line buffer is released for the next line, and the offset loop returns
+to its state before the line's first pair (the bias, and the enable of the
+previous line for the load rule of section 3.2), so an aborted line leaves no
+trace in later lines. The aligner notes the
 aborted line's number and enters SEEK without popping the offending beat,
 and SEEK then drops the rest of the line on both streams. A line that ends
 correctly is never aborted afterwards.
@@ -198,7 +200,8 @@ where sat12 limits to -2048 to 2047 and k is the line's shift setting (3 to
 10). The bias carries from line to line. At the first pair of each line the
 loop takes the line's k and, if the line's enable is 1 and the previous
 line's was 0 (or no line has started since a core reset), loads b with the
-line's initial bias before that pair's update. b_line(n) is b after the last
+line's initial bias before that pair's update. Aborted lines do not count
+as previous lines. b_line(n) is b after the last
 pair of line n. The loop runs whether the beam is enabled or not.
 
 3.3 Comparator and runs
@@ -362,7 +365,8 @@ applied and pending settings. The kernel write of a transfer is done once
 the update step's falling edge when no transfer is open.
 
 After a core reset, the core acknowledges a request without taking it until
-it has seen the request low. An update that is open at a core reset is
+it has seen the request low in a sample taken two or more cycles after the
+reset ends, when its synchronizer holds fresh values. An update that is open at a core reset is
 therefore discarded, although its kernel write may already have been done,
 and the applied settings after a core reset are always the defaults.
 
@@ -463,8 +467,8 @@ rendered stream lags.
 
 ``ring_rst_n`` is synchronized by two flops clocked by ``ring_clk``, with
 the same timing in ``ring_clk`` edges. The minimum reset is ``ring_rst_n``
-low for 4 ``ring_clk`` cycles. It clears the shift register, the update
-register, the held update and the ring's side of both crossings, and drives
+low for 4 ``ring_clk`` cycles. It clears the shift register, the held
+update and the ring's side of both crossings, and drives
 ``ring_so`` low. Steps at edges E+2 to F+1 are ignored. An open transfer is
 abandoned, and the core may or may not have taken it. The core's settings,
 status and kernel table are not changed.

@@ -1,0 +1,189 @@
+.. ============================================================================
+.. design_review.rst : review findings of the plan and their fixes
+.. ============================================================================
+
+=============================
+Kindula-DDC design review
+=============================
+
+Before any design work the plan, which became the Kindula-DDC design
+specification, was reviewed by reviewers who had no part in it and were
+given only the requirements and the plan. They worked concrete
+cases through it step by step and reported only faults that they could show
+with a failing case. The plan was then fixed, and no requirement was eased.
+
+1. Findings on the plan
+=======================
+
+The findings of the review are listed below with the fix taken and the run
+that covers each. Bench runs are named by their test, and flow runs by their
+number from r01 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 37 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A threshold change from 20 to 200 at header n+1 reaches line n, which
+       is compared while line n+1 streams in, so a residual of 800 gives no
+       record. A new k reaches the last pairs of line n, and a new enable
+       suppresses its records.
+     - serious
+     - Settings travel with their line. The loop takes k with the line's
+       first pair, and b_line, threshold, enable and line number are stored
+       in a line record per buffer at line end.
+     - bench run settings
+   * - R2
+     - The 128-bit ring segment cannot hold 123 bits of settings and at
+       least 48 bits of status. A naive overlay writes the status into a
+       kernel set and clears the sticky flags when a captured frame is
+       shifted back.
+     - serious
+     - The status is captured into the 71 bits of the kernel address and
+       set. Kernel write valid and status clear are captured as 0, and the
+       segment stays at 128 bits.
+     - bench run ring
+   * - R3
+     - With ``m_defect_tready`` low for 1,100 cycles, line n's overflow
+       record takes the one reserved FIFO slot and line n+1's count of 50
+       dropped runs is never reported.
+     - serious
+     - Each beam has an overflow register outside its FIFO, served first by
+       the merge. An unsent count accumulates, saturating at 2047, and the
+       record names the first and last line of its span.
+     - bench run backpressure
+   * - R4
+     - A core reset while a settings transfer is open applies the update
+       after the reset or discards it, depending on a few nanoseconds of
+       phase against the ring clock.
+     - serious
+     - After a core reset the core acknowledges without applying until it
+       has seen the request low. An update open at a core reset is
+       discarded, and the settings are the defaults.
+     - bench runs reset_core, reset_both
+   * - R5
+     - A 15-cycle core reset in gapless traffic leaves the rendered stream
+       about 20 beats behind the captured one, beyond the 16-beat FIFO, and
+       pairing never resumes.
+     - serious
+     - The aligner drops both streams up to a matching header pair, drops
+       and flags a captured line that the FIFO cannot reach, and resumes
+       once idle time has made up the lag. The reset length up to which
+       pairing resumes at the next line is stated in the Kindula-DDC
+       interface specification, section 8.1.
+     - bench runs reset_core (both sides of that length), lag
+   * - R6
+     - A 10 um buffer channel leaves 6 x 42 um of rows (252 um2) between its
+       halos for about 258 um2 of macro registers and hold buffers, before
+       the comparator, packer and FIFO.
+     - serious
+     - The channel is widened to about 14 um and holds only the macro
+       registers, hold buffers and packing. Line records, comparator, packer
+       and record FIFO sit in a band north of each buffer pair.
+     - flow runs r01 onwards (floorplan and placement)
+   * - R7
+     - A throughput figure that counts header cycles reads
+       4 x 512 / 513 = 3.992 pixels per cycle with nothing stalled.
+     - minor
+     - The figure counts pixel beats per cycle in which the captured stream
+       offered a pixel beat, and reads 4.000 when nothing is lost.
+     - bench run workload
+   * - R8
+     - After a ring reset alone the core keeps threshold 40 and enable 1,
+       but a capture reads the cleared update register, and a
+       read-modify-write then disables the beam. A core reset alone gives
+       the reverse.
+     - minor
+     - A capture loads the settings that the core has applied, returned
+       through the status snapshot loop.
+     - bench runs reset_ring, reset_core
+
+The review also recomputed the plan's budgets and found them to hold. They
+are listed below with the run that checks them.
+
+=========================================================  ==========================
+budget                                                     covered by
+=========================================================  ==========================
+145 north pins at about 1.08 um pitch                      flow runs r01 onwards
+outline of 158 x 106 um at 54% with the estimated areas    flow runs r01 onwards
+record fields fill 64 bits, 13-bit peak covers 6,128       bench run limits
+loop sum fits 13 bits, at most 2,556 before saturation     bench run limits
+loop budget of about 745 ps against about 350 ps of logic  flow runs r01 onwards
+read of line n may start up to 5 cycles after its last     bench run workload
+write
+losing beam's taps ready five edges after its header       bench run workload
+=========================================================  ==========================
+
+2. Cases of the second review
+=============================
+
+A second review of the same kind found four more cases by reading the plan
+and the requirements. Each held for the plan. The outcome that the
+Kindula-DDC interface specification now gives is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 37 12
+
+   * - id
+     - failing case
+     - severity
+     - outcome in the interface specification
+     - covered by
+   * - S1
+     - Line n pairs 100 beats, then the rasterizer holds TVALID low for 20
+       cycles. The captured FIFO fills and 4 beats are lost, but the 100
+       pairs have already moved the bias and entered the line buffer, and
+       no rule says what becomes of the line.
+     - serious
+     - The aligner aborts the line (section 2.3). It sets
+       ``fifo_overflow`` and discards the rest of the line on both streams.
+       The line gives no records, its buffer is released, and the bias
+       returns to its value at the start of the line.
+     - bench run errors
+   * - S2
+     - Captured header 5 comes at cycle 0 and rendered header 5 at cycle 20,
+       so captured line 5 is dropped. If rendered header 5 waits for a
+       captured header, it meets header 6 and the streams lock one line
+       apart, losing every later line.
+     - serious
+     - SEEK rule 6 drains rendered lines up to the noted captured line, and
+       at a mismatch only the older line is dropped, compared modulo 512
+       (rules 4 and 5, section 2.2). After a core reset no line is noted
+       and a rendered header waits for the next captured header. Draining
+       every rendered line there was not taken, because the rendered stream
+       normally runs ahead.
+     - bench run lag
+   * - S3
+     - An update enables beam 0 of one instance before its next header. A
+       later ring write that changes only another instance shifts this
+       instance's captured frame back, whose applied enable of 0 replaces
+       the pending enable, and the beam discards its image without a flag.
+     - serious
+     - Each beam has a settings valid bit (frame bits 0 and 26), captured
+       as 0. An update without it leaves that beam's pending and applied
+       settings unchanged, and the frame uses 125 of its 128 bits
+       (section 5.2).
+     - bench run ring
+   * - S4
+     - Clearing a captured flag takes at least 512 ring cycles in a ring of
+       four instances, about 5,760 core cycles. A line dropped in that time
+       sets a flag that was 0 in the captured frame, and the single clear
+       bit erases it unread.
+     - serious
+     - Status clear resets only the flags returned as 1 and subtracts the
+       returned counts, stopping at 0. An event in the same cycle as the
+       clear wins (section 5.5).
+     - bench run errors
+
+3. Results
+==========
+
+This document records the findings and the runs that cover them, not their
+results. The results of the bench runs and flow runs are recorded in runs/
+and summarized in the README.

@@ -1,0 +1,533 @@
+.. ============================================================================
+.. spec.rst : design, clocking, floorplan and budgets of the block
+.. ============================================================================
+
+==================================
+Kindula-DDC design specification
+==================================
+
+Kindula-DDC is the die-to-database comparator of one dual-beam column of the
+reticle inspector's image ASIC, which carries four instances. It compares the
+captured image of both beams against the rendered database pattern, after an
+edge model and a drift correction, and reports runs of defective pixels as
+64-bit records. The block is hardened flat in ASAP7 and closed at 1.125 GHz
+(888.88 ps) at SS (0.63 V, 100 C), with hold also met at FF. It sustains one
+pixel pair per beam per cycle, 4.5 Gpixel/s in total.
+
+What is seen at the ports and in the register ring is defined in the
+Kindula-DDC interface specification. This document gives the design behind
+it, its clocking and floorplan, and the budgets derived from them. Every
+figure here is planned or derived from the ASAP7 views unless a run is named
+with it (section 10).
+
+1. Design
+=========
+
+1.1 Data flow
+-------------
+
+Each beam has its own pipeline. The aligner pairs the captured stream, which
+cannot stall, with the rendered stream, which it pops with TREADY. The edge
+FIR turns rendered pixels into modeled pixels, the offset loop tracks the
+charging bias over the line, and the line buffer holds the line until its
+final bias is known. The comparator then reads the line back against that
+bias, and the defect packer turns flagged columns into records. The units of
+one beam are listed below in pipeline order.
+
+=================  ============================================  ==========================================
+unit               function                                      storage
+=================  ============================================  ==========================================
+aligner            pin registers on both streams, pairing by     captured FIFO, 16 beats of TDATA, TUSER
+                   header line number, line abort                and TLAST (18 bits), per-entry clock gates
+edge FIR           2 lanes of ``TAPS`` multipliers (8-bit        pending taps, one active copy per lane
+                   unsigned by 8-bit signed), pipelined adder
+                   tree, rounding at 2^-6 and clamp to 0-255
+offset loop        bias update once per pixel pair, carried      12-bit bias, bias saved at the line start
+                   from line to line
+line buffer        ping-pong of two macros, one word per two     two ``fakeram_256x64``
+                   cycles, a word being {m3..m0, c3..c0}
+comparator         flags column i when abs(16c - 16m - b_line)
+                   exceeds 16 t
+defect packer      merges flagged columns into runs with their   record FIFO, 8 records of line, start
+                   peak, counts runs that find the FIFO full     column, length and peak (43 bits),
+                                                                 overflow register
+=================  ============================================  ==========================================
+
+The captured pixels travel beside the rendered ones through registers that
+match the FIR latency, so each pair reaches the loop with its modeled
+pixels. Every setting that a line uses travels with that line, because line
+n is compared while line n+1 streams in. The loop takes k when the line's
+first pair reaches it. At line end the bias b_line, threshold, enable and
+line number are stored in a line record beside the buffer that holds the
+line, and the comparator and packer read the line with that record.
+
+Three units are shared by the beams. The kernel table is one
+``fakeram7_128x64`` holding 128 kernel sets, read at each header pair and
+written over the ring. The record merge serves both beams' overflow
+registers and record FIFOs into one registered output stage of two entries,
+so ``m_defect_tready`` drives only the output stage's read pointer. The
+register ring and its two crossings carry the settings to the core and the
+status back (section 6).
+
+1.2 Top-level instances
+-----------------------
+
+The flow finds objects by the instance names below, so they are fixed.
+
+====================================  ==========================================
+instance                              contents
+====================================  ==========================================
+``u_front0``, ``u_front1``            aligner, FIR and loop of each beam
+                                      (``u_aligner``, ``u_fir``, ``u_loop``)
+``u_back0``, ``u_back1``              line buffer (``u_line_buffer`` with
+                                      ``u_buffer_a`` and ``u_buffer_b``), line
+                                      records, comparator, packer, record FIFO
+``u_kernel``                          kernel table, arbitration, macro wrapper
+``u_settings``                        core side of both crossings, pending and
+                                      applied settings, status
+``u_ring``                            shift, update and transfer registers,
+                                      ring side of both crossings
+``u_merge``                           record merge and output stage
+``u_core_reset``, ``u_ring_reset``    reset synchronizers
+====================================  ==========================================
+
+The bias register of each loop is ``bias_q``, which the loop path groups
+name. Every macro sits behind a wrapper as ``u_macro``, and every clock gate
+is an ``ICGx1_ASAP7_75t_R`` behind one wrapper as ``u_icg``.
+
+2. Clocks and modes
+===================
+
+The core clock runs the whole data path. The ring clock runs only the
+register ring and its half of the two crossings. The two clocks are
+asynchronous to each other. Their periods in each mode are given below.
+
+=============  ===========  ===========  ========================================
+clock          ``func``     ``shift``    domain
+=============  ===========  ===========  ========================================
+``clk``        888.88 ps    10 ns        both beam pipelines, kernel table,
+                                         merge, core side of both crossings
+``ring_clk``   10 ns        10 ns        ring shift, update and transfer
+                                         registers, ring side of both crossings
+=============  ===========  ===========  ========================================
+
+Every clock in every mode has 27 ps of setup and 8 ps of hold uncertainty.
+On-chip variation is 5%, as early and late derates on cells and nets. The
+SRAM macros have typical views only, which serve both corners under a
+further 10% derate on their own delays. Every figure that rests on those
+views is an estimate, and is marked so.
+
+The crossings are bounded rather than cut. Paths between the domains have a
+maximum delay of one core period with clock latency ignored and no hold
+check, because the data waits in held registers while the request or
+acknowledge passes a two-flop synchronizer. The path from each reset pin to
+its synchronizer has the same kind of bound, one period of its own clock.
+
+The loop of each beam, ``bias_q`` to ``bias_q``, forms its own path group
+(``loop_beam0``, ``loop_beam1``), reported at SS and FF. In ``shift``,
+``scan_en`` is 1, both clocks run at 10 ns and every port is held to 4.0 ns.
+
+3. Resets
+=========
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
+pin enters a two-flop synchronizer in its own domain, whose output serves
+as a synchronous reset. No flop has an asynchronous reset, and the
+synchronizers' own flops are not reset. Reset timing, minimum lengths, what
+each reset clears and the ports' behaviour during reset are given in the
+Kindula-DDC interface specification, section 8.
+
+4. Pipeline
+===========
+
+The stages of one beam are listed below in core cycles. The counts marked
+as fixed come from the Kindula-DDC interface specification (cited as
+"interface" with its section) or from the budgets of section 9, and the
+others are planned figures that the RTL settles.
+
+================================  ===========  ==============================
+stage                             registers    origin
+================================  ===========  ==============================
+pin registers, both streams       1            fixed (interface, 2.1)
+captured FIFO write, head         1 + 1        fixed (interface, 2.1)
+rendered head and skid            1            fixed (interface, 2.1)
+aligner to multipliers            5            at least 5 (section 9.2)
+multipliers                       1            planned
+adder tree in two halves          1            planned
+final add, rounding and clamp     1            planned
+loop term 16(c0+c1-m0-m1) >>> k   1            fixed (section 9.1)
+bias update                       1            fixed, never pipelined
+line record after the last pair   3 at most    planned (section 9.3)
+write packing, macro input        2            planned
+read start after the last write   3            planned, 5 at most (9.3)
+macro read to output register     3            planned
+comparator                        3            planned
+packer into the record FIFO       1            planned
+merge output stage                2 entries    fixed (interface, 4.2)
+================================  ===========  ==============================
+
+The header pair leaves the aligner in cycle H, and the first pixel pair can
+follow in cycle H+1. Records leave the block about one line period after
+their pixels entered it, because a line is compared only once its final
+bias is known.
+
+5. Memories
+===========
+
+The five macros are ASAP7 platform SRAMs, each behind a wrapper that
+registers every input and output beside the macro. Their sizes and the
+power used for IR-drop analysis are given below.
+
+================================  ====================  =============  ==========  ========
+instance                          macro                 size (um)      area (um2)  power
+================================  ====================  =============  ==========  ========
+beam 0 buffer A                   ``fakeram_256x64``    16.72 x 42.00  702.2       3.0 mW
+beam 0 buffer B                   ``fakeram_256x64``    16.72 x 42.00  702.2       3.0 mW
+beam 1 buffer A                   ``fakeram_256x64``    16.72 x 42.00  702.2       3.0 mW
+beam 1 buffer B                   ``fakeram_256x64``    16.72 x 42.00  702.2       3.0 mW
+kernel table                      ``fakeram7_128x64``   16.72 x 21.60  361.2       1.5 mW
+total                                                                  3,170.1     13.5 mW
+================================  ====================  =============  ==========  ========
+
+The typical view gives a clock-to-output of 218 ps and a setup and hold of
+50 ps on every input. With the 10% derate these become 240 ps late and
+196 ps early, and 55 ps of setup and hold. These are estimates. The read
+path from the macro to its output register then has about 597 ps left for
+the wire, after 27 ps of uncertainty and about 25 ps of register setup. On
+the input side a register beside the macro launches at FF with a
+clock-to-Q of about 27 ps, against the 55 ps of hold and 8 ps of
+uncertainty, so each macro input needs about 36 ps of hold delay. The hold
+buffers therefore sit in the buffer channels with the registers.
+
+The macros have their pins on the west edge on M4 in orientation N, and
+obstruct M1 to M4. Kernel sets survive a reset and are undefined until
+written.
+
+6. Register ring and crossings
+==============================
+
+The ring segment is a 128-bit shift register between ``ring_si`` and
+``ring_so``. Its steps, frame layout and capture frame are defined in the
+Kindula-DDC interface specification, sections 5.1 to 5.3. The update
+register loads at the falling edge of ``ring_clk`` after an update step, as
+in the Update-DR state of a test access port (report on formal property
+verification and post-silicon support, section 4.3.2), so shifting never
+disturbs the settings in use.
+
+Two crossings join the domains, and both are four-phase request and
+acknowledge loops with each control signal synchronized by two flops. The
+settings crossing copies the update register into a transfer register in the
+ring domain, which holds its value until the acknowledge returns. An update
+step while a transfer is open is held and sent when it closes. The core side
+takes the transfer into each beam's pending settings, applies them at that
+beam's next header pair, and performs the kernel write once. After a core
+reset it acknowledges without taking a request until it has seen the request
+low, as the Kindula-DDC interface specification gives in section 5.4.
+
+The snapshot crossing runs continuously in the other direction. The core
+side holds the status and the applied settings in a snapshot register while
+the request is open, and the ring side copies them into the ring's capture
+source. A ring reset does not clear that copy. The status clear is applied
+on the core side by the rule of interface specification section 5.5, so a
+flag set after the capture survives the clear.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a 3:2 rectangle at 54% starting utilization. The flow counts
+it on the synthesized netlist, macros included, before scan insertion, and
+rounds the core to whole rows of 0.27 um and sites of 0.054 um. The die adds
+a margin of 2.16 um (8 rows) on every side. The planned figures below give
+the core outline. First synthesis fixes it, and it joins the specification's
+limits at RTL freeze.
+
+==================================  =================
+quantity                            planned value
+==================================  =================
+standard cells, with scan flops     about 5,900 um2
+macros (section 5)                  3,170 um2
+total                               about 9,070 um2
+core area at 54%                    about 16,800 um2
+width, sqrt(1.5 x area)             about 158.7 um
+height, width / 1.5                 about 105.8 um
+planned core                        158 x 106 um
+planned die                         about 163 x 110 um
+==================================  =================
+
+A core of 158 by 106 um holds 16,748 um2, so the planned areas fill it to
+54.2%. Scan replaces each ``DFFHQNx1_ASAP7_75t_L`` (0.292 um2) with an
+``SDFHx1_ASAP7_75t_L`` (0.365 um2). Because the flow counts the netlist
+before that step, the placed utilization exceeds the starting figure by
+about 0.44% per thousand flops, and the outline that the flow derives comes
+out slightly smaller than the estimate above, which includes the scan flops.
+
+7.2 Regions
+-----------
+
+The data enters at the north, flows south through the FIR to the buffers at
+the south edge, and returns as records to the north-east. Beam 0 occupies
+the west column, under its input pins and over its buffer pair. Beam 1's
+input pins lie in the middle of the north edge and its buffer pair further
+east (sections 7.3 and 7.4), so its front end sits under its pins, its back
+end over its buffers, and its pairs run south-east between them. The
+regions are listed below.
+
+===========================================  ==========================================
+region                                       contents
+===========================================  ==========================================
+north band, under each beam's pins           pin registers and aligner
+middle band of each beam                     tap registers, multipliers, adder trees,
+                                             offset loop
+south edge                                   macro row (section 7.3)
+buffer channels                              macro input and output registers, their
+                                             hold buffers, write packing, read unpacking
+gaps beside the kernel table                 kernel table registers and hold buffers
+band just north of each buffer pair          line records, comparator, packer, record
+                                             FIFO, overflow register
+north-east, under the defect pins            record merge and output stage
+south-east, east of the macro row            register ring, crossings, reset
+                                             synchronizers
+===========================================  ==========================================
+
+7.3 Macro row
+-------------
+
+The five macros stand flush with the south core edge, in orientation N or
+FN only. West to east, the row holds beam 0 buffer A in FN, a channel, beam
+0 buffer B in N, the kernel table in N, beam 1 buffer A in FN, a channel and
+beam 1 buffer B in N, so each pair faces its channel with its pins. The row
+starts at the core's west edge, the east eighth of the core (at least 16 um)
+stays free for the ring logic and the south pins, and the kernel table sits
+between the pairs with equal gaps on either side. The planned positions in a
+158 um core are given below.
+
+=================  ===========  ==============================
+macro              orientation  x from the core's west edge (um)
+=================  ===========  ==============================
+beam 0 buffer A    FN           0 to 16.7
+beam 0 buffer B    N            30.7 to 47.4
+kernel table       N            60.8 to 77.5
+beam 1 buffer A    FN           90.8 to 107.5
+beam 1 buffer B    N            121.5 to 138.3
+=================  ===========  ==============================
+
+Each channel is 14 um wide. Between the 2 um halos this leaves rows 10 um
+wide and 42 um long, about 420 um2, for the registers and hold buffers of
+two macros, estimated at about 258 um2. A 10 um channel would leave only
+252 um2, which is why the line records, comparator, packer and record FIFO
+sit in the band north of each pair instead.
+
+7.4 Pins
+--------
+
+All data streams and ``clk`` are on the north edge, and the ring, scan and
+reset ports on the south edge, every pin on M5 tracks. The north edge
+carries 145 pins in the neighbours' channel order, west to east, from 1 um
+inside the core's west edge to 1 um inside its east edge. In a 158 um core
+their pitch is about 1.08 um, some 22 tracks of M5. Within a stream group
+TDATA runs from bit 0 at the west, followed by TUSER, TLAST, TVALID and
+TREADY where the group has them. The groups and their planned pin centres
+are given below.
+
+=====================  ======  ==============================
+group (west to east)   pins    x from the core's west edge (um)
+=====================  ======  ==============================
+``s_rend0_*``          20      1.0 to 21.6
+``s_capt0_*``          19      22.7 to 42.2
+``s_rend1_*``          20      43.3 to 63.8
+``s_capt1_*``          19      64.9 to 84.4
+``clk``                1       85.5
+``m_defect_*``         66      86.6 to 157.0
+=====================  ======  ==============================
+
+The core clock thus enters 6.5 um east of the middle of the north edge. The
+record group takes 45% of the edge, which is why beam 1's input pins lie
+west of its buffer pair. The south edge carries 25 pins at a pitch of
+0.576 um (12 tracks of M5), ending 1 um inside the core's east edge, so
+they occupy about 14 um of the south-east corner, east of the macro row.
+West to east they are ``rst_n``, ``scan_en``, ``scan_in[7:0]``,
+``scan_out[7:0]`` and the seven ring ports. Port registers sit beside their
+pins and near the mean clock arrival.
+
+7.5 Layers and power grid
+-------------------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid is built
+from the layers below, with the pitch counted for each pair of VDD and VSS
+straps.
+
+=====  ==================================================  ==========  ==========
+layer  use                                                 width (um)  pitch (um)
+=====  ==================================================  ==========  ==========
+M1     rails along the rows                                0.018       0.54
+M2     rails along the rows                                0.018       0.54
+M5     straps, also over the macros to their M4 rails      0.120       5.4
+M6     straps                                              0.288       5.4
+M7     straps for the via stack                            0.544       10.8
+M8     mesh                                                1.600       21.6
+M9     mesh, whose straps are the supply pins VDD, VSS     1.600       21.6
+=====  ==================================================  ==========  ==========
+
+The routing layers M5 to M7 cross the macros, which obstruct only M1 to M4.
+
+8. Scan
+=======
+
+Scan uses 8 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
+the ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain crosses
+clocks. Chains are stitched by placement, and no chain ends on the first
+stage of a synchronizer. ``scan_en`` drives every scan mux and the test
+enable of every clock gate. The scan ports stand in the RTL with
+``scan_out`` tied low until stitching.
+
+Chain 7 holds the ring's update register, which is clocked on the falling
+edge. Its falling-edge flops are stitched ahead of the rising-edge flops of
+that chain. A falling-edge flop that follows a rising-edge flop on the same
+clock would take that flop's new value within the shift cycle, and the bit
+before it would be lost.
+
+9. Budgets
+==========
+
+9.1 Offset loop
+---------------
+
+The loop must update once per pixel pair, since each pair's bias depends on
+the previous one. The term 16(c0+c1-m0-m1) >>> k is therefore computed one
+stage ahead, and only the shift of b by k-1, a three-input add and the
+saturation remain in the loop. The cycle leaves the logic budget below,
+with the scan flop ``SDFHx1_ASAP7_75t_L`` at SS read from the kit's Liberty
+at moderate slew and load.
+
+==================================  ===========
+item                                ps
+==================================  ===========
+period                              888.88
+setup uncertainty                   -27
+clock-to-Q                          about -55
+setup                               about -25
+left before derate                  about 782
+logic and wire after the 5% derate  about 745
+==================================  ===========
+
+About 745 ps, or some 750 ps in round figures, remain for a three-level mux
+(k-1 from 2 to 9), a three-input 13-bit add and the saturation, which are
+estimated at about 350 ps. The sign bit of b feeds the sign extension of
+every shift amount, so it has the largest fanout in the loop. The
+initial-bias load at a line's first pair and the restore after an abort add
+a select at the loop, which the margin covers.
+
+The sum fits 13 bits. With b from -2048 to 2047 and the pixel term at most
+16 x 510 / 8 = 1,020 in magnitude at k = 3, the sum b + term - (b >>> 2)
+lies between -2,556 and 2,556 before saturation. Larger k gives smaller
+sums.
+
+9.2 Kernel fetch
+----------------
+
+A header pair leaving the aligner in cycle H requests its kernel set in the
+same cycle, and beam 0 wins when both beams request together. For the
+winner the wrapper registers the address at the end of H, the macro reads at
+the end of H+1, and the output register presents the set in H+3. The
+pending taps beside the multipliers hold it from H+4, and for the losing
+beam from H+5.
+
+The first pixel pair can leave the aligner in H+1. The active taps copy the
+pending taps at the edge that loads that pair into the multipliers, so for
+the losing beam that edge can come no earlier than the end of H+5. The pixel
+path from the aligner output to the multipliers therefore has at least 5
+register stages, and the first pair reaches the multipliers in H+6 at the
+earliest. Five stages are planned. The read and the fanout of the set to the
+16 multipliers cannot be given more cycles, because the first pixel may
+follow its header by one cycle. The next header comes at least 513 cycles
+later, so pending taps are never overwritten before their copy.
+
+9.3 Line buffer timing
+----------------------
+
+Line n is written into one macro at one word per two cycles while line n-1
+is read from the other at the same rate. A macro is never read and written
+in one cycle, so the read of line n must end before line n+2 starts writing
+into the same macro.
+
+Let W be the cycle of line n's last write. Every write follows its second
+pixel pair by the same delay. After line n's last pair, line n+1 needs a
+header and 512 pixel beats, and line n+2 a header and two pixel beats for
+its first word, so the first write of line n+2 comes 516 cycles after W at
+the earliest. That is the case of gapless lines, 513 cycles apart, and idle
+cycles only move it later. The read of 256 words that starts in cycle R ends
+in R + 510, and R + 510 < W + 516 gives R at most W + 5. The read of line n
+may thus start up to 5 cycles after its last write. The first read is
+planned to reach the macro 3 cycles after the last write, which leaves 2
+cycles of margin. The bias b_line(n) and the line record need only be in
+place when word 0 reaches the comparator, and the line record follows the
+last pair by at most 3 cycles.
+
+9.4 Record fields
+-----------------
+
+The record fields and the ranges they must hold are given below. Together
+they fill the 64 bits of the record format in the Kindula-DDC interface
+specification, section 4.1.
+
+==============================  ======================  ======  ======
+field                           range                   needs   has
+==============================  ======================  ======  ======
+record type                     0 to 1                  1       1
+beam                            0 to 1                  1       1
+line number, last line of span  0 to 511                9       9
+start column                    0 to 1023               10      10
+run length, dropped runs        1 to 1024, 1 to 2047    11      11
+peak abs(e)                     0 to 6,128              13      13
+first line of span              0 to 511                9       9
+unused                          .                       0       10
+==============================  ======================  ======  ======
+
+The peak is largest when 16c - 16m = 4,080 and b_line = -2,048, which gives
+6,128, and 13 bits hold up to 8,191.
+
+9.5 Ports
+---------
+
+Port budgets count from the mean clock arrival at the registers, so a port
+register placed near the mean arrival loses nothing to clock latency. The
+time left inside the block is given below, before the 5% derate, for the
+input buffer and wire up to the pin register's setup or from its clock to
+the pin.
+
+==========================================  =============  ==================
+ports                                       outside        inside
+==========================================  =============  ==================
+``s_rend0_*``, ``s_rend1_*``, in and out    356 ps         about 506 ps
+``s_capt0_*``, ``s_capt1_*``                445 ps         about 417 ps
+``m_defect_*``, in and out                  400 ps         about 462 ps
+``ring_*``, in and out                      4.0 ns         about 5.97 ns
+every port in ``shift``                     4.0 ns         about 5.97 ns
+==========================================  =============  ==================
+
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output loaded with
+4 fF.
+
+9.6 Size, Vt mix and IR drop
+----------------------------
+
+The planned size is about 48,000 cells, set by ``TAPS``, which is planned at
+8 and may be 6 to 8 after trial synthesis with throughput unchanged. The
+specification's ceiling is 96,000 cells. SLVT cells are at most 32% of the
+cells, about 15,400 at the planned size, and LVT is unrestricted. Static IR
+drop is at most 3% of the supply on each rail, with the macros at the
+powers of section 5 and the standard cells at the activity of the sustained
+workload.
+
+10. Planned and measured figures
+================================
+
+Every figure in this document is planned, or derived from the requirements
+and the ASAP7 views, and the figures that rest on the SRAM views are
+estimates. None is measured yet. The cell area, and with it the outline of
+section 7.1, is fixed by the first synthesis. Measured figures are recorded
+by the flow's runs in runs/ and summarized in the README. RTL freeze has not
+been declared, so the outline is not yet among the specification's limits.
