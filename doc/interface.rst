@@ -115,7 +115,8 @@ beats. The FIFO holds 16 beats.
 In each cycle of SEEK the aligner acts on its two heads, C (the FIFO head)
 and R (the rendered head), as the table below gives. A head is empty when no
 beat is there. Rules 1 and 2 act on each head alone. Rules 3 to 5 apply when
-both heads hold headers, rule 6 when only R does and rule 7 when only C does.
+both heads hold headers, rule 6 when only R does, and rule 7 whenever C holds
+a header that no other rule pops, so no captured beat is lost in SEEK.
 
 ===  ===============================================  ====================================================
 no   heads                                            action
@@ -129,11 +130,13 @@ no   heads                                            action
                                                       ``header_mismatch`` and ``line_dropped``, note c
 6    R header r, a noted line d exists and r is not   pop R (rendered line r is dropped)
      after d
-7    C header c, the FIFO holds 16 beats and a        pop C (captured line c is dropped), set
-     captured beat is written in this cycle           ``line_dropped``, note c
+7    C header c not popped by rule 3 or 5, the FIFO   pop C (captured line c is dropped), set
+     holds 16 beats and a captured beat is written    ``line_dropped``, note c
+     in this cycle
 ===  ===============================================  ====================================================
 
-Otherwise the heads wait. "a after b" means that (a - b) modulo 512 lies in 1 to 255. A noted line is
+Otherwise the heads wait. "a after b" means that (a - b) modulo 512 lies in 1 to 255, and "a before
+b" that it lies in 256 to 511. A noted line is
 the last captured line that the aligner dropped, and no line is noted after
 a core reset. Rule 6 drains rendered lines whose captured line is already
 gone, so a lag between the streams does not lock them one line apart. After
