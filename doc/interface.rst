@@ -165,7 +165,8 @@ a header on either head before beat 512 of the line      ``framing``
 TLAST on either head differs from the expected value     ``framing``
 =======================================================  ====================
 
-An aborted line is discarded. It gives no record and no dropped-run count,
+When both kinds of event are seen in one cycle, both flags are set. An
+aborted line is discarded. It gives no record and no dropped-run count,
 its line buffer is released for the next line, and the offset loop returns
 to its state before the line's first pair (the bias, and the enable of the
 previous line for the load rule of section 3.2), so an aborted line leaves no
@@ -459,11 +460,14 @@ and returns the settings to their defaults. It does not touch the ring
 domain.
 
 With the rendered stream offering its beats whenever TREADY allows and
-gapless captured lines, pairing resumes at the next line after a core reset
-with ``rst_n`` low for up to 14 cycles. With 20 cycles or more, the rendered
-stream lags by more than the FIFO holds, and each captured line is dropped
-(rule 7) until the captured stream has been idle for as many cycles as the
-rendered stream lags.
+gapless captured lines, a core reset that falls inside a line loses that line
+only, and pairing resumes at the next line when ``rst_n`` is low for up to 15
+cycles. With 16 cycles or more, the rendered stream lags by more than the
+FIFO holds, and each captured line is dropped (rule 7) until the captured
+stream has been idle for as many cycles as the rendered stream lags. A reset
+that swallows a captured header leaves the rendered header of that line
+waiting, so the rendered stream then lags by a whole line and pairing resumes
+only after an idle time of one line period on the captured stream.
 
 8.2 Ring reset
 --------------
