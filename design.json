@@ -49,7 +49,8 @@
       "+test=errors",
       "+test=settings",
       "+test=backpressure",
-      "+test=limits"
+      "+test=limits",
+      "+test=review"
     ]
   },
   "spec": "doc/spec.rst",

@@ -343,7 +343,7 @@ bits       status field
 
 The flags are sticky. Status and applied settings reach the ring through a
 snapshot loop that runs continuously, so a capture returns values that are
-a few ring cycles old. A ring reset does not clear the ring's copy, so a
+at most 12 ring cycles old. A ring reset does not clear the ring's copy, so a
 capture after a ring reset alone returns the core's settings. Before the
 first snapshot after power-up the captured values are undefined, and the
 first snapshot arrives within 10 ring cycles after both resets end.

@@ -919,8 +919,74 @@ def case_reset_both():
     return case
 
 
+def case_review():
+    case = Case("review", 1111, [
+        "settings sent with no header due survive a captured frame written back, captured",
+        "long after the update of beam 0 and at the edge after the update of beam 1, a rendered",
+        "stall after 100 pairs that overflows the FIFO and leaves the bias as before the line,",
+        "a status clear of a flag read on beam 0 while a beam 1 line dropped after the capture",
+        "stays flagged, and captured lines 10 idle cycles apart with a rendered header 20 cycles",
+        "late on line 511, so that rendered line 511 is drained and line 0 pairs",
+    ])
+    ready = start_run(case, settings(0, 40, 10, 32), settings(0, 40, 5, -16))
+    b0 = Stream(case, 0, ready[0] + 10, 300, drift=2)
+    b1 = Stream(case, 1, ready[0] + 10 + 37, 400, drift=-1)
+    b0.lines(1)
+    b1.lines(1)
+
+    # traffic stopped, settings pending, captured frame written back
+    case.write(0, update_frame(beam0=settings(1, 10, 10, 32)), beams=(0,))
+    cmd = case.write(0, update_frame(beam1=settings(1, 12, 5, -16)), beams=(1,))
+    pending = case.add(cmd.cycle, "Q")
+    case.ring_free = cmd.cycle + 2 * RING_OP
+    case.write(0, lambda lookup: lookup(pending)[0])
+    start = case.landed + km.NEAR_MARGIN + 10
+    b0.idle(start - b0.t).lines(2)
+    b1.idle(start + 37 - b1.t)
+
+    # rendered stall of 22 cycles after 100 pairs, captured idle gap after the line
+    # Beam 0 runs at k = 10 so that a bias left by the 100 pairs of 255 against 0 would
+    # still offset the next line's b_line by about 30 gray levels.
+    stall = b0.t
+    beats = line_beats(b0.number, flat_line(0), b0.kernel)
+    case.rendered(0, stall - 2, beats[:101])
+    case.rendered(0, stall - 2 + 101 + 22, beats[101:])
+    case.captured(0, stall, line_beats(b0.number, flat_line(255)))
+    b0.headers.append(stall)
+    b0.t += GAPLESS
+    b0.number += 1
+    b0.idle(60)
+
+    # beam 1 line 511 dropped after the status capture, rendered header 20 cycles late
+    drop = b1.t
+    while drop < stall + 1500:
+        drop += GAPLESS
+    b1.number = (511 - (drop - b1.t) // GAPLESS) % km.LINE_MOD
+    b1.until(drop)
+    for late in (20, 0, 0, 0):
+        b1.lines(1, lead=0 if late else 2, late=late).idle(10)
+    end = drop + 3600
+    b0.until(end)
+    b1.until(end)
+
+    # status read with beam 0 fifo_overflow, cleared where it reads 1, read again
+    status = case.read(stall + 130)
+    clear = case.write(0, lambda lookup: lookup(status)[0] | km.put(124, 1, 1), beams=())
+    case.read(0)
+    _, flags, _ = case.align()
+    overflow = [t for t, beam, name in flags if (beam, name) == (0, "fifo_overflow")]
+    dropped = [t for t, beam, name in flags if (beam, name) == (1, "line_dropped")]
+    if len(flags) != 2 or len(overflow) != 1 or len(dropped) != 1:
+        raise km.Unspecified("review: flags %r" % (flags,))
+    if not (overflow[0] + km.SNAPSHOT_AGE < status.cycle
+            and status.cycle + 2 * RC < dropped[0] < clear.cycle + TAKE_LOW - km.NEAR_MARGIN):
+        raise km.Unspecified("review: status read, line drop and clear out of order")
+    case.finish(max(b0.t, b1.t) + 100)
+    return case
+
+
 CASES = [case_workload, case_ring, case_reset_ring, case_reset_both, case_lag, case_errors, case_reset_core, case_settings, case_backpressure,
-         case_limits]
+         case_limits, case_review]
 
 
 def main():
