@@ -50,7 +50,8 @@
       "+test=settings",
       "+test=backpressure",
       "+test=limits",
-      "+test=review"
+      "+test=review",
+      "+test=directed"
     ]
   },
   "spec": "doc/spec.rst",

@@ -244,6 +244,11 @@ bits    defect record            overflow record
 4.2 Order and back-pressure
 ---------------------------
 
+Line n is compared while line n+1 streams in. Its read-back starts within 5
+cycles after its last pair and runs at two columns per cycle, so its runs end
+over the following 512 cycles, and its dropped-run count reaches the overflow
+register only after its last column has been compared.
+
 Each beam queues its defect records in an 8-entry FIFO. A run that ends
 while its beam's FIFO is full is dropped and counted. At the end of a line
 whose count is not zero, the count goes to the beam's overflow register,

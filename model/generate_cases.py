@@ -684,7 +684,8 @@ def flat_line(value):
 def case_limits():
     case = Case("limits", 707, [
         "bias saturation at both ends, residual peak 6128, thresholds 0 and 255, k of 3 and 10",
-        "and out of range 0 and 15, a run of 1024 columns and 512 runs on one line (lossy mode)",
+        "and out of range 0 and 15, a run of 1024 columns and 512 runs on one line (lossy mode),",
+        "then beam 1 alone with m_defect_tready low over its line end",
     ])
     case.add(0, "M", 1)
     plan = [
@@ -739,7 +740,16 @@ def case_limits():
     for p in phase[2:]:
         case.read(p + 800)
     case.read(end + 200)
-    case.finish(end + 100)
+
+    # beam 1 alone over a line end with m_defect_tready low, so that its overflow
+    # record waits while the output stage is full and beam 0 holds none
+    cmd = case.write(0, update_frame(beam1=settings(1, 12, 4, 0)), beams=(1,))
+    t = landing(cmd) + km.NEAR_MARGIN + 10
+    case.image_line(1, t, 180 + count, 0, -2, random_defects(case.rng, 40))
+    end = t + GAPLESS
+    case.add(end - 100, "T", 0)
+    case.add(end + 1000, "T", 1)
+    case.finish(end + 1100)
     return case
 
 
@@ -985,8 +995,131 @@ def case_review():
     return case
 
 
+def early_tlast(number, pixels):
+    """A captured line whose TLAST comes at pixel beat 300, so that the line aborts."""
+    beats = line_beats(number, pixels)
+    beats[301] = (0, 1, beats[301][2])
+    return beats
+
+
+def offset_line(level, drift, defects=()):
+    """Flat rendered and captured lines under kernel 4, captured offset by drift."""
+    rendered = flat_line(level)
+    captured = [clamp8(level + drift)] * km.LINE_PIXELS
+    for start, length, amplitude in defects:
+        for i in range(start, start + length):
+            captured[i] = clamp8(level + drift + amplitude)
+    return rendered, captured
+
+
+def case_directed():
+    case = Case("directed", 1212, [
+        "aborted lines 100 and 355 followed by rendered headers that rule 6 must keep,",
+        "header pairs of both beams in one cycle with kernel sets 0 and 4, a captured header",
+        "300 against rendered header 10, a shift change landing between a header pair and its",
+        "first pixel beat, k of 15 and 11 acting as 10, and a core reset while held-back",
+        "records of a line are being dropped",
+    ])
+    big = [(700, 3, 60)]
+    ready = start_run(case, settings(1, 12, 4, 0), settings(1, 12, 10, 0), kernels=(0, 4))
+
+    # aborted lines, then rendered headers after the noted line
+    # Rendered header n + 1 waits 20 cycles for its captured header, and rule 6
+    # keeps it only while the noted line is n. Lines 100 and 355 between them leave
+    # no other noted value that keeps both.
+    t = ready[0] + 10
+    r, c = image(case, 0, 2, 3)
+    t = case.line(0, t, 99, 0, r, c)
+    for number in (100, 355):
+        r, c = image(case, 0, 2, 0)
+        case.captured(0, t, early_tlast(number, c))
+        case.rendered(0, t - 2, line_beats(number, r))
+        t += GAPLESS + 20
+        r, c = image(case, 0, 2, 4)
+        t = case.line(0, t, number + 1, 0, r, c, lead=22)
+    t1 = ready[0] + 10 + 27
+    for number in (200, 201, 202):
+        r, c = image(case, 0, -1, 3)
+        t1 = case.line(1, t1, number, 0, r, c)
+
+    # header pairs of both beams in one cycle, beam 1's first pixel naming kernel 0
+    t = max(t, t1, ready[4]) + 20
+    r, c = image(case, 0, 2, 4)
+    case.line(0, t, 360, 0, r, c)
+    r = rendered_pattern(case.rng)
+    r[1] = 0
+    c = captured_pattern(case.rng, r, KERNELS[4], -1, 1, random_defects(case.rng, 4))
+    case.line(1, t, 203, 4, r, c)
+    lines, _, _ = case.align()
+    starts = {l.beam: l.start for l in lines if (l.beam, l.number) in ((0, 360), (1, 203))}
+    if starts[0] != starts[1]:
+        raise km.Unspecified("directed: header pairs of both beams are not in one cycle")
+    t += GAPLESS
+
+    # beam 0: captured header 300 meets rendered header 10 (rule 5, not rule 4)
+    _, c300 = image(case, 4, 2, 3)
+    case.captured(0, t + 20, line_beats(300, c300))
+    t0 = t + 20 + GAPLESS
+    for number in (10, 11):
+        r, c = image(case, 4, 2, 4)
+        case.captured(0, t0, line_beats(number, c))
+        case.rendered(0, t + 18 if number == 10 else t0 - 2, line_beats(number, r, 4))
+        t0 += GAPLESS
+
+    # beam 1: shift change from 10 to 3 taken after the header pair of line 205 and
+    # before its first pixel beat, which arrives after a captured idle gap
+    r, c = offset_line(100, 0)
+    t1 = case.line(1, t + 10, 204, 4, r, c)
+    write = max(case.ring_free, t1 - TAKE_LOW + km.NEAR_MARGIN + 5)
+    header = write + TAKE_LOW - km.NEAR_MARGIN - 5
+    shift = case.write(write, update_frame(beam1=settings(1, 12, 3, 0)), place=False)
+    gap = landing(shift) + 40 - header
+    r, c = offset_line(100, 12, big)
+    rendered = line_beats(205, r, 4)
+    captured = line_beats(205, c)
+    case.rendered(1, header - 2, rendered)
+    case.captured(1, header, captured[:1])
+    case.captured(1, header + gap, captured[1:])
+    t1 = header + gap + km.LINE_BEATS
+    r, c = offset_line(100, 12, big)
+    t1 = case.line(1, t1, 206, 4, r, c)
+    if case.busy(write + TAKE_LOW - km.NEAR_MARGIN, write + TAKE_HIGH + km.NEAR_MARGIN, beams=(1,)):
+        raise km.Unspecified("directed: shift change lands near a header pair of beam 1")
+    lines, _, _ = case.align()
+    start = [l.start for l in lines if (l.beam, l.number) == (1, 205)][0]
+    if start != header + 2:
+        raise km.Unspecified("directed: line 205 pairs at cycle %d" % start)
+
+    # k of 15 and 11, clamped to 10
+    t = max(t0, t1)
+    clamp = case.write(t - TAKE_HIGH - km.NEAR_MARGIN,
+                       update_frame(beam0=settings(1, 12, 15, 0), beam1=settings(1, 12, 11, 0)))
+    t = max(t, landing(clamp) + km.NEAR_MARGIN + 10)
+    for number in (12, 13):
+        r, c = offset_line(100, -8, big)
+        case.line(0, t, number, 4, r, c)
+        r, c = offset_line(100, -8, big)
+        case.line(1, t + 31, number + 195, 4, r, c)
+        t += GAPLESS
+    case.read(t + 200)
+
+    # records of line 14 held back until its run count has started, then a core reset
+    # The reset comes before the last columns of line 14 are compared, so the line's
+    # dropped runs are never counted and no overflow record may leave.
+    t = max(t + 200, case.ring_free - 1000)
+    r, c = offset_line(100, -8, [(8 * i + 4, 1, 60) for i in range(127)])
+    case.line(0, t, 14, 4, r, c)
+    lines, _, _ = case.align()
+    end = [l.end for l in lines if (l.beam, l.number) == (0, 14)][0]
+    case.add(end + 30, "T", 0)
+    case.add(end + 200, "T", 1)
+    case.add(end + 300, "X", "core", 4)
+    case.finish(max(end + 800, case.ring_free + 20))
+    return case
+
+
 CASES = [case_workload, case_ring, case_reset_ring, case_reset_both, case_lag, case_errors, case_reset_core, case_settings, case_backpressure,
-         case_limits, case_review]
+         case_limits, case_review, case_directed]
 
 
 def main():
