@@ -1,0 +1,138 @@
+# ==============================================================================
+# cts.tcl : scan net repair and clock trees of clk and ring_clk
+# ==============================================================================
+
+set stage_input 3_4_scan_stitch.odb
+source $::env(PROJECT_ROOT)/flow/load.tcl
+set_thread_count 6
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set_flow_rc
+set_flow_dont_use
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Scan nets
+# ------------------------------------------------------------------------------
+# Stitching joined each QN to the next SI by placement. The enable is released
+# as in the placement repair, so that the chains are timed in this session.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $flow_build/3_5_scan_repair.odb
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of their port registers. Their clock pins are taken off the root
+# before the tree is built and joined to the nearest register leaf after it.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clock_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# BUFx12 throughout keeps the leaf slew low on the M5 wire model.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------------------
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A leaf of the register tree is a tree buffer whose output reaches flops
+# directly, on the clk tree and not below a clock gate. The leaves that feed
+# the clock gates arrive earlier.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  set above [[$inst findITerm A] getNet]
+  set root ""
+  while {$root eq ""} {
+    set driver ""
+    foreach iterm [$above getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$above getBTerms] { set root [$bterm getName] }
+      if {$root eq ""} { set root none }
+    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+      set root gated
+    } else {
+      set above [[$driver findITerm A] getNet]
+    }
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr flops }
+  }
+  if {$root eq "clk" && $flops} { lappend leaves [list $inst $net] }
+}
+puts "cts: [llength $leaves] leaves of clk"
+
+# Each SRAM clock pin loads as much as 40 flops, so it gets a leaf buffer of
+# its own, beside the nearest register leaf and driven from the same net.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $sram_clock_pins {
+  lassign $entry pin old_net
+  lassign [center [$pin getBBox]] x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst net
+    lassign [center [$inst getBBox]] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  lassign $best inst net
+  set parent [[$inst findITerm A] getNet]
+  set sram [[$pin getInst] getName]
+  $pin connect $parent
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$parent getName]] \
+    -load_pins [get_pins $sram/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_sram_[regsub -all {[^A-Za-z0-9]} $sram _] \
+    -net_name clknet_sram_[regsub -all {[^A-Za-z0-9]} $sram _]
+  puts [format "cts: %s/clk on its own buffer from %s, beside %s (%.1f um)" $sram [$parent getName] \
+    [$inst getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $flow_build/4_1_cts.odb
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,72 @@
+# ==============================================================================
+# macros.tcl : SRAMs along the south edge, west to east
+# ==============================================================================
+
+set stage_input 2_2_pins.odb
+source $::env(PROJECT_ROOT)/flow/load.tcl
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+
+# ------------------------------------------------------------------------------
+# Macros by master and name
+# ------------------------------------------------------------------------------
+# West to east: beam 0 buffers A and B, the kernel table, beam 1 buffers A and
+# B. Each entry is the master, a pattern on the instance name and the
+# orientation. Buffer A is mirrored (FN) so that its pins, on the west edge of
+# the N view, face buffer B across the channel.
+set order {
+  {fakeram_256x64  {^u_back0.*buffer_a} FN}
+  {fakeram_256x64  {^u_back0.*buffer_b} N}
+  {fakeram7_128x64 {^u_kernel}          N}
+  {fakeram_256x64  {^u_back1.*buffer_a} FN}
+  {fakeram_256x64  {^u_back1.*buffer_b} N}
+}
+
+set macros {}
+foreach entry $order {
+  lassign $entry master_name pattern orient
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "macros: [llength $found] instances of $master_name match {$pattern}" }
+  lappend macros [list [lindex $found 0] $orient]
+}
+set block_count 0
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { incr block_count } }
+if {$block_count != [llength $macros]} { error "macros: $block_count macros in the netlist, [llength $macros] placed" }
+
+# ------------------------------------------------------------------------------
+# Positions
+# ------------------------------------------------------------------------------
+# Buffer pairs face each other across a 14 um channel. The kernel table sits
+# between the pairs, 10 um from each, so that the rows between macros, 6 um
+# wide after the halos, always hold a pair of the 5.4 um M5 straps. The rest
+# of the width, at the east end, is left to the ring and its pins.
+set channel      14.0
+set gap          10.0
+set site_width   0.054
+set macro_widths 0.0
+foreach item $macros { set macro_widths [expr {$macro_widths + [[[lindex $item 0] getMaster] getWidth] / double($dbu)}] }
+set core_width   [expr {$core_ux - $core_lx}]
+set east_reserve [expr {$core_width - $macro_widths - 2 * $channel - 2 * $gap}]
+if {$east_reserve < 15.0} { error "macros: the core is [format %.1f $core_width] um wide, too narrow for the macro row" }
+set spacing [list $channel $gap $gap $channel]
+
+set x $core_lx
+foreach item $macros space [concat $spacing 0] {
+  lassign $item inst orient
+  set name  [$inst getName]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set x     [expr {$core_lx + round(($x - $core_lx) / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $x $core_ly] -orientation [expr {$orient eq "FN" ? "MY" : "R0"}]
+  puts [format "macros: %-40s %-16s %s at %.3f %.3f" $name [[$inst getMaster] getName] $orient $x $core_ly]
+  set x [expr {$x + $width + $space}]
+}
+
+write_db $flow_build/2_3_macros.odb

@@ -1,0 +1,6 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,notes
+r01,uncommitted,pdn,,,,,,4689.7,34363,first synthesis 7785.6 um2 with SRAMs; PSM-0069 on rows between macros; kernel gaps set to 10 um
+r02,uncommitted,scan,,,,,,,34436,125 falling-edge ring flops mapped to DFFLQx4 without a scan twin; DFFLQx4 barred and swapped to SDFL
+r03,540bba6,3_3_detail_place,77.9,0.0,-14.6,0.78 gpl,,5088.8,33492,first placement; ideal clocks; loops +105.2/+112.4 SS and +444.2/+435.8 FF; scan_en unbuffered (50 ns slew)
+r04,540bba6,3_3_detail_place,77.3,0.0,-14.6,0 grt,,5163.7,33789,scan_en released for repair and given 0 ps in func; 148 SE buffers and 141 port buffers; GRT usage 11.9%
+r05,540bba6,3_3_detail_place,16.9,0.0,-14.6,,,5203.2,34455,flow-only set_max_fanout 24 before repair_design; 822 buffers on 162 nets; scan_en tree no shallower; rejected
