@@ -34,14 +34,14 @@ step model_check        make model-check
 step cases_current      scripts/cases_current.sh
 
 # Function
-step signoff_function   signoff_step signoff/kindula_ddc.toml --only lock,design,bench,mutants
+step signoff_function   signoff_step signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants -j 8
 step four_state         make xcheck
 
 # Flow through global placement
 step flow_ci            make ci-flow
-step floorplan_targets  make check-floorplan
-step floorplan_fault    make check-floorplan-fault
-step signoff_early      signoff_step signoff/kindula_ddc.toml --early build/flow/3_3_place_gp.odb
+step flow_ci_faults     make ci-flow-fails
+step floorplan_faults   make check-floorplan-fails
+step signoff_early      signoff_step signoff/kindula_ddc.toml --early build/flow/3_1_global_place.odb -j 8
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
