@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/kindula_ddc.toml
 PYTHON         ?= python3
 
-.PHONY: all cases model-check xcheck bench ci signoff clean picture
+.PHONY: all cases model-check xcheck bench ci signoff clean readme-picture
 
 all: place
 
@@ -43,7 +43,7 @@ include flow/flow.mk
 # ----------------------------------------------------------------------------
 PICTURE_DB ?= build/flow/3_3_detail_place.odb
 
-picture:
+readme-picture:
 	@mkdir -p build/picture
 	LAYOUT_DB=$(PICTURE_DB) LAYOUT_LIST=build/picture/cells.txt openroad -exit -no_init scripts/layout_picture.tcl > build/picture/list.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd cells=build/picture/cells.txt -rd picture=doc/images/placed.png

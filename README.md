@@ -11,7 +11,7 @@ its own clock. The ASIC carries four instances.
 
 ![Placed block](doc/images/placed.png)
 
-The picture shows the placed design of run r04 (`make picture`): the five
+The picture shows the placed design of run r04 (`make readme-picture`): the five
 SRAMs on the south edge in dark grey, beam 0 in blue, beam 1 in green (front
 end darker, back end lighter), the ring in purple, the settings in brown,
 the kernel table in orange and the merge in red. Logic cells that flat
