@@ -51,6 +51,96 @@ final: $(FLOW_BUILD)/6_final.gds
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb flow/final.tcl
 	$(call backend_stage,flow/final.tcl,,6_final)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stream.py
-	$(PYTHON_EXE) flow/stream.py $(FLOW_BUILD)/6_final.def $@ > $(FLOW_BUILD)/logs/6_stream.log 2>&1 \
-	  || { tail -n 30 $(FLOW_BUILD)/logs/6_stream.log; exit 1; }
+# KLayout reads a .lyt's LEF paths from the DEF's folder, so the technology
+# file is made for that folder. Streamed from elsewhere, the GDS would lose its
+# vias with only a warning. The SRAMs have no layout and stay empty.
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+STREAM_GDS    := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(STREAM_LEFS) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=kindula_ddc \
+	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_stream.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/6_stream.log; rm -f $@; exit 1; }
+	@! grep -E "ERROR|WARN.*(via|VIA)" $(FLOW_BUILD)/logs/6_stream.log || { echo "$@: stream errors"; rm -f $@; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each corner's timing model is written in a session of its own.
+FINAL_SPEF   := $(FLOW_BUILD)/6_final.spef
+VIEW_RUN      = FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) HANDOFF=$(HANDOFF) \
+                CORNER_DB=$(FLOW_BUILD)/6_final.odb CORNER_SPEF=$(FINAL_SPEF)
+
+handoff: lef lib netlist spef sdc $(HANDOFF)/kindula_ddc.gds
+
+lef: $(HANDOFF)/kindula_ddc.lef
+lib: $(HANDOFF)/kindula_ddc_SS.lib $(HANDOFF)/kindula_ddc_FF.lib
+netlist: $(HANDOFF)/kindula_ddc.v
+spef: $(HANDOFF)/kindula_ddc.spef
+sdc: $(HANDOFF)/kindula_ddc.sdc
+
+$(HANDOFF)/kindula_ddc.lef: $(FLOW_BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(HANDOFF)
+	$(VIEW_RUN) VIEW=lef CORNER=slow $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl \
+	  > $(FLOW_BUILD)/logs/view_lef.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/view_lef.log; exit 1; }
+
+$(HANDOFF)/kindula_ddc_SS.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
+	@mkdir -p $(HANDOFF)
+	$(VIEW_RUN) VIEW=lib CORNER=slow $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl \
+	  > $(FLOW_BUILD)/logs/view_lib_SS.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/view_lib_SS.log; exit 1; }
+
+$(HANDOFF)/kindula_ddc_FF.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
+	@mkdir -p $(HANDOFF)
+	$(VIEW_RUN) VIEW=lib CORNER=fast $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl \
+	  > $(FLOW_BUILD)/logs/view_lib_FF.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/view_lib_FF.log; exit 1; }
+
+$(HANDOFF)/kindula_ddc.sdc: $(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
+	@mkdir -p $(HANDOFF)
+	$(VIEW_RUN) VIEW=sdc CORNER=slow $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl \
+	  > $(FLOW_BUILD)/logs/view_sdc.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/view_sdc.log; exit 1; }
+
+$(HANDOFF)/kindula_ddc.v: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/6_final.v $@
+
+$(HANDOFF)/kindula_ddc.spef: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL_SPEF) $@
+
+$(HANDOFF)/kindula_ddc.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Own reports
+# ------------------------------------------------------------------------------
+# Clock trees at each corner and mode, and the loop groups at SS and FF, on
+# the final layout with its extracted parasitics.
+REPORT_DB     ?= $(FLOW_BUILD)/6_final.odb
+REPORT_SPEF   ?= $(FINAL_SPEF)
+REPORT_RUN     = FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) CORNER_DB=$(REPORT_DB) CORNER_SPEF=$(REPORT_SPEF)
+
+clock-report: $(REPORT_DB)
+	@for mode in func shift; do for corner in slow typical fast; do \
+	  $(REPORT_RUN) MODE=$$mode CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) \
+	    scripts/clock_report.tcl > $(FLOW_BUILD)/logs/clock_$${mode}_$$corner.log 2>&1 \
+	    || { grep -E "^clock_report|Error" $(FLOW_BUILD)/logs/clock_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^clock_report:" $(FLOW_BUILD)/logs/clock_$${mode}_$$corner.log; \
+	done; done
+
+loop-report: $(REPORT_DB)
+	@for corner in slow fast; do \
+	  $(REPORT_RUN) CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) \
+	    scripts/loop_report.tcl > $(FLOW_BUILD)/logs/loop_$$corner.log 2>&1 \
+	    || { grep -E "^loop_report|Error" $(FLOW_BUILD)/logs/loop_$$corner.log; exit 1; }; \
+	  grep "^loop_report:" $(FLOW_BUILD)/logs/loop_$$corner.log; \
+	done

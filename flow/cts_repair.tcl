@@ -42,6 +42,8 @@ check_placement -verbose
 global_connect
 write_db $flow_build/4_2_cts_repair.odb
 
+# The figures are those of the functional mode, with the enable held.
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast

@@ -5,7 +5,6 @@
 FLOW_BUILD     ?= build/flow
 FLOW_CORES     ?= 8
 OPENROAD       ?= openroad
-PYTHON_EXE     ?= python3
 ORFS_WORK      := $(abspath $(FLOW_BUILD))/orfs
 ORFS_RESULTS   := $(ORFS_WORK)/results/asap7/kindula_ddc/base
 FLOW_RTL       := $(wildcard $(if $(RTL_FILES),$(RTL_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)))
@@ -35,7 +34,7 @@ define run_stage
 	$(call unmatched_constraints,$(FLOW_BUILD)/logs/$(1).log)
 endef
 
-.PHONY: FORCE synth floorplan place congestion picture ci-flow ci-flow-fails check-floorplan check-floorplan-fails clean-flow
+.PHONY: FORCE synth floorplan place congestion ci-flow ci-flow-fails check-floorplan check-floorplan-fails clean-flow
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -96,11 +95,6 @@ $(FLOW_BUILD)/3_3_detail_place.odb: $(FLOW_BUILD)/3_2_repair.odb flow/detail_pla
 congestion: $(FLOW_BUILD)/3_3_detail_place.odb
 	$(call run_stage,3_4_congestion,congestion)
 	@grep -E "GRT-0096|Total|overflow" $(FLOW_BUILD)/logs/3_4_congestion.log | tail -n 12
-
-# Placement picture, cells coloured by unit.
-picture: $(FLOW_BUILD)/3_3_detail_place.odb flow/picture.tcl flow/picture.py
-	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
-	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/reports/3_3_outlines.txt $(FLOW_BUILD)/reports/3_3_placement.png
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -41,6 +41,8 @@ global_connect
 
 write_db $flow_build/5_1_global_route.odb
 
+# The figures are those of the functional mode, with the enable held.
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast

@@ -47,7 +47,8 @@ if {$block_count != [llength $macros]} { error "macros: $block_count macros in t
 # Buffer pairs face each other across a 14 um channel. The kernel table sits
 # between the pairs, 10 um from each, so that the rows between macros, 6 um
 # wide after the halos, always hold a pair of the 5.4 um M5 straps. The rest
-# of the width, at the east end, is left to the ring and its pins.
+# of the width, at the east end, is left to the ring and its pins, and must
+# hold such rows too.
 set channel      14.0
 set gap          10.0
 set site_width   0.054
@@ -55,7 +56,7 @@ set macro_widths 0.0
 foreach item $macros { set macro_widths [expr {$macro_widths + [[[lindex $item 0] getMaster] getWidth] / double($dbu)}] }
 set core_width   [expr {$core_ux - $core_lx}]
 set east_reserve [expr {$core_width - $macro_widths - 2 * $channel - 2 * $gap}]
-if {$east_reserve < 15.0} { error "macros: the core is [format %.1f $core_width] um wide, too narrow for the macro row" }
+if {$east_reserve < 8.0} { error "macros: the core is [format %.1f $core_width] um wide, too narrow for the macro row" }
 set spacing [list $channel $gap $gap $channel]
 
 set x $core_lx

@@ -4,3 +4,4 @@ r02,uncommitted,scan,,,,,,,34436,125 falling-edge ring flops mapped to DFFLQx4 w
 r03,540bba6,3_3_detail_place,77.9,0.0,-14.6,0.78 gpl,,5088.8,33492,first placement; ideal clocks; loops +105.2/+112.4 SS and +444.2/+435.8 FF; scan_en unbuffered (50 ns slew)
 r04,540bba6,3_3_detail_place,77.3,0.0,-14.6,0 grt,,5163.7,33789,scan_en released for repair and given 0 ps in func; 148 SE buffers and 141 port buffers; GRT usage 11.9%
 r05,540bba6,3_3_detail_place,16.9,0.0,-14.6,,,5203.2,34455,flow-only set_max_fanout 24 before repair_design; 822 buffers on 162 nets; scan_en tree no shallower; rejected
+r06,540bba6,scratch clock tree,53.4,0.0,5.0,,,,,stock tree on r04 in a scratch session; hold -44.9 before repair; 2256 hold buffers on 640 endpoints mostly SRAM inputs; not part of the flow
