@@ -34,7 +34,7 @@ define run_stage
 	$(call unmatched_constraints,$(FLOW_BUILD)/logs/$(1).log)
 endef
 
-.PHONY: FORCE synth floorplan place congestion ci-flow ci-flow-fails check-floorplan check-floorplan-fails clean-flow
+.PHONY: FORCE synth floorplan place congestion ci-flow ci-flow-fails check-floorplan check-floorplan-fails check-chains-fails clean-flow
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -154,6 +154,23 @@ check-floorplan-fails: $(FLOW_BUILD)/3_1_global_place.odb
 	    echo "check_floorplan passed the fault $$fault"; exit 1; \
 	  fi; \
 	  echo "fault $$fault: $$(grep -m1 '^FAIL' $(FLOW_BUILD)/faults/$$fault.log)"; \
+	done
+
+# The chain check must reject a broken chain and one that crosses clocks, in
+# a scratch copy of the stitched database.
+CHAIN_FAULTS := chain_break chain_cross
+
+check-chains-fails: $(FLOW_BUILD)/3_4_scan_stitch.odb
+	@mkdir -p $(FLOW_BUILD)/faults
+	@for fault in $(CHAIN_FAULTS); do \
+	  CHECK_DB=$(FLOW_BUILD)/3_4_scan_stitch.odb CHECK_FAULT=$$fault FAULT_DB=$(FLOW_BUILD)/faults/$$fault.odb \
+	    $(OPENROAD) -exit -no_init tests/cases/floorplan_faults.tcl > $(FLOW_BUILD)/faults/$$fault.log 2>&1 \
+	    || { echo "fault $$fault could not be made"; exit 1; }; \
+	  if FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) CHECK_DB=$(FLOW_BUILD)/faults/$$fault.odb \
+	     $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl >> $(FLOW_BUILD)/faults/$$fault.log 2>&1; then \
+	    echo "check_floorplan passed the fault $$fault"; exit 1; \
+	  fi; \
+	  echo "fault $$fault: $$(grep -m1 '^FAIL' $(FLOW_BUILD)/faults/$$fault.log | cut -c1-160)"; \
 	done
 
 clean-flow:

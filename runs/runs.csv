@@ -5,3 +5,4 @@ r03,540bba6,3_3_detail_place,77.9,0.0,-14.6,0.78 gpl,,5088.8,33492,first placeme
 r04,540bba6,3_3_detail_place,77.3,0.0,-14.6,0 grt,,5163.7,33789,scan_en released for repair and given 0 ps in func; 148 SE buffers and 141 port buffers; GRT usage 11.9%
 r05,540bba6,3_3_detail_place,16.9,0.0,-14.6,,,5203.2,34455,flow-only set_max_fanout 24 before repair_design; 822 buffers on 162 nets; scan_en tree no shallower; rejected
 r06,540bba6,scratch clock tree,53.4,0.0,5.0,,,,,stock tree on r04 in a scratch session; hold -44.9 before repair; 2256 hold buffers on 640 endpoints mostly SRAM inputs; not part of the flow
+r07,540bba6,3_3_detail_place,77.3,0.0,-14.6,0 grt,,5163.7,33789,clean rebuild equal to r04; floorplan check traces SE through buffers; chain check passes the stitched database and rejects two chain faults

@@ -274,23 +274,45 @@ verdict slvt_share [expr {$share <= 32.0}] [format "%d of %d cells SLVT, %.1f%%"
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-# Every flop is a scan flop whose SE is on scan_en. Once the chains are
-# stitched, eight run from scan_in to scan_out: 0 to 6 on clk, 7 on ring_clk.
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Every flop is a scan flop, and every flop and clock gate has its SE on
+# scan_en, through the buffers that repair adds. Once the chains are
+# stitched, eight run from scan_in to scan_out: 0 to 6 on clk, 7 on ring_clk,
+# none ending on a synchronizer's first stage.
+proc buffered_port {net} {
+  upvar #0 port_of_net port_of_net
+  set start $net
+  if {[info exists port_of_net($start)]} { return $port_of_net($start) }
+  set port ""
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { set port [[lindex $bterms 0] getName]; break }
+    set driver ""
+    foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set port_of_net($start) $port
+  return $port
+}
+
 set flops {}
+set gates {}
 set plain {}
 set loose {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[regexp {^SDF(H|L)} $name]} {
     lappend flops $inst
-    if {[[$inst findITerm SE] getNet] ne $scan_enable || [[$inst findITerm SI] getNet] eq "NULL"} { lappend loose [$inst getName] }
+    if {[buffered_port [[$inst findITerm SE] getNet]] ne "scan_en" || [[$inst findITerm SI] getNet] eq "NULL"} { lappend loose [$inst getName] }
+  } elseif {[regexp {^ICG} $name]} {
+    lappend gates $inst
+    if {[buffered_port [[$inst findITerm SE] getNet]] ne "scan_en"} { lappend loose [$inst getName] }
   } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
     lappend plain [$inst getName]
   }
 }
 verdict scan_flops [expr {[llength $flops] && ![llength $plain] && ![llength $loose]}] \
-  "[llength $flops] scan flops; plain [llength $plain] [lrange $plain 0 2]; SE or SI loose [llength $loose] [lrange $loose 0 2]"
+  "[llength $flops] scan flops, [llength $gates] clock gates; plain [llength $plain] [lrange $plain 0 2]; SE off scan_en or SI open [llength $loose] [lrange $loose 0 2]"
 
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -306,6 +328,23 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Each SI pin and each scan_out port is traced back, through buffers and
+# inverters, to the flop or scan_in port that feeds it. The chains are then
+# walked forward from scan_in, and a source with two successors is a branch.
+proc scan_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+    set driver ""
+    foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} { return [$inst getName] }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 set stitched 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -314,37 +353,35 @@ for {set chain 0} {$chain < 8} {incr chain} {
 if {!$stitched} {
   puts "info  scan_chains        not stitched yet: no scan_in port drives a cell"
 } else {
+  set successors [dict create]
+  set clock_of [dict create]
+  foreach flop $flops {
+    dict lappend successors [scan_source [[$flop findITerm SI] getNet]] [$flop getName]
+    dict set clock_of [$flop getName] [clock_source [$flop findITerm CLK]]
+  }
   set on_chain [dict create]
   set detail {}
   set ok 1
   for {set chain 0} {$chain < 8} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set tail [scan_source [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    set node "scan_in\[$chain\]"
     set length 0
     set clocks {}
-    set end ""
-    while {$net ne "NULL" && $length <= [llength $flops]} {
-      set next "NULL"
-      foreach sink [$net getITerms] {
-        if {[$sink isOutputSignal]} continue
-        set inst [$sink getInst]
-        set pin [[$sink getMTerm] getName]
-        if {[string match SDF* [[$inst getMaster] getName]] && $pin eq "SI"} {
-          dict incr on_chain [$inst getName]
-          lappend clocks [clock_source [$inst findITerm CLK]]
-          incr length
-          set next [[$inst findITerm QN] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          foreach out [$inst getITerms] { if {[$out isOutputSignal]} { set next [$out getNet] } }
-        }
-      }
-      foreach bterm [$net getBTerms] { if {[string match scan_out* [$bterm getName]]} { set end [$bterm getName] } }
-      if {$end ne ""} break
-      set net $next
+    while {$node ne $tail && [dict exists $successors $node] && $length <= [llength $flops]} {
+      set next [dict get $successors $node]
+      if {[llength $next] != 1} { set ok 0; lappend detail "branch at $node"; break }
+      set node [lindex $next 0]
+      dict incr on_chain $node
+      lappend clocks [dict get $clock_of $node]
+      incr length
     }
     set want [expr {$chain < 7 ? "clk" : "ring_clk"}]
     set domains [lsort -unique $clocks]
-    if {$end ne "scan_out\[$chain\]" || $domains ne [list $want]} { set ok 0 }
-    lappend detail "$chain:$length $domains"
+    if {$node ne $tail || $domains ne [list $want]} { set ok 0 }
+    # The synchronizers' first stages are named stage1_q. A chain that ended
+    # there would feed scan_out from a possibly metastable flop.
+    if {[string match {*.stage1_q*} $tail]} { set ok 0; lappend detail "$chain ends on a synchronizer's first stage" }
+    lappend detail "$chain:$length [join $domains /][expr {$node eq $tail ? "" : " (open at $node)"}]"
   }
   set twice 0
   dict for {name count} $on_chain { if {$count > 1} { incr twice } }

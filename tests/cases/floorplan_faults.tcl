@@ -104,6 +104,32 @@ switch $fault {
       }
     }
   }
+  chain_break {
+    # a stitched flop whose SI is tied back to its own QN
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      set scan_in [$inst findITerm SI]
+      $scan_in disconnect
+      $scan_in connect [[$inst findITerm QN] getNet]
+      break
+    }
+  }
+  chain_cross {
+    # a core flop and a ring flop that trade their SI nets
+    set core_flop ""
+    set ring_flop ""
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      if {$ring_flop eq "" && [string match u_ring.* [$inst getName]]} { set ring_flop $inst }
+      if {$core_flop eq "" && [string match u_front0.* [$inst getName]]} { set core_flop $inst }
+    }
+    set core_net [[$core_flop findITerm SI] getNet]
+    set ring_net [[$ring_flop findITerm SI] getNet]
+    [$core_flop findITerm SI] disconnect
+    [$ring_flop findITerm SI] disconnect
+    [$core_flop findITerm SI] connect $ring_net
+    [$ring_flop findITerm SI] connect $core_net
+  }
   plain_flop {
     # a plain flop added beside the scan flops
     odb::dbInst_create $block [$db findMaster DFFHQNx1_ASAP7_75t_L] fault_plain_flop
