@@ -145,7 +145,7 @@ Kindula-DDC interface specification now gives is listed below.
        ``fifo_overflow`` and discards the rest of the line on both streams.
        The line gives no records, its buffer is released, and the bias
        returns to its value at the start of the line.
-     - bench run errors
+     - bench runs review, errors
    * - S2
      - Captured header 5 comes at cycle 0 and rendered header 5 at cycle 20,
        so captured line 5 is dropped. If rendered header 5 waits for a
@@ -157,8 +157,10 @@ Kindula-DDC interface specification now gives is listed below.
        (rules 4 and 5, section 2.2). After a core reset no line is noted
        and a rendered header waits for the next captured header. Draining
        every rendered line there was not taken, because the rendered stream
-       normally runs ahead.
-     - bench run lag
+       normally runs ahead. A reset that swallows a captured header
+       therefore leaves the streams a line apart until the captured stream
+       idles for a line period, which section 8.1 states.
+     - bench runs review, errors, lag
    * - S3
      - An update enables beam 0 of one instance before its next header. A
        later ring write that changes only another instance shifts this
@@ -169,7 +171,7 @@ Kindula-DDC interface specification now gives is listed below.
        as 0. An update without it leaves that beam's pending and applied
        settings unchanged, and the frame uses 125 of its 128 bits
        (section 5.2).
-     - bench run ring
+     - bench runs review, ring
    * - S4
      - Clearing a captured flag takes at least 512 ring cycles in a ring of
        four instances, about 5,760 core cycles. A line dropped in that time
@@ -179,7 +181,9 @@ Kindula-DDC interface specification now gives is listed below.
      - Status clear resets only the flags returned as 1 and subtracts the
        returned counts, stopping at 0. An event in the same cycle as the
        clear wins (section 5.5).
-     - bench run errors
+     - bench run review (flags). The count subtraction and a same-cycle
+       event are not reached, because the reference model cannot place
+       dropped counts or the clear's cycle exactly.
 
 3. Results
 ==========

@@ -46,10 +46,22 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_rout
 # ------------------------------------------------------------------------------
 # Final database, DEF, netlist and GDS
 # ------------------------------------------------------------------------------
+# With ECO=1 the final views are written from the ECO database.
+ECO          ?= 0
+FINAL_INPUT  := $(if $(filter 1,$(ECO)),5_3_eco.odb,5_2_route.odb)
+
 final: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb flow/final.tcl
-	$(call backend_stage,flow/final.tcl,,6_final)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT) flow/final.tcl
+	$(call backend_stage,flow/final.tcl,FINAL_INPUT=$(FINAL_INPUT),6_final)
+
+# ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+eco: $(FLOW_BUILD)/5_3_eco.odb
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl constraints/func.sdc
+	$(call backend_stage,flow/eco.tcl,,5_3_eco)
 
 # KLayout reads a .lyt's LEF paths from the DEF's folder, so the technology
 # file is made for that folder. Streamed from elsewhere, the GDS would lose its
@@ -144,3 +156,14 @@ loop-report: $(REPORT_DB)
 	    || { grep -E "^loop_report|Error" $(FLOW_BUILD)/logs/loop_$$corner.log; exit 1; }; \
 	  grep "^loop_report:" $(FLOW_BUILD)/logs/loop_$$corner.log; \
 	done
+
+# The clock report must fail on a clock-path slew limit that the tree misses.
+clock-report-fails: $(REPORT_DB)
+	@mkdir -p $(FLOW_BUILD)/faults
+	cat constraints/func.sdc tests/cases/clock_slew_limit.tcl > $(FLOW_BUILD)/faults/clock_slew_limit.sdc
+	@if $(REPORT_RUN) MODE=func CORNER=slow MODE_SDC=$(FLOW_BUILD)/faults/clock_slew_limit.sdc \
+	    $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) scripts/clock_report.tcl \
+	    > $(FLOW_BUILD)/faults/clock_slew_limit.log 2>&1; then \
+	  echo "clock_report passed the fault clock_slew_limit"; exit 1; \
+	fi
+	@echo "fault clock_slew_limit: $$(grep -m1 'clock_report: [0-9]' $(FLOW_BUILD)/faults/clock_slew_limit.log)"

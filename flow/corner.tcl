@@ -45,9 +45,15 @@ proc read_corner_parasitics {} {
 # ------------------------------------------------------------------------------
 # The parasitics come first, so that the port delays of the SDC count from the
 # mean clock arrival on the built tree.
+# MODE_SDC may name another file for the mode, as the fault cases do.
+proc mode_sdc {mode} {
+  if {[info exists ::env(MODE_SDC)] && $::env(MODE_SDC) ne ""} { return $::env(MODE_SDC) }
+  return $::env(PROJECT_ROOT)/constraints/$mode.sdc
+}
+
 proc read_mode {mode} {
   read_corner_parasitics
   set ::clock_tree_built 1
-  read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+  read_sdc [mode_sdc $mode]
   set_propagated_clock [all_clocks]
 }

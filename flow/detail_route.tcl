@@ -11,10 +11,9 @@ if {![grt::have_routes]} {
   error "detail_route: $stage_input holds no global route"
 }
 
-# Signals stay on M2 to M7. M8 and M9 carry only the supply mesh.
+# The flow's routing layers keep signals on M2 to M7. M8 and M9 carry only
+# the supply mesh.
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $flow_build/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
