@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/kindula_ddc.toml
 PYTHON         ?= python3
 
-.PHONY: all cases model-check xcheck bench ci signoff clean readme-picture
+.PHONY: all cases model-check xcheck bench ci signoff check-final clean readme-picture
 
 all: place
 
@@ -31,12 +31,24 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # ----------------------------------------------------------------------------
+# Full sign-off, from the routed layout and its views
+# ----------------------------------------------------------------------------
+# The floorplan, Vt, pin and layer targets held on the final layout.
+check-final: build/flow/6_final.odb
+	FLOW_BUILD=build/flow PROJECT_ROOT=$(CURDIR) CHECK_DB=build/flow/6_final.odb \
+	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+signoff: final handoff
+	scripts/signoff.sh
+
+# ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
 ci:
 	scripts/ci.sh
 
 include flow/flow.mk
+include flow/backend.mk
 
 # ----------------------------------------------------------------------------
 # Layout picture of the README

@@ -9,7 +9,7 @@ set -e
 : "${FLOW_HOME:?FLOW_HOME must name the ORFS flow folder}"
 root=$(cd "$(dirname "$0")/../.." && pwd)
 database=${SCAN_DB:-$root/build/flow/3_4_scan_stitch.odb}
-chains=${database%.odb}.chains
+chains=${SCAN_CHAINS:-${database%.odb}.chains}
 fault=""
 if [ "$1" = "--fault" ]; then
   fault=$2

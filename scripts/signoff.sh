@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : sign-off command and the project's own checks
+# ============================================================================
+# Runs every check even after a failure, and fails unless the sign-off verdict
+# is PASS or OPEN (every miss listed in signoff/pending) and every own check
+# passes.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_logs
+failed=0
+
+own() {
+    local name=$1
+    shift
+    if "$@" > "build/signoff_logs/$name.log" 2>&1; then
+        echo "PASS $name"
+    else
+        echo "FAIL $name"
+        tail -n 20 "build/signoff_logs/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# Sign-off command
+signoff run signoff/kindula_ddc.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-} | tee build/signoff_logs/signoff.log
+verdict=$(tail -n 1 build/signoff_logs/signoff.log)
+case "$verdict" in
+    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+    *) failed=$((failed + 1)) ;;
+esac
+
+# Own checks on the final layout
+own scan_shift          env SCAN_DB=$PWD/build/flow/6_final.odb SCAN_CHAINS=$PWD/build/flow/3_4_scan_stitch.chains tb/scan/run.sh
+own four_state          make xcheck
+own clock_trees         make clock-report
+own clock_report_fault  make clock-report-fails
+own loop_groups         make loop-report
+own final_targets       make check-final
+
+echo "own checks failed: $failed"
+[ "$failed" -eq 0 ]
