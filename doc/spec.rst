@@ -241,8 +241,8 @@ The outline is a 3:2 rectangle at 54% starting utilization. The flow counts
 it on the synthesized netlist, macros included, before scan insertion, and
 rounds the core to whole rows of 0.27 um and sites of 0.054 um. The die adds
 a margin of 2.16 um (8 rows) on every side. The planned figures below give
-the core outline. First synthesis fixes it, and it joins the specification's
-limits at RTL freeze.
+the core outline. First synthesis fixed it at a core of 147.852 x 98.550 um
+and a die of 152.172 x 102.870 um (runs r03 and r07).
 
 ==================================  =================
 quantity                            planned value
@@ -529,5 +529,8 @@ Every figure in this document is planned, or derived from the requirements
 and the ASAP7 views, and the figures that rest on the SRAM views are
 estimates. None is measured yet. The cell area, and with it the outline of
 section 7.1, is fixed by the first synthesis. Measured figures are recorded
-by the flow's runs in runs/ and summarized in the README. RTL freeze has not
-been declared, so the outline is not yet among the specification's limits.
+by the flow's runs in runs/ and summarized in the README.
+
+RTL freeze is declared at commit 540bba6, whose RTL every flow run from r03
+on was built from. From then on an RTL change needs a reason from a report,
+a review or a failing test.
