@@ -1,5 +1,5 @@
 # ==============================================================================
-# backend.mk : clock tree, routing, final views and hand-off of kindula_ddc
+# backend.mk : clock tree, routing, final views and hand-off
 # ==============================================================================
 
 BACKEND_THREADS ?= 6
@@ -58,10 +58,14 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT) flow/final.tcl
 # ------------------------------------------------------------------------------
 # ECO on the routed database
 # ------------------------------------------------------------------------------
+# The nets of the one routing marker that sign-off found on the routed
+# database of r12 are routed again.
+ECO_NETS     ?= _12506_ _12513_
+
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl constraints/func.sdc
-	$(call backend_stage,flow/eco.tcl,,5_3_eco)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl
+	$(call backend_stage,flow/eco.tcl,ECO_NETS="$(ECO_NETS)",5_3_eco)
 
 # KLayout reads a .lyt's LEF paths from the DEF's folder, so the technology
 # file is made for that folder. Streamed from elsewhere, the GDS would lose its

@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts.tcl : scan net repair and clock trees of clk and ring_clk
+# cts.tcl : scan net repair and the two clock trees
 # ==============================================================================
 
 set stage_input 3_4_scan_stitch.odb
@@ -17,6 +17,15 @@ set block [ord::get_db_block]
 # Stitching joined each QN to the next SI by placement. The enable is released
 # as in the placement repair, so that the chains are timed in this session.
 unset_case_analysis [get_ports scan_en]
+
+# The scan inputs had no load before stitching, so the placement repair gave
+# them no port buffer. Each gets one now.
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name scan_in_buffer$chain
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement

@@ -33,6 +33,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
+# Gate cloning and hold buffers load nets that were repaired before them. The
+# scan_en tree then lay 10% over the slew limit once extracted, so the margin
+# is wider here.
+repair_design -slew_margin 20 -cap_margin 20
+
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

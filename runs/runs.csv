@@ -6,3 +6,6 @@ r04,540bba6,3_3_detail_place,77.3,0.0,-14.6,0 grt,,5163.7,33789,scan_en released
 r05,540bba6,3_3_detail_place,16.9,0.0,-14.6,,,5203.2,34455,flow-only set_max_fanout 24 before repair_design; 822 buffers on 162 nets; scan_en tree no shallower; rejected
 r06,540bba6,scratch clock tree,53.4,0.0,5.0,,,,,stock tree on r04 in a scratch session; hold -44.9 before repair; 2256 hold buffers on 640 endpoints mostly SRAM inputs; not part of the flow
 r07,540bba6,3_3_detail_place,77.3,0.0,-14.6,0 grt,,5163.7,33789,clean rebuild equal to r04; floorplan check traces SE through buffers; chain check passes the stitched database and rejects two chain faults
+r10,uncommitted,4_2_cts_repair,27.8,0.0,11.0,,,5656.5,37880,scan stitched on 3_3; BUFx12 trees with M5 wire model; SRAM clocks on own leaf buffers; clk skew 31.9 ps TT 39.8 SS; 741 hold buffers
+r11,uncommitted,6_final,50.2,0.0,5.9,0 grt,0,5663.6,37929,routed clean; signoff 25 pass; fails slew on scan_en net (353 ps FF); 3 scan_in without port buffer; scan port budget in func; IR 3.19/4.01%
+r12,uncommitted,6_final,51.0,0.0,8.1,0 grt,1,5664.3,37938,scan_in port buffers; second slew repair at 20% margin; bumps in four offset rows (IR 2.44%); signoff 27 pass; one Corner_Spacing marker on M3

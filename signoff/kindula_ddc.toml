@@ -1,8 +1,9 @@
 # ============================================================================
 # kindula_ddc.toml : sign-off configuration of the flat block
 # ============================================================================
-include = "signoff/kindula_ddc.limits.toml"
-design  = "design.json"
+include  = "signoff/kindula_ddc.limits.toml"
+design   = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -44,6 +45,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ----------------------------------------------------------------------------
+# The scan ports carry nothing in func. The SDC gives them the defect
+# stream's budget so that the stitched paths stay timed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
@@ -118,26 +130,31 @@ reason = "bits 9:0 of every defect and overflow record are zero by the record fo
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Supply bumps of 16 um on a staggered array, each rail's bumps 43.2 um apart
-# along a row and 50 um between rows, centred on that rail's M9 straps. Each
-# bump feeds its strap at five points under the pad. The macros' power is
-# the specification's.
+# Supply bumps of 16 um in rows 25 um apart, each centred on an M9 strap of
+# its rail. Along a row the rails alternate 32.4 um apart, and the rows are
+# offset, so each rail's bumps stand about 50 um apart. Each bump feeds its
+# strap at five points under the pad. The macros' power is the
+# specification's.
 [power]
 sources.VDD = [
-  ["M9", 36.56, 14.0], ["M9", 36.56, 18.0], ["M9", 36.56, 22.0], ["M9", 36.56, 26.0], ["M9", 36.56, 30.0],
-  ["M9", 79.76, 14.0], ["M9", 79.76, 18.0], ["M9", 79.76, 22.0], ["M9", 79.76, 26.0], ["M9", 79.76, 30.0],
-  ["M9", 122.96, 14.0], ["M9", 122.96, 18.0], ["M9", 122.96, 22.0], ["M9", 122.96, 26.0], ["M9", 122.96, 30.0],
-  ["M9", 36.56, 64.0], ["M9", 36.56, 68.0], ["M9", 36.56, 72.0], ["M9", 36.56, 76.0], ["M9", 36.56, 80.0],
-  ["M9", 79.76, 64.0], ["M9", 79.76, 68.0], ["M9", 79.76, 72.0], ["M9", 79.76, 76.0], ["M9", 79.76, 80.0],
-  ["M9", 122.96, 64.0], ["M9", 122.96, 68.0], ["M9", 122.96, 72.0], ["M9", 122.96, 76.0], ["M9", 122.96, 80.0],
+  ["M9", 14.96, 4.0], ["M9", 14.96, 8.0], ["M9", 14.96, 12.0], ["M9", 14.96, 16.0], ["M9", 14.96, 20.0],
+  ["M9", 79.76, 4.0], ["M9", 79.76, 8.0], ["M9", 79.76, 12.0], ["M9", 79.76, 16.0], ["M9", 79.76, 20.0],
+  ["M9", 144.56, 4.0], ["M9", 144.56, 8.0], ["M9", 144.56, 12.0], ["M9", 144.56, 16.0], ["M9", 144.56, 20.0],
+  ["M9", 58.16, 29.0], ["M9", 58.16, 33.0], ["M9", 58.16, 37.0], ["M9", 58.16, 41.0], ["M9", 58.16, 45.0],
+  ["M9", 122.96, 29.0], ["M9", 122.96, 33.0], ["M9", 122.96, 37.0], ["M9", 122.96, 41.0], ["M9", 122.96, 45.0],
+  ["M9", 14.96, 54.0], ["M9", 14.96, 58.0], ["M9", 14.96, 62.0], ["M9", 14.96, 66.0], ["M9", 14.96, 70.0],
+  ["M9", 79.76, 54.0], ["M9", 79.76, 58.0], ["M9", 79.76, 62.0], ["M9", 79.76, 66.0], ["M9", 79.76, 70.0],
+  ["M9", 144.56, 54.0], ["M9", 144.56, 58.0], ["M9", 144.56, 62.0], ["M9", 144.56, 66.0], ["M9", 144.56, 70.0],
+  ["M9", 58.16, 79.0], ["M9", 58.16, 83.0], ["M9", 58.16, 87.0], ["M9", 58.16, 91.0], ["M9", 58.16, 95.0],
+  ["M9", 122.96, 79.0], ["M9", 122.96, 83.0], ["M9", 122.96, 87.0], ["M9", 122.96, 91.0], ["M9", 122.96, 95.0],
 ]
 sources.VSS = [
-  ["M9", 4.16, 37.0], ["M9", 4.16, 41.0], ["M9", 4.16, 45.0], ["M9", 4.16, 49.0], ["M9", 4.16, 53.0],
-  ["M9", 47.36, 37.0], ["M9", 47.36, 41.0], ["M9", 47.36, 45.0], ["M9", 47.36, 49.0], ["M9", 47.36, 53.0],
-  ["M9", 90.56, 37.0], ["M9", 90.56, 41.0], ["M9", 90.56, 45.0], ["M9", 90.56, 49.0], ["M9", 90.56, 53.0],
-  ["M9", 133.76, 37.0], ["M9", 133.76, 41.0], ["M9", 133.76, 45.0], ["M9", 133.76, 49.0], ["M9", 133.76, 53.0],
-  ["M9", 4.16, 84.0], ["M9", 4.16, 88.0], ["M9", 4.16, 92.0], ["M9", 4.16, 96.0], ["M9", 4.16, 100.0],
-  ["M9", 47.36, 84.0], ["M9", 47.36, 88.0], ["M9", 47.36, 92.0], ["M9", 47.36, 96.0], ["M9", 47.36, 100.0],
-  ["M9", 90.56, 84.0], ["M9", 90.56, 88.0], ["M9", 90.56, 92.0], ["M9", 90.56, 96.0], ["M9", 90.56, 100.0],
-  ["M9", 133.76, 84.0], ["M9", 133.76, 88.0], ["M9", 133.76, 92.0], ["M9", 133.76, 96.0], ["M9", 133.76, 100.0],
+  ["M9", 47.36, 4.0], ["M9", 47.36, 8.0], ["M9", 47.36, 12.0], ["M9", 47.36, 16.0], ["M9", 47.36, 20.0],
+  ["M9", 112.16, 4.0], ["M9", 112.16, 8.0], ["M9", 112.16, 12.0], ["M9", 112.16, 16.0], ["M9", 112.16, 20.0],
+  ["M9", 25.76, 29.0], ["M9", 25.76, 33.0], ["M9", 25.76, 37.0], ["M9", 25.76, 41.0], ["M9", 25.76, 45.0],
+  ["M9", 90.56, 29.0], ["M9", 90.56, 33.0], ["M9", 90.56, 37.0], ["M9", 90.56, 41.0], ["M9", 90.56, 45.0],
+  ["M9", 47.36, 54.0], ["M9", 47.36, 58.0], ["M9", 47.36, 62.0], ["M9", 47.36, 66.0], ["M9", 47.36, 70.0],
+  ["M9", 112.16, 54.0], ["M9", 112.16, 58.0], ["M9", 112.16, 62.0], ["M9", 112.16, 66.0], ["M9", 112.16, 70.0],
+  ["M9", 25.76, 79.0], ["M9", 25.76, 83.0], ["M9", 25.76, 87.0], ["M9", 25.76, 91.0], ["M9", 25.76, 95.0],
+  ["M9", 90.56, 79.0], ["M9", 90.56, 83.0], ["M9", 90.56, 87.0], ["M9", 90.56, 91.0], ["M9", 90.56, 95.0],
 ]
