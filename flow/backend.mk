@@ -19,7 +19,7 @@ define backend_stage
 	$(call unmatched_constraints,$(FLOW_BUILD)/logs/$(3).log)
 endef
 
-.PHONY: cts route final eco handoff lef lib netlist spef sdc clock-report loop-report
+.PHONY: cts route final eco handoff lef lib netlist spef sdc clock-report loop-report clock-report-fails scan-sim-final
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -46,8 +46,8 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_rout
 # ------------------------------------------------------------------------------
 # Final database, DEF, netlist and GDS
 # ------------------------------------------------------------------------------
-# With ECO=1 the final views are written from the ECO database.
-ECO          ?= 0
+# The final views are written from the ECO database; ECO=0 skips it.
+ECO          ?= 1
 FINAL_INPUT  := $(if $(filter 1,$(ECO)),5_3_eco.odb,5_2_route.odb)
 
 final: $(FLOW_BUILD)/6_final.gds
@@ -171,3 +171,10 @@ clock-report-fails: $(REPORT_DB)
 	  echo "clock_report passed the fault clock_slew_limit"; exit 1; \
 	fi
 	@echo "fault clock_slew_limit: $$(grep -m1 'clock_report: [0-9]' $(FLOW_BUILD)/faults/clock_slew_limit.log)"
+
+# Shift simulation of the final netlist. The chain order is fixed at
+# stitching, and later stages only buffer the scan nets, so the stitched
+# chain list serves.
+scan-sim-final: $(FLOW_BUILD)/6_final.odb
+	cp $(SCAN_OUT_DB:.odb=.chains) $(FLOW_BUILD)/6_final.chains
+	SCAN_DB=$(abspath $(FLOW_BUILD)/6_final.odb) tb/scan/run.sh

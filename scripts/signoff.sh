@@ -31,7 +31,7 @@ case "$verdict" in
 esac
 
 # Own checks on the final layout
-own scan_shift          env SCAN_DB=$PWD/build/flow/6_final.odb SCAN_CHAINS=$PWD/build/flow/3_4_scan_stitch.chains tb/scan/run.sh
+own scan_shift          make scan-sim-final
 own four_state          make xcheck
 own clock_trees         make clock-report
 own clock_report_fault  make clock-report-fails
