@@ -9,36 +9,47 @@ as 64-bit AXI4-Stream records. It is one flat ASAP7 block with five SRAM
 macros, aimed at 1.125 GHz at SS with OCV, with a 100 MHz register ring on
 its own clock. The ASIC carries four instances.
 
-![Placed block](doc/images/placed.png)
+![Final layout](doc/images/placed.png)
 
-The picture shows the placed design of run r04 (`make readme-picture`): the five
-SRAMs on the south edge in dark grey, beam 0 in blue, beam 1 in green (front
-end darker, back end lighter), the ring in purple, the settings in brown,
-the kernel table in orange and the merge in red. Logic cells that flat
-synthesis left without a unit's name are light grey.
+The picture shows the final layout of run r13 (`make readme-picture
+PICTURE_DB=build/flow/6_final.odb`): the five SRAMs on the south edge in dark
+grey, beam 0 in blue, beam 1 in green (front end darker, back end lighter),
+the ring in purple, the settings block in brown, the kernel table in orange
+and the record merge in red. Logic cells that flat synthesis left without a
+unit's name, and the clock-tree and repair buffers, are light grey.
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through detailed placement are in place; the clock tree, routing and the
-full sign-off run are open (see "Open items").
+**Status: signed off on run r13.** The full `signoff run
+signoff/kindula_ddc.toml` on the routed layout of r13 gave SIGNOFF PASS with
+29 checks passing and none pending. A rebuild of every result from a clean
+checkout (`make signoff`) is recorded as run r14 in runs/.
 
 ## Targets and results
 
-Each figure names the run that produced it; the runs are listed in
-runs/runs.csv and described in runs/.
+Each figure names the run that produced it. The runs are listed in
+runs/runs.csv and described in runs/. Sign-off figures are the `signoff`
+command's, timed one corner a session on extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS with 5% OCV | 888.88 ps, setup slack >= 0 | +77.3 ps WNS after placement, ideal clocks | r04 |
-| loop path groups at SS | slack > 0 | loop_beam0 +105.2 ps, loop_beam1 +112.6 ps | r04 |
-| loop path groups at FF | slack > 0 | +444.2 ps, +435.8 ps | r04 |
-| hold at FF | slack >= 0 | -14.6 ps before hold repair (ideal clocks) | r04 |
-| throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | bench `workload` |
-| cells | about 48,000 (TAPS 6 to 8) | 34,565 synthesized at TAPS = 8 | r03 |
-| utilization | 54% at the start | 54.06% synthesized, 57.2% placed | r03, r04 |
-| SLVT share | at most 32% of cells | 8.2% | r04 |
-| routing layers | signals M1-M7 | M1-M7 (global route) | r04 |
-| static IR drop | at most 3% per rail | not measured yet | |
-| sign-off | SIGNOFF PASS | not run on a routed layout | |
+| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.0 ps, TNS 0 | r13 |
+| hold at FF (and SS) | slack >= 0 | +8.1 ps at FF, +7.6 ps at SS | r13 |
+| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.4 ps, hold +8.1 ps | r13 |
+| loop_beam0 at SS / FF | slack > 0 | +90.8 / +432.6 ps | r13 |
+| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | r13 |
+| throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | bench run `workload` |
+| size | about 48,000 cells, TAPS 6 to 8 | 34,560 synthesized at TAPS = 8, 37,938 placed | r13 |
+| outline | 3:2 at 54% starting utilization | 147.852 x 98.550 um core, 54.06% synthesized, 61.1% final | r07, r13 |
+| SLVT share | at most 32% of cells | 7.6% | r13 |
+| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check | r13 |
+| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | r13 |
+| static IR drop | at most 3% per rail | 2.44% (17.1 mV) | r13 |
+| clk skew at SS / TT / FF | | 39.8 / 32.4 / 28.6 ps, insertion 218 to 258 ps | r13 |
+| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | r13 |
+| power on the workload (TT) | | 39.8 mW, 29.4 mW of it the SRAMs | r13 |
+
+The SRAMs have typical-only views, so every path through them carries a 10%
+derate and their figures are estimates. The block is flat, so there is no
+hierarchy to time flat.
 
 ## Test command
 
@@ -78,5 +89,27 @@ Icarus Verilog and Python 3.
 
 ## Open items
 
-Every known miss stands in signoff/pending. The block is flat, so there is
-no hierarchy to time flat.
+signoff/pending is empty: no check of the sign-off command fails. The
+following are known weaknesses, found by the runs or by reasoning.
+
+- Hold is the thinnest margin (+7.6 ps). A top that times the block flat
+  should expect a few picoseconds less.
+- The 2.44% static drop is the block's alone. The specification's 3% is
+  shared with the top's own drop, which adds to it.
+- The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) are
+  written by `make handoff` but have not been read back at a top.
+- The placer puts the ring and settings logic in the middle of the west half,
+  not in the south-east corner that the floorplan plan gives, since no region
+  fences are used.
+- The bench compares each beam's records separately, so the merge's
+  interleaving of the two beams and the span lines of overflow records are
+  not checked by it.
+- The count part of a status clear and an event in the same cycle as a clear
+  are not reached by the bench, because the reference model cannot place
+  dropped counts or the clear's cycle exactly.
+- A core reset that swallows a captured header leaves gapless streams a line
+  apart until the captured stream idles for a line period, as the interface
+  specification states in section 8.1.
+- The synthesized size is 34,560 cells at the largest TAPS of 8, against a
+  planned 48,000.
+- The RTL is frozen at commit 540bba6.
