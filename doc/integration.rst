@@ -127,9 +127,12 @@ clocks run at 10 ns in shift. ``scan_en`` is 1 in shift and must be held at
 8. Delivery status
 ==================
 
-None of the hand-off views has been delivered yet. They come from the full
-flow, which is in progress, and they are handed over once they pass
-sign-off from a clean checkout. Until then the pin spans, outline and
-budgets in these notes are the planned figures of the design specification,
-and the measured figures will stand in the run records in runs/ and in the
-README.
+The views are written by ``make handoff`` from the final layout into
+build/handoff: the GDS, an abstract LEF, Liberty timing models at SS and FF
+(each written in a session with that corner alone), the netlist, the SPEF
+and the functional SDC. The layout they come from passed sign-off in run
+r13, and run r14 rebuilds them from a clean checkout. They have not yet
+been read back at a top. The block's own hold margin is +7.6 ps (run r13),
+so a top should time the block flat or keep a few picoseconds of hold
+margin at its boundary, since hold inside a block reads worse in flat
+timing.
