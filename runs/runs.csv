@@ -10,3 +10,4 @@ r10,uncommitted,4_2_cts_repair,27.8,0.0,11.0,,,5656.5,37880,scan stitched on 3_3
 r11,uncommitted,6_final,50.2,0.0,5.9,0 grt,0,5663.6,37929,routed clean; signoff 25 pass; fails slew on scan_en net (353 ps FF); 3 scan_in without port buffer; scan port budget in func; IR 3.19/4.01%
 r12,uncommitted,6_final,51.0,0.0,8.1,0 grt,1,5664.3,37938,scan_in port buffers; second slew repair at 20% margin; bumps in four offset rows (IR 2.44%); signoff 27 pass; one Corner_Spacing marker on M3
 r13,d3b06b3,6_final,51.0,0.0,7.6,0 grt,0,5664.3,37938,routing ECO on the two nets of the M3 marker; SIGNOFF PASS (29 passed incl. record); IR 2.44%; loops +90.8/+74.4 SS
+r14,d3b06b3,6_final,50.9,0.0,5.3,0 grt,0,5664.3,37938,make signoff from a clean checkout; SIGNOFF PASS (28 passed); own checks pass after the scan check follows hold buffers

@@ -275,7 +275,7 @@ verdict slvt_share [expr {$share <= 32.0}] [format "%d of %d cells SLVT, %.1f%%"
 # Scan
 # ------------------------------------------------------------------------------
 # Every flop is a scan flop, and every flop and clock gate has its SE on
-# scan_en, through the buffers that repair adds. Once the chains are
+# scan_en, through the buffers and hold buffers that repair adds. Once the chains are
 # stitched, eight run from scan_in to scan_out: 0 to 6 on clk, 7 on ring_clk,
 # none ending on a synchronizer's first stage.
 proc buffered_port {net} {
@@ -288,7 +288,7 @@ proc buffered_port {net} {
     if {[llength $bterms]} { set port [[lindex $bterms 0] getName]; break }
     set driver ""
     foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
     set net [[[$driver getInst] findITerm A] getNet]
   }
   set port_of_net($start) $port

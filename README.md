@@ -20,8 +20,9 @@ unit's name, and the clock-tree and repair buffers, are light grey.
 
 **Status: signed off on run r13.** The full `signoff run
 signoff/kindula_ddc.toml` on the routed layout of r13 gave SIGNOFF PASS with
-29 checks passing and none pending. A rebuild of every result from a clean
-checkout (`make signoff`) is recorded as run r14 in runs/.
+29 checks passing and none pending. `make signoff` from a clean checkout
+(run r14) rebuilt every result in 52 minutes and gave SIGNOFF PASS again,
+with a worst hold slack of +5.3 ps.
 
 ## Targets and results
 
@@ -92,7 +93,7 @@ Icarus Verilog and Python 3.
 signoff/pending is empty: no check of the sign-off command fails. The
 following are known weaknesses, found by the runs or by reasoning.
 
-- Hold is the thinnest margin (+7.6 ps). A top that times the block flat
+- Hold is the thinnest margin (+7.6 ps in r13, +5.3 ps in r14). A top that times the block flat
   should expect a few picoseconds less.
 - The 2.44% static drop is the block's alone. The specification's 3% is
   shared with the top's own drop, which adds to it.
