@@ -49,6 +49,7 @@ ci:
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Layout picture of the README

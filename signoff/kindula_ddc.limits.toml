@@ -2,8 +2,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size about 48,000 cells; held here at twice that as a ceiling
-cells = 96000
+# planned size about 35,000 cells, corrected after the first synthesis at TAPS = 8; held here at twice that as a ceiling
+cells = 70000
 
 [limits]
 ir_drop_pct = 3
@@ -76,3 +76,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min    = 3.995
+
+# outline: 3:2 core at 54% starting utilization with a 2.16 um margin, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 15660
