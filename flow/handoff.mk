@@ -3,54 +3,56 @@
 # ==============================================================================
 
 HANDOFF         ?= build/handoff
+HANDOFF_LOGS    := $(HANDOFF)/logs
+VIEW_THREADS    ?= 4
 
 .PHONY: handoff lef lib netlist spef sdc
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Each corner's timing model is written in a session of its own.
+# Each view is written in a session of its own, with one corner loaded.
 FINAL_SPEF   := $(FLOW_BUILD)/6_final.spef
-VIEW_RUN      = FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) HANDOFF=$(HANDOFF) \
+VIEW_RUN      = FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) HANDOFF=$(HANDOFF) VIEW_THREADS=$(VIEW_THREADS) \
                 CORNER_DB=$(FLOW_BUILD)/6_final.odb CORNER_SPEF=$(FINAL_SPEF)
+
+define view_session
+	@mkdir -p $(HANDOFF_LOGS)
+	$(VIEW_RUN) $(1) $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) flow/views.tcl \
+	  > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(2).log; rm -f $@; exit 1; }
+endef
 
 handoff: lef lib netlist spef sdc $(HANDOFF)/kindula_ddc.gds
 
 lef: $(HANDOFF)/kindula_ddc.lef
 lib: $(HANDOFF)/kindula_ddc_SS.lib $(HANDOFF)/kindula_ddc_FF.lib
 netlist: $(HANDOFF)/kindula_ddc.v
-spef: $(HANDOFF)/kindula_ddc.spef
-sdc: $(HANDOFF)/kindula_ddc.sdc
+spef: $(HANDOFF)/kindula_ddc_SS.spef $(HANDOFF)/kindula_ddc_FF.spef
+sdc: $(HANDOFF)/kindula_ddc_func.sdc $(HANDOFF)/kindula_ddc_shift.sdc
 
 $(HANDOFF)/kindula_ddc.lef: $(FLOW_BUILD)/6_final.odb flow/views.tcl
-	@mkdir -p $(HANDOFF)
-	$(VIEW_RUN) VIEW=lef CORNER=slow $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl \
-	  > $(FLOW_BUILD)/logs/view_lef.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/view_lef.log; exit 1; }
+	$(call view_session,VIEW=lef CORNER=slow,view_lef)
 
-$(HANDOFF)/kindula_ddc_SS.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
-	@mkdir -p $(HANDOFF)
-	$(VIEW_RUN) VIEW=lib CORNER=slow $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl \
-	  > $(FLOW_BUILD)/logs/view_lib_SS.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/view_lib_SS.log; exit 1; }
+$(HANDOFF)/kindula_ddc_SS.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner.tcl constraints/func.sdc
+	$(call view_session,VIEW=lib CORNER=slow,view_lib_SS)
 
-$(HANDOFF)/kindula_ddc_FF.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
-	@mkdir -p $(HANDOFF)
-	$(VIEW_RUN) VIEW=lib CORNER=fast $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl \
-	  > $(FLOW_BUILD)/logs/view_lib_FF.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/view_lib_FF.log; exit 1; }
+$(HANDOFF)/kindula_ddc_FF.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner.tcl constraints/func.sdc
+	$(call view_session,VIEW=lib CORNER=fast,view_lib_FF)
 
-$(HANDOFF)/kindula_ddc.sdc: $(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
-	@mkdir -p $(HANDOFF)
-	$(VIEW_RUN) VIEW=sdc CORNER=slow $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl \
-	  > $(FLOW_BUILD)/logs/view_sdc.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/view_sdc.log; exit 1; }
+$(HANDOFF)/kindula_ddc_%.sdc: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner.tcl constraints/%.sdc
+	$(call view_session,VIEW=sdc MODE=$* CORNER=slow,view_sdc_$*)
 
 $(HANDOFF)/kindula_ddc.v: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(HANDOFF)
 	cp $(FLOW_BUILD)/6_final.v $@
 
-$(HANDOFF)/kindula_ddc.spef: $(FLOW_BUILD)/6_final.odb
+# ASAP7's extraction rules hold one process corner, so the SS file (maximum
+# RC) and the FF file (minimum RC) are the same nominal extraction. Only the
+# Liberty and the cells' own delays differ between the corners.
+$(HANDOFF)/kindula_ddc_SS.spef $(HANDOFF)/kindula_ddc_FF.spef: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(HANDOFF)
 	cp $(FINAL_SPEF) $@
 
 $(HANDOFF)/kindula_ddc.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
-

@@ -3,22 +3,40 @@
 # ==============================================================================
 
 source $::env(PROJECT_ROOT)/flow/corner.tcl
+set_thread_count $::env(VIEW_THREADS)
 set view    $::env(VIEW)
 set handoff $::env(HANDOFF)
 file mkdir $handoff
+
+# The LEF and the Liberty name their maker on the first line, and nothing that
+# changes from run to run, so that a clean rebuild gives the same file.
+proc prepend_line {path line} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set channel [open $path w]
+  puts $channel $line
+  puts -nonewline $channel $text
+  close $channel
+}
 
 # ------------------------------------------------------------------------------
 # Abstract
 # ------------------------------------------------------------------------------
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/kindula_ddc.lef
+  set lef $handoff/kindula_ddc.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  prepend_line $lef "# written by make handoff (flow/views.tcl)"
 
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
+# Each mode is written after the tree, so that every port delay carries the
+# reference pin that the mode's SDC chose on this layout.
 } elseif {$view eq "sdc"} {
-  read_mode func
-  write_sdc -no_timestamp $handoff/kindula_ddc.sdc
+  set mode $::env(MODE)
+  read_mode $mode
+  write_sdc -no_timestamp $handoff/kindula_ddc_$mode.sdc
 
 # ------------------------------------------------------------------------------
 # Timing model
@@ -33,13 +51,15 @@ if {$view eq "lef"} {
   set lines [lmap line [split $text "\n"] {
     expr {[string match "set_driving_cell *" [string trim $line]] ? "" : $line}
   }]
-  set ::env(MODE_SDC) $flow_build/views_$corner.sdc
-  set channel [open $::env(MODE_SDC) w]
+  set channel [file tempfile ::env(MODE_SDC) views_func.sdc]
   puts $channel [join $lines "\n"]
   close $channel
   read_mode func
-  write_timing_model -library_name kindula_ddc_$corner_tag -cell_name kindula_ddc \
-    $handoff/kindula_ddc_$corner_tag.lib
+  file delete $::env(MODE_SDC)
+
+  set lib $handoff/kindula_ddc_$corner_tag.lib
+  write_timing_model -library_name kindula_ddc_$corner_tag -cell_name kindula_ddc $lib
+  prepend_line $lib "/* written by make handoff (flow/views.tcl) */"
 } else {
   error "views: unknown view $view"
 }
