@@ -15,6 +15,8 @@ module kindula_ddc_tb;
   localparam int MAX_MESSAGES    = 20;
   localparam int START_CYCLES    = 24;
   localparam int RING_START      = 8;
+  localparam int MAX_PROBES      = 256;
+  localparam int MAX_BURST       = 64;
 
   real   period_ns;
   string test_name;
@@ -153,6 +155,11 @@ module kindula_ddc_tb;
     logic [3:0]   step;
     logic [127:0] frame;
     logic [127:0] mask;
+    logic [127:0] other;
+    logic         has_other;
+    logic [127:0] shift_in;
+    int           probe_bit;
+    int           probe_id;
   } ring_command_t;
 
   typedef struct packed {
@@ -167,6 +174,11 @@ module kindula_ddc_tb;
   int            ring_reset_length[$];
   logic [63:0]   expected0[$];
   logic [63:0]   expected1[$];
+  logic [63:0]   merged[$];
+  bit            matched[2][$];
+  int            span_first[2][$];
+  int            span_last[2][$];
+  int            span_count[2][$];
   beat_t         rendered0[$];
   beat_t         rendered1[$];
   bit            ignored_line[2][512];
@@ -176,6 +188,13 @@ module kindula_ddc_tb;
   string         figure_name;
   int            end_cycle;
   bit            end_seen;
+  int            probe_beam[MAX_PROBES];
+  int            probe_line[MAX_PROBES];
+  int            probe_new[MAX_PROBES];
+  int            probe_old[MAX_PROBES];
+  int            probe_flag[MAX_PROBES];
+  bit            probe_used[MAX_PROBES];
+  int            line_records[2][512];
 
   // ==========================================================================
   // Shared state
@@ -202,6 +221,15 @@ module kindula_ddc_tb;
   int  core_resets;
   int  ring_resets;
   int  reset_window_checks;
+  int  merged_index;
+  int  bursts;
+  int  burst_left;
+  int  burst_size;
+  int  burst_start;
+  int  burst_beam[MAX_BURST];
+  bit  burst_overflow[MAX_BURST];
+  int  last_defect_beam;
+  int  before_burst_beam;
 
   task automatic fail(input string text);
     error_count = error_count + 1;
@@ -210,6 +238,22 @@ module kindula_ddc_tb;
     end
     message_count = message_count + 1;
   endtask
+
+  function automatic int word_count(input string text);
+    int  words;
+    bit  inside_word;
+    words       = 0;
+    inside_word = 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == " " || text[i] == "\t" || text[i] == "\n" || text[i] == "\r") begin
+        inside_word = 1'b0;
+      end else if (!inside_word) begin
+        inside_word = 1'b1;
+        words       = words + 1;
+      end
+    end
+    return words;
+  endfunction
 
   function automatic bit comment_line(input string text);
     for (int i = 0; i < text.len(); i++) begin
@@ -243,6 +287,11 @@ module kindula_ddc_tb;
     string         word;
     logic [127:0]  frame;
     logic [127:0]  mask;
+    logic [127:0]  other;
+    logic [127:0]  shift_in;
+    int            bit_number;
+    int            probe;
+    int            extra;
     core_command_t command;
     ring_command_t ring_command;
 
@@ -263,7 +312,7 @@ module kindula_ddc_tb;
         fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, text));
         continue;
       end
-      if (!(op == "I" || op == "M" || op == "F")) begin
+      if (!(op == "I" || op == "M" || op == "F" || op == "J")) begin
         if (at < last_cycle) begin
           fail($sformatf("%s line %0d: cycle %0d before %0d", path, line_number, at, last_cycle));
         end
@@ -291,22 +340,47 @@ module kindula_ddc_tb;
         end
         command.user = value[0];
         core_commands.push_back(command);
-      end else if (op == "W" || op == "Q") begin
-        mask = '1;
+      end else if (op == "W" || op == "Q" || op == "E" || op == "V") begin
+        mask     = '1;
+        other    = '0;
+        shift_in = '0;
+        extra    = 0;
+        probe    = 0;
+        bit_number = 0;
         if (op == "W") begin
           count = $sscanf(text, "%d %s %h", at, op, frame) + 1;
+        end else if (op == "Q") begin
+          extra = word_count(text) - 4;
+          if (extra == 1) begin
+            count = $sscanf(text, "%d %s %h %h %h", at, op, frame, mask, other) - 1;
+          end else begin
+            count = $sscanf(text, "%d %s %h %h", at, op, frame, mask);
+          end
+        end else if (op == "E") begin
+          extra = word_count(text) - 5;
+          if (extra == 1) begin
+            count = $sscanf(text, "%d %s %h %h %h %h", at, op, shift_in, frame, mask, other) - 2;
+          end else begin
+            count = $sscanf(text, "%d %s %h %h %h", at, op, shift_in, frame, mask) - 1;
+          end
         end else begin
-          count = $sscanf(text, "%d %s %h %h", at, op, frame, mask);
+          count = $sscanf(text, "%d %s %h %h %d %d", at, op, frame, mask, bit_number, probe);
+          count = (count == 6 && bit_number >= 0 && bit_number < 128 && probe >= 0 && probe < MAX_PROBES) ? 4 : 0;
         end
-        if (count != 4) begin
+        if (count != 4 || extra < 0 || extra > 1) begin
           fail($sformatf("%s line %0d: bad ring frame '%s'", path, line_number, text));
           continue;
         end
-        ring_command       = '0;
-        ring_command.cycle = at;
-        ring_command.op    = op.getc(0);
-        ring_command.frame = frame;
-        ring_command.mask  = mask;
+        ring_command           = '0;
+        ring_command.cycle     = at;
+        ring_command.op        = op.getc(0);
+        ring_command.frame     = frame;
+        ring_command.mask      = mask;
+        ring_command.other     = other;
+        ring_command.has_other = (extra == 1);
+        ring_command.shift_in  = shift_in;
+        ring_command.probe_bit = bit_number;
+        ring_command.probe_id  = (op == "V") ? probe : -1;
         ring_commands.push_back(ring_command);
       end else if (op == "P") begin
         count = $sscanf(text, "%d %s %h %h %h %h", at, op, beam, user, last, data);
@@ -333,6 +407,25 @@ module kindula_ddc_tb;
           ring_reset_cycle.push_back(at);
           ring_reset_length.push_back(value);
         end
+      end else if (op == "G") begin
+        count = $sscanf(text, "%d %s %d", at, op, value);
+        if (count != 3 || value < 3 || value > MAX_BURST) begin
+          fail($sformatf("%s line %0d: bad burst '%s'", path, line_number, text));
+          continue;
+        end
+        command.length = value;
+        core_commands.push_back(command);
+      end else if (op == "J") begin
+        count = $sscanf(text, "%d %s %d %h %d %d %d", at, op, probe, beam, value, user, last);
+        if (count != 7 || probe < 0 || probe >= MAX_PROBES || beam > 1 || value < 0 || value > 511 || probe_used[probe]) begin
+          fail($sformatf("%s line %0d: bad probe line '%s'", path, line_number, text));
+          continue;
+        end
+        probe_used[probe] = 1'b1;
+        probe_beam[probe] = beam;
+        probe_line[probe] = value;
+        probe_new[probe]  = user;
+        probe_old[probe]  = last;
       end else if (op == "I") begin
         count = $sscanf(text, "%d %s %h %d", at, op, beam, value);
         if (count != 4 || beam > 1 || value < 0 || value > 511) begin
@@ -343,7 +436,7 @@ module kindula_ddc_tb;
         beam_has_ignored[beam]    = 1'b1;
       end else if (op == "M") begin
         count = $sscanf(text, "%d %s %h", at, op, value);
-        if (count != 3 || value > 1) begin
+        if (count != 3 || value > 2) begin
           fail($sformatf("%s line %0d: bad mode '%s'", path, line_number, text));
           continue;
         end
@@ -403,6 +496,35 @@ module kindula_ddc_tb;
       end else begin
         expected1.push_back(record);
       end
+      matched[beam].push_back(1'b0);
+    end
+    $fclose(fd);
+  endtask
+
+  // Both beams' records in the order that they leave, overflow records
+  // included, for runs whose interleaving the model fixes.
+  task automatic read_merged(input string path);
+    int          fd;
+    int          line_number;
+    string       text;
+    logic [63:0] record;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(text, fd) != 0) begin
+      line_number = line_number + 1;
+      if (comment_line(text)) begin
+        continue;
+      end
+      if ($sscanf(text, "%h", record) != 1) begin
+        fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, text));
+        continue;
+      end
+      merged.push_back(record);
     end
     $fclose(fd);
   endtask
@@ -427,6 +549,16 @@ module kindula_ddc_tb;
 
     beam = int'(record[62]);
 
+    // merged stream
+    if (compare_mode == 2 && (record[63] || !ignored_line[beam][record[61:53]])) begin
+      if (merged_index >= merged.size()) begin
+        fail($sformatf("cycle %0d: record %h leaves after the %0d records of the merged stream", cycle, record, merged.size()));
+      end else if (record != merged[merged_index]) begin
+        fail($sformatf("cycle %0d: merged record %0d is %h, expected %h", cycle, merged_index, record, merged[merged_index]));
+      end
+      merged_index = merged_index + 1;
+    end
+
     // overflow record
     if (record[63]) begin
       overflow_records[beam] = overflow_records[beam] + 1;
@@ -437,8 +569,13 @@ module kindula_ddc_tb;
       if (record[52:43] != 0 || record[31:19] != 0 || record[9:0] != 0 || record[42:32] == 0) begin
         fail($sformatf("cycle %0d: overflow record %h has bits set that must be zero", cycle, record));
       end
+      span_first[beam].push_back(int'(record[18:10]));
+      span_last[beam].push_back(int'(record[61:53]));
+      span_count[beam].push_back(int'(record[42:32]));
       return;
     end
+    line_records[beam][record[61:53]] = line_records[beam][record[61:53]] + 1;
+    last_defect_beam = beam;
 
     // defect record fields
     length = int'(record[42:32]);
@@ -453,7 +590,7 @@ module kindula_ddc_tb;
     delivered[beam] = delivered[beam] + 1;
 
     // exact order
-    if (compare_mode == 0) begin
+    if (compare_mode != 1) begin
       if (expected_index[beam] >= expected_size(beam)) begin
         fail($sformatf("cycle %0d: beam %0d record %0d %h is unexpected", cycle, beam, delivered[beam] - 1, record));
       end else if (record != expected_at(beam, expected_index[beam])) begin
@@ -474,7 +611,161 @@ module kindula_ddc_tb;
     if (found < 0) begin
       fail($sformatf("cycle %0d: beam %0d record %h is not expected after expected record %0d", cycle, beam, record, expected_index[beam]));
     end else begin
+      matched[beam][found] = 1'b1;
       expected_index[beam] = found + 1;
+    end
+  endtask
+
+  // Lossy runs: each overflow record counts exactly the runs that its span
+  // of lines expected and did not deliver. Lines are taken in the order of
+  // the expect file, and spans follow one another without overlap.
+  task automatic check_spans(input int beam);
+    int block_line[$];
+    int block_missing[$];
+    int line;
+    int position;
+    int first;
+    int last;
+    int total;
+
+    for (int i = 0; i < expected_size(beam); i++) begin
+      line = int'(expected_at(beam, i) >> 53) & 511;
+      if (block_line.size() == 0 || block_line[block_line.size() - 1] != line) begin
+        block_line.push_back(line);
+        block_missing.push_back(0);
+      end
+      if (!matched[beam][i]) begin
+        block_missing[block_missing.size() - 1] = block_missing[block_missing.size() - 1] + 1;
+      end
+    end
+    position = 0;
+    for (int s = 0; s < span_count[beam].size(); s++) begin
+      first = -1;
+      for (int b = position; b < block_line.size(); b++) begin
+        if (block_line[b] == span_first[beam][s]) begin
+          first = b;
+          break;
+        end
+      end
+      last = -1;
+      if (first >= 0) begin
+        for (int b = first; b < block_line.size(); b++) begin
+          if (block_line[b] == span_last[beam][s]) begin
+            last = b;
+            break;
+          end
+        end
+      end
+      if (first < 0 || last < 0) begin
+        fail($sformatf("beam %0d overflow record %0d: span of lines %0d to %0d does not follow the lines of earlier spans",
+                       beam, s, span_first[beam][s], span_last[beam][s]));
+        return;
+      end
+      total = 0;
+      for (int b = position; b < first; b++) begin
+        if (block_missing[b] != 0) begin
+          fail($sformatf("beam %0d: line %0d lost %0d runs that no overflow record counts", beam, block_line[b], block_missing[b]));
+        end
+      end
+      for (int b = first; b <= last; b++) begin
+        total = total + block_missing[b];
+      end
+      if (block_missing[first] == 0 || block_missing[last] == 0) begin
+        fail($sformatf("beam %0d overflow record %0d: span %0d to %0d starts or ends on a line without dropped runs",
+                       beam, s, span_first[beam][s], span_last[beam][s]));
+      end
+      if (span_count[beam][s] != ((total > 2047) ? 2047 : total)) begin
+        fail($sformatf("beam %0d overflow record %0d: span %0d to %0d counts %0d runs, the lines lost %0d",
+                       beam, s, span_first[beam][s], span_last[beam][s], span_count[beam][s], total));
+      end
+      position = last + 1;
+    end
+    for (int b = position; b < block_line.size(); b++) begin
+      if (block_missing[b] != 0) begin
+        fail($sformatf("beam %0d: line %0d lost %0d runs that no overflow record counts", beam, block_line[b], block_missing[b]));
+      end
+    end
+  endtask
+
+  // A burst starts where m_defect_tready rises over full queues. After the
+  // two records of the output stage, overflow records leave first, beam 0
+  // before beam 1, and then the FIFOs alternate while both hold records,
+  // starting with the beam not served last (beam 0 after a core reset).
+  task automatic check_burst();
+    int previous;
+    int left[2];
+    int position;
+
+    previous = before_burst_beam;
+    for (int i = 0; i < 2 && i < burst_size; i++) begin
+      if (!burst_overflow[i]) begin
+        previous = burst_beam[i];
+      end
+    end
+    position = 2;
+    while (position < burst_size && burst_overflow[position]) begin
+      if (position > 2 && burst_beam[position] <= burst_beam[position - 1]) begin
+        fail($sformatf("burst from cycle %0d: overflow record of beam %0d at place %0d out of order", burst_start, burst_beam[position], position));
+      end
+      position = position + 1;
+    end
+    left[0] = 0;
+    left[1] = 0;
+    for (int i = position; i < burst_size; i++) begin
+      if (burst_overflow[i]) begin
+        fail($sformatf("burst from cycle %0d: overflow record at place %0d after a defect record", burst_start, i));
+      end else begin
+        left[burst_beam[i]] = left[burst_beam[i]] + 1;
+      end
+    end
+    for (int i = position; i < burst_size; i++) begin
+      if (!burst_overflow[i]) begin
+        if (left[0] > 0 && left[1] > 0 && burst_beam[i] == ((previous < 0) ? 1 : previous)) begin
+          fail($sformatf("burst from cycle %0d: place %0d served beam %0d twice while both FIFOs held records", burst_start, i, burst_beam[i]));
+        end
+        previous = burst_beam[i];
+        left[burst_beam[i]] = left[burst_beam[i]] - 1;
+      end
+    end
+  endtask
+
+  // A probe pairs a header pair with a flag event of the other beam in one
+  // cycle, against a transfer that changes the probe line's settings and
+  // clears the flag. New settings on the line mean a take before the header
+  // pair, so the flag must survive. Old settings with the flag kept mean a
+  // take at the header pair's own edge, which is the clear meeting an event.
+  task automatic check_probes();
+    int records;
+    int applied;
+    int same_cycle;
+    int probes;
+
+    same_cycle = 0;
+    probes     = 0;
+    for (int id = 0; id < MAX_PROBES; id++) begin
+      if (!probe_used[id]) begin
+        continue;
+      end
+      probes  = probes + 1;
+      records = line_records[probe_beam[id]][probe_line[id]];
+      applied = (records == probe_new[id]) ? 1 : ((records == probe_old[id]) ? 0 : -1);
+      if (applied < 0) begin
+        fail($sformatf("probe %0d: beam %0d line %0d gave %0d records, %0d with the new settings or %0d with the old",
+                       id, probe_beam[id], probe_line[id], records, probe_new[id], probe_old[id]));
+      end else if (probe_flag[id] < 0) begin
+        fail($sformatf("probe %0d: its flag was never read", id));
+      end else if (applied == 1 && probe_flag[id] == 0) begin
+        fail($sformatf("probe %0d: settings taken before the header pair of line %0d, but the flag raised with it was cleared",
+                       id, probe_line[id]));
+      end else if (applied == 0 && probe_flag[id] == 1) begin
+        same_cycle = same_cycle + 1;
+      end
+    end
+    if (probes > 0) begin
+      $display("COVER clear_same_cycle_event %0d", same_cycle);
+      if (same_cycle == 0) begin
+        fail($sformatf("no probe of %0d met a status clear in the cycle of a flag event", probes));
+      end
     end
   endtask
 
@@ -577,8 +868,20 @@ module kindula_ddc_tb;
           defect_ready = command.user;
         end
         "X": begin
-          core_reset_left = command.length;
-          core_resets     = core_resets + 1;
+          core_reset_left  = command.length;
+          core_resets      = core_resets + 1;
+          last_defect_beam = -1;
+        end
+        "G": begin
+          if (burst_left > 0) begin
+            fail($sformatf("cycle %0d: burst starts inside the burst from cycle %0d", cycle, burst_start));
+          end
+          defect_ready      = 1'b1;
+          burst_left        = command.length;
+          burst_size        = command.length;
+          burst_start       = cycle;
+          before_burst_beam = last_defect_beam;
+          bursts            = bursts + 1;
         end
         default: begin
         end
@@ -637,9 +940,23 @@ module kindula_ddc_tb;
       defect_ready = 1'b1;
     end
     m_defect_tready = defect_ready;
+    if (burst_left > 0) begin
+      if (!(defect_valid && defect_ready)) begin
+        fail($sformatf("cycle %0d: no record leaves at place %0d of the burst from cycle %0d", cycle, burst_size - burst_left, burst_start));
+        burst_left = 0;
+      end else begin
+        burst_beam[burst_size - burst_left]     = int'(defect_data[62]);
+        burst_overflow[burst_size - burst_left] = defect_data[63];
+        burst_left = burst_left - 1;
+      end
+    end
     if (defect_valid && defect_ready && started) begin
       check_record(defect_data);
       last_record_cycle = cycle;
+    end
+    if (burst_size > 0 && burst_left == 0) begin
+      check_burst();
+      burst_size = 0;
     end
     last_defect_valid = defect_valid;
     last_defect_ready = defect_ready;
@@ -682,10 +999,22 @@ module kindula_ddc_tb;
       beam_has_ignored[beam]  = 1'b0;
       for (int line = 0; line < 512; line++) begin
         ignored_line[beam][line] = 1'b0;
+        line_records[beam][line] = 0;
       end
     end
     core_resets         = 0;
     reset_window_checks = 0;
+    merged_index        = 0;
+    bursts              = 0;
+    burst_left          = 0;
+    burst_size          = 0;
+    burst_start         = 0;
+    last_defect_beam    = -1;
+    before_burst_beam   = -1;
+    for (int probe = 0; probe < MAX_PROBES; probe++) begin
+      probe_used[probe] = 1'b0;
+      probe_flag[probe] = -1;
+    end
 
     rst_n           = 1'b0;
     m_defect_tready = 1'b1;
@@ -718,6 +1047,9 @@ module kindula_ddc_tb;
       read_stimulus(stimulus_path);
       read_expected({case_dir, "/", test_name, "/expect0.txt"}, 0);
       read_expected({case_dir, "/", test_name, "/expect1.txt"}, 1);
+      if (compare_mode == 2) begin
+        read_merged({case_dir, "/", test_name, "/merged.txt"});
+      end
     end
     $display("case %s: %0d core commands, %0d ring operations, %0d and %0d expected records, mode %0d, end at cycle %0d",
              test_name, core_commands.size(), ring_commands.size(), expected0.size(), expected1.size(), compare_mode, end_cycle);
@@ -751,8 +1083,20 @@ module kindula_ddc_tb;
     end
 
     // final checks
+    if (compare_mode == 2 && merged_index < merged.size()) begin
+      fail($sformatf("%0d of %0d records of the merged stream delivered, first missing %h", merged_index, merged.size(), merged[merged_index]));
+    end
+    if (burst_left > 0) begin
+      fail($sformatf("burst from cycle %0d not finished", burst_start));
+    end
     for (int beam = 0; beam < 2; beam++) begin
-      if (compare_mode == 0) begin
+      if (compare_mode == 1 && !beam_has_ignored[beam]) begin
+        check_spans(beam);
+      end
+    end
+    check_probes();
+    for (int beam = 0; beam < 2; beam++) begin
+      if (compare_mode != 1) begin
         if (expected_index[beam] < expected_size(beam)) begin
           fail($sformatf("beam %0d: %0d of %0d records delivered, first missing %h", beam, expected_index[beam], expected_size(beam), expected_at(beam, expected_index[beam])));
         end
@@ -770,6 +1114,9 @@ module kindula_ddc_tb;
       $display("beam %0d: %0d records delivered of %0d expected, %0d on ignored lines, %0d overflow records counting %0d runs, %0d rendered beats left",
                beam, delivered[beam], expected_size(beam), delivered_ignored[beam], overflow_records[beam], overflow_runs[beam],
                beam == 0 ? rendered0.size() : rendered1.size());
+    end
+    if (bursts > 0) begin
+      $display("COVER burst %0d", bursts);
     end
     $display("ring: %0d writes, %0d reads, %0d reads mismatched; %0d core and %0d ring resets, %0d reset cycles checked; %0d cycles",
              ring_writes, ring_reads, ring_read_failures, core_resets, ring_resets, reset_window_checks, cycle + 1);
@@ -838,9 +1185,15 @@ module kindula_ddc_tb;
           ring_update = (ring_edges_done == 128);
           ring_si     = (ring_edges_done < 128) ? ring_current.frame[ring_edges_done] : 1'b0;
         end
-        "Q": begin
+        "Q", "V": begin
           ring_capture = (ring_edges_done == 0);
           ring_shift   = (ring_edges_done != 0);
+        end
+        "E": begin
+          ring_capture = (ring_edges_done == 0);
+          ring_shift   = (ring_edges_done != 0);
+          ring_update  = (ring_edges_done == 128);
+          ring_si      = (ring_edges_done != 0) ? ring_current.shift_in[ring_edges_done - 1] : 1'b0;
         end
         default: begin
           {ring_capture, ring_shift, ring_update, ring_si} = ring_current.step;
@@ -878,18 +1231,22 @@ module kindula_ddc_tb;
 
     // command in progress
     if (ring_busy) begin
-      if (ring_current.op == "Q" && ring_edges_done < 128) begin
+      if (ring_current.op inside {"Q", "E", "V"} && ring_edges_done < 128) begin
         ring_read_frame[ring_edges_done] = so;
       end
       ring_edges_done = ring_edges_done + 1;
       if (ring_edges_done == ring_length(ring_current)) begin
         ring_busy = 1'b0;
-        if (ring_current.op == "W") begin
+        if (ring_current.op inside {"W", "E"}) begin
           ring_writes = ring_writes + 1;
         end
-        if (ring_current.op == "Q") begin
+        if (ring_current.op == "V") begin
+          probe_flag[ring_current.probe_id] = int'(ring_read_frame[ring_current.probe_bit]);
+        end
+        if (ring_current.op inside {"Q", "E", "V"}) begin
           ring_reads = ring_reads + 1;
-          if (((ring_read_frame ^ ring_current.frame) & ring_current.mask) != 0) begin
+          if (((ring_read_frame ^ ring_current.frame) & ring_current.mask) != 0
+              && !(ring_current.has_other && ((ring_read_frame ^ ring_current.other) & ring_current.mask) == 0)) begin
             ring_read_failures = ring_read_failures + 1;
             fail($sformatf("ring read %0d from cycle %0d: got %h, expected %h under mask %h, differing %h",
                            ring_reads, ring_current.cycle, ring_read_frame, ring_current.frame, ring_current.mask,
