@@ -273,7 +273,7 @@ the west column, under its input pins and over its buffer pair. Beam 1's
 input pins lie in the middle of the north edge and its buffer pair further
 east (sections 7.3 and 7.4), so its front end sits under its pins, its back
 end over its buffers, and its pairs run south-east between them. The
-regions are listed below.
+regions of the plan are listed below.
 
 ===========================================  ==========================================
 region                                       contents
@@ -292,6 +292,16 @@ south-east, east of the macro row            register ring, crossings, reset
                                              synchronizers
 ===========================================  ==========================================
 
+The flow uses no region fences, so the placer settles where each unit goes,
+and the README picture shows the final layout of run r13. It keeps the beam
+columns, the aligners under their pins and the buffer channels as planned,
+with two departures. The comparators, packers and record FIFOs stand in the north
+band near the record merge (beam 0's at about x = 56 to 98 um, beam 1's at
+x = 128 to 140 um, y = 73 to 91 um), not just north of their buffer pairs.
+The ring, the settings and the crossings stand in the middle of the die
+rather than in the south-east corner, which section 7.6 explains and shows
+to be harmless.
+
 7.3 Macro row
 -------------
 
@@ -300,9 +310,10 @@ FN only. West to east, the row holds beam 0 buffer A in FN, a channel, beam
 0 buffer B in N, the kernel table in N, beam 1 buffer A in FN, a channel and
 beam 1 buffer B in N, so each pair faces its channel with its pins. The row
 starts at the core's west edge, the east eighth of the core (at least 16 um)
-stays free for the ring logic and the south pins, and the kernel table sits
-between the pairs with equal gaps on either side. The planned positions in a
-158 um core are given below.
+stays free of macros for the south pins and their port buffers, and the
+kernel table sits between the pairs with equal gaps on either side. In the
+final layout the placer fills the rest of that strip with beam 1 logic. The
+planned positions in a 158 um core are given below.
 
 =================  ===========  ==============================
 macro              orientation  x from the core's west edge (um)
@@ -372,6 +383,81 @@ M9     mesh, whose straps are the supply pins VDD, VSS     1.600       21.6
 =====  ==================================================  ==========  ==========
 
 The routing layers M5 to M7 cross the macros, which obstruct only M1 to M4.
+
+7.6 Ring and settings placement
+-------------------------------
+
+Most registers of the register ring and the settings block stand in the
+upper middle of the die, west of its centre line and north of the macro row,
+where beam 0's FIR meets beam 1's front end. The ring's registers have
+a median position of x = 69 um and y = 72 um on the 152 x 103 um die, and
+the settings' registers of x = 64 um and y = 75 um. About a quarter of the
+ring's registers, most of them holding the kernel set, stand beside the
+kernel table in the south. Only the reset synchronizers' first stages and the
+ring port buffers remain by their pins in the south-east corner.
+
+The placer puts them there because of their connections. The ring has seven
+pins, but the settings it carries drive registers in both beams' front ends,
+and the kernel set drives the kernel table's write port. Without a fence, the
+wire-length objective pulls both blocks between those loads. The position
+costs nothing, for three reasons. The ring clock has a 10 ns period and the
+ring ports a 4.0 ns budget, so the long wires from the south pins leave more
+than 5 ns of setup slack. The crossings between ring and settings are bounded at
+one core period, and they stay short because the two blocks lie side by
+side. The region's routing use stays below that of the busiest parts of the
+core.
+
+The figures below were measured on the final layout of run r13 in OpenROAD
+sessions that load it with flow/corner.tcl and the functional mode
+(``read_mode func``), with its extracted SPEF, one corner a session. The
+first table gives the worst slack of the paths that start or end at a
+register of either block, against the worst of the whole block.
+
+==============================  ========  ========  ========  ========
+paths                           setup SS  hold SS   setup FF  hold FF
+==============================  ========  ========  ========  ========
+from ``u_ring`` registers       +120.4    +34.0     +461.3    +13.8
+to ``u_ring`` registers         +97.1     +34.0     +243.9    +13.8
+from ``u_settings`` registers   +113.9    +35.9     +445.6    +10.5
+to ``u_settings`` registers     +113.9    +20.8     +369.0    +11.7
+from ring input ports           +5,357.1  +71.3     +5,583.1  +36.2
+to ``ring_so``                  +5,749.0  +184.4    +5,847.6  +98.1
+whole block                     +51.0     +7.6      +243.9    +8.1
+==============================  ========  ========  ========  ========
+
+All figures are in ps. The worst ring setup paths are the bounded crossing
+from the transfer frame into the settings' dropped-run counters (+120.4 ps)
+and ``scan_in[7]`` into the head of chain 7 (+97.1 ps), which the functional
+mode times at the defect stream's budget. The worst setup of the whole block
+at FF is that same scan input path.
+
+The routed wire of the signal nets on the registers of each block is given
+below. The longest net of each is a scan input, which runs from its port
+buffer in the south-east corner to the head of its chain.
+
+==============================  ======  ==========  =======  ========
+nets                            count   length      mean     longest
+==============================  ======  ==========  =======  ========
+on ``u_ring`` registers         1,184   5,216 um    4.4 um   113.3 um
+on ``u_settings`` registers     858     4,769 um    5.6 um   96.9 um
+every signal net but clocks     37,517  141,831 um  3.8 um
+==============================  ======  ==========  =======  ========
+
+Routing use was read from the routed wires of the final DEF in tiles of
+10 x 10 um, as the share of each layer's tracks that the wires fill, and is
+given below for M2 to M7 together. Tiles over the macros are left out. The
+busiest tiles lie under the north pins and above the gap between beam 0's
+buffer B and the kernel table, not among the ring's tiles, whose busiest
+ranks sixth of 104. A global route of the final placement, made in memory
+with the flow's layer adjustment of 0.25, gave no overflow on any layer and
+13.9% use of the routing resources.
+
+=========================================  =====  ==========  =========
+tiles                                      count  mean use    worst use
+=========================================  =====  ==========  =========
+ring and settings hold 30% of cell area    10     12.9%       14.3%
+every other tile with logic                94     9.0%        17.3%
+=========================================  =====  ==========  =========
 
 8. Scan
 =======
@@ -514,22 +600,64 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output loaded with
 9.6 Size, Vt mix and IR drop
 ----------------------------
 
-The planned size is about 48,000 cells, set by ``TAPS``, which is planned at
-8 and may be 6 to 8 after trial synthesis with throughput unchanged. The
-specification's ceiling is 96,000 cells. SLVT cells are at most 32% of the
-cells, about 15,400 at the planned size, and LVT is unrestricted. Static IR
-drop is at most 3% of the supply on each rail, with the macros at the
-powers of section 5 and the standard cells at the activity of the sustained
-workload.
+The size was first estimated at about 48,000 cells, set mainly by ``TAPS``,
+which is planned at 8 and may be 6 to 8 after trial synthesis with
+throughput unchanged. Synthesis of the full RTL at ``TAPS`` = 8 gives 34,560
+standard cells (run r13), with every unit at full size (section 9.7), so the
+planned size is corrected to about 35,000 cells. The specification's
+ceiling is 70,000 cells, twice the corrected estimate. SLVT cells are at
+most 32% of the cells, about 11,200 at the corrected size, and LVT is
+unrestricted. Static IR drop is at most 3% of the supply on each rail, with
+the macros at the powers of section 5 and the standard cells at the activity
+of the sustained workload.
+
+9.7 Size by unit
+----------------
+
+The flow synthesizes the block flat, which drops the unit boundaries. The
+table below comes from a second synthesis that keeps every module, made by
+``make unit-size`` (flow/unit_size.mk and scripts/unit_size.tcl). It runs
+the flow's synthesis settings of flow/config.mk and its list of barred cells,
+with ``SYNTH_HIERARCHICAL`` = 1 and ``SYNTH_MINIMUM_KEEP_SIZE`` = 0, on the
+frozen RTL of commit 540bba6, and adds up each unit's modules. Beam units are
+counted for each beam, and the cells column gives both beams together. The
+five macros are counted in neither the cells nor the area.
+
+============================  ======  ======  ======  =====  ========
+unit                          beam 0  beam 1  cells   flops  area um2
+============================  ======  ======  ======  =====  ========
+aligner with captured FIFO    1,237   1,263   2,500   910    430.3
+edge FIR, taps and control    892     892     1,784   720    277.5
+edge FIR lanes, multipliers   8,162   8,162   16,324  944    1,975.7
+offset loop                   1,294   1,294   2,588   294    323.4
+front pipeline registers      144     144     288     68     38.1
+line buffer control           1,612   1,612   3,224   952    447.9
+comparator                    714     714     1,428   274    193.7
+defect packer, record FIFO    2,021   2,021   4,042   1,016  586.8
+back pipeline registers       22      23      45      0      3.2
+record merge                  .       .       1,028   133    126.1
+kernel table                  .       .       662     152    87.8
+register ring                 .       .       2,101   490    282.8
+settings                      .       .       1,887   341    238.7
+reset synchronizers           .       .       6       4      1.3
+top-level port buffers        .       .       9       0      0.6
+total                                         37,916  6,298  5,013.9
+============================  ======  ======  ======  =====  ========
+
+The 16 multipliers of each beam and their adder trees are 43% of the cells.
+The flat netlist that the flow uses has 34,560 cells, 4,706.2 um2 and 6,274
+flops (run r13). That is 3,356 cells (about 9%), 307.7 um2 (6%) and 24
+flops less than the sum above, because flattening lets ABC share logic and
+propagate constants across module ports, which a kept hierarchy forbids.
 
 10. Planned and measured figures
 ================================
 
-Every figure in this document is planned, or derived from the requirements
-and the ASAP7 views, and the figures that rest on the SRAM views are
-estimates. None is measured yet. The cell area, and with it the outline of
-section 7.1, is fixed by the first synthesis. Measured figures are recorded
-by the flow's runs in runs/ and summarized in the README.
+Every figure in this document without a run named beside it is planned, or
+derived from the requirements and the ASAP7 views, and the figures that rest
+on the SRAM views are estimates. The cell area, and with it the outline of
+section 7.1, is fixed by the first synthesis. Measured figures name the run
+that made them, which runs/ records, and the README summarizes them.
 
 RTL freeze is declared at commit 540bba6, whose RTL every flow run from r03
 on was built from. From then on an RTL change needs a reason from a report,
