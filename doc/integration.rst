@@ -11,82 +11,198 @@ the image ASIC, one instance per dual-beam column. Each instance is the full
 comparator of its column. The ports and their rules are defined in the
 Kindula-DDC interface specification, and the design, floorplan and budgets
 in the Kindula-DDC design specification. These notes give what the top
-receives and what it must provide.
+receives and what it must provide. Every measured figure names the run that
+made it. Run r13 is the signed-off layout, and run r14 rebuilt it from a
+clean checkout.
 
 1. Hand-off views
 =================
 
-The top receives the views below for the block.
+``make handoff`` writes the views below into build/handoff from the final
+layout. Each view that needs timing is written in an OpenROAD session with
+one corner alone, so that no view mixes the corners' clock latencies.
 
-====================  ==================================================
-view                  contents
-====================  ==================================================
-GDS                   layout of the block, macros included
-LEF                   abstract with outline, pins on their edges and
-                      layers, supply pins on M9, obstructions
-Liberty, SS           timing model at 0.63 V, 100 C
-Liberty, FF           timing model at 0.77 V, 0 C
-netlist               gate-level Verilog after scan insertion
-SPEF                  extracted parasitics of the routed block
-SDC                   constraints by mode (``func``, ``shift``)
-====================  ==================================================
+==========================  ================  ==========================================
+file                        make target       contents
+==========================  ================  ==========================================
+kindula_ddc.gds             handoff           layout of the block, with empty SRAM cells
+kindula_ddc.lef             lef               abstract: outline, pins, supply pins on
+                                              M9, obstructions on every used layer
+kindula_ddc.v               netlist           gate-level netlist after scan insertion,
+                                              without fillers and tap cells
+kindula_ddc_SS.spef         spef              extracted parasitics for the SS corner
+kindula_ddc_FF.spef         spef              extracted parasitics for the FF corner
+kindula_ddc_func.sdc        sdc               constraints of the functional mode
+kindula_ddc_shift.sdc       sdc               constraints of the scan shift mode
+kindula_ddc_SS.lib          lib               timing model at SS (0.63 V, 100 C)
+kindula_ddc_FF.lib          lib               timing model at FF (0.77 V, 0 C)
+==========================  ================  ==========================================
 
-Every stream and ring port meets a register beside its pin, with
-``m_defect_tdata`` passing only the output stage's read mux after it, so the
-port arcs of the timing models do not run through the SRAM macros. Internal
-macro paths rest on typical-only SRAM views with a 10% derate, and figures
-from them are estimates.
+The ASAP7 extraction rules hold a single process corner, so the SS and FF
+SPEF files are the same nominal extraction. Only the cells' delays differ
+between the corners. The timing models are written from the functional SDC
+without its driving cells, so that no arc includes a driver at the clock
+port. The SRAM views are typical only, and every figure that rests on them,
+inside the block or in its timing models, is an estimate. The kit has no
+layout for the SRAMs, so their cells in the GDS are empty and must be
+replaced by the SRAM layout at the top.
 
-2. Pins and edges
-=================
+The views/ folder holds committed copies of the LEF and of both Liberty
+files, written from the layout of run r13. The sign-off run's rebuilt check
+compares a rebuild against them, and ``make check-views`` reads them back.
 
-All data streams and ``clk`` are on the north edge, 145 pins at a pitch of
-about 1.08 um, in the neighbours' channel order from west to east: beam 0
-rendered, beam 0 captured, beam 1 rendered, beam 1 captured, ``clk`` and
-the defect records, each with TDATA bit 0 westmost. The rasterizer and the
-deskew block therefore connect from the north. The core reset, scan and
-ring ports, 25 pins at a pitch of 0.576 um, are in the south-east corner,
-with the ring ports eastmost. Every signal pin is on M5. The planned pin
-positions are given in the Kindula-DDC design specification, section 7.4,
-and the final ones are those of the LEF.
+2. Pins
+=======
 
-Signals use M1 to M7 inside the block, and M8 and M9 over it carry the
-block's power mesh. No top-level signal may be routed across the block.
+All data streams and ``clk`` are on the north edge and the core reset, scan
+and ring ports on the south edge. Every signal pin is a 0.024 x 0.192 um
+shape on M5. The pin positions below are the pin centres of the LEF of run
+r13, in micrometres from the die's west edge, with the origin at the die's
+south-west corner. The die is 152.172 x 102.870 um.
+
+==============================  ====  =====  =====  ================  ================
+group (west to east)            pins  edge   layer  first pin (x)     last pin (x)
+==============================  ====  =====  =====  ================  ================
+``s_rend0_*``                   20    north  M5     3.180             22.428
+``s_capt0_*``                   19    north  M5     23.436            41.628
+``s_rend1_*``                   20    north  M5     42.684            61.884
+``s_capt1_*``                   19    north  M5     62.940            81.132
+``clk``                         1     north  M5     82.140            82.140
+``m_defect_*``                  66    north  M5     83.196            149.004
+``rst_n``, ``scan_en``          2     south  M5     135.180           135.756
+``scan_in[7:0]``                8     south  M5     136.332           140.364
+``scan_out[7:0]``               8     south  M5     140.940           144.972
+ring ports                      7     south  M5     145.548           149.004
+==============================  ====  =====  =====  ================  ================
+
+The north pins follow the neighbours' channel order and run west to east at
+a pitch of 1.008 um, with one step in about ten of 1.056 um to stay on the
+M5 tracks. Within a stream group, TDATA comes first from bit 0 at the west,
+followed by TUSER, TLAST, TVALID and TREADY where the group has them. The
+defect group ends with ``m_defect_tvalid`` and ``m_defect_tready``. The
+south pins stand at a pitch of 0.576 um. Scan ports run from bit 0 at the
+west, and the ring ports are, west to east, ``ring_rst_n``, ``ring_clk``,
+``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update`` and
+``ring_so``.
+
+The supply pins are the block's M9 straps, 1.6 um wide and 21.6 um apart per
+rail, named VDD and VSS. Signals use M1 to M7 inside the block, and M8 and M9
+carry its power mesh. The LEF obstructs every layer that the block uses, so
+no top-level signal may be routed across the block.
 
 3. Clocks and port budgets
 ==========================
 
-The block has two clocks, asynchronous to each other. The top provides them
-with the periods and port budgets below.
+The block has two clocks, asynchronous to each other, with 27 ps of setup
+and 8 ps of hold uncertainty and 5% on-chip variation in the block's own
+analysis. Their insertion delays from the clock pin to the register and
+macro clock pins were read on the final layout of run r13 with its extracted
+parasitics, in the functional mode, by scripts/clock_report.tcl (the script
+of ``make clock-report``). They are given below in ps.
 
-================  ==========  ==========  =====================================
-clock             ``func``    ``shift``   ports and budget outside the block
-================  ==========  ==========  =====================================
-``clk``           888.88 ps   10 ns       rendered streams 356 ps, captured
-                                          streams 445 ps, defect records 400 ps
-``ring_clk``      10 ns       10 ns       ring ports 4.0 ns
-================  ==========  ==========  =====================================
+============  =========  =========  ==============  =======  ==============  =======  =======  =======
+clock         ``func``   ``shift``  SS insertion    SS mean  FF insertion    FF mean  SS skew  FF skew
+============  =========  =========  ==============  =======  ==============  =======  =======  =======
+``clk``       888.88 ps  10 ns      217.7 to 257.5  243.1    126.6 to 155.2  143.3    39.8     28.6
+``ring_clk``  10 ns      10 ns      168.1 to 187.9  179.2    94.1 to 115.3   106.0    19.7     21.2
+============  =========  =========  ==============  =======  ==============  =======  =======  =======
 
-The budgets count from the mean clock arrival at the block's registers, and
-the timing models carry the block's own clock latency. A stream's TREADY
-takes its stream's budget. In ``shift`` every port is held to 4.0 ns at
-10 ns. The block assumes ``BUFx2_ASAP7_75t_L`` driving every input and 4 fF
-on every output. Both clocks have 27 ps of setup and 8 ps of hold
-uncertainty in the block's own analysis.
+The timing models carry these latencies. The port budgets below are the
+time left outside the block, counted from the mean clock arrival at the
+block's registers. A stream's TREADY takes its stream's budget. Every input
+is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every output to drive
+4 fF.
+
+=======================================  ==================  ==================
+ports                                    ``func``            ``shift``
+=======================================  ==================  ==================
+``s_rend0_*``, ``s_rend1_*``, in, out    356 ps on clk       4.0 ns on clk
+``s_capt0_*``, ``s_capt1_*``             445 ps on clk       4.0 ns on clk
+``m_defect_*``, in, out                  400 ps on clk       4.0 ns on clk
+``scan_in[6:0]``, ``scan_out[6:0]``      400 ps on clk       4.0 ns on clk
+``scan_in[7]``, ``scan_out[7]``          400 ps on clk       4.0 ns on ring_clk
+``ring_si``, ``ring_so``, steps          4.0 ns on ring_clk  4.0 ns on ring_clk
+``scan_en``                              held at 0           held at 1
+``rst_n``                                within 888 ps       within 10 ns
+``ring_rst_n``                           within 10 ns        within 10 ns
+=======================================  ==================  ==================
+
+The scan ports carry nothing in ``func``, where they are timed at the defect
+stream's budget so that the stitched paths stay timed. Each reset pin is
+asynchronous, and only its path to the first synchronizer stage is bounded,
+without hold and with clock latency ignored. The minimum input and output delay is 0 on every port.
 
 4. Resets
 =========
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
-at any time, because each enters a two-flop synchronizer in its own domain.
-Each must be held low for at least 4 cycles of its own clock with that
-clock running. A core reset leaves the ring domain as it is, and a ring
-reset leaves the core's settings, status and kernel table as they are. No
-core port accepts a transfer during a core reset, and the kernel table is
-undefined until written. The exact timing and what each reset clears are in
-the Kindula-DDC interface specification, section 8.
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both
+are active low and may be asserted and released at any time, because each
+enters a two-flop synchronizer in its own domain. The table below gives
+their minimum lengths and effects, which the Kindula-DDC interface
+specification defines in section 8.
 
-5. Register ring
+================  ====================  ========================================
+reset             minimum low           clears
+================  ====================  ========================================
+``rst_n``         4 ``clk`` cycles,     every pipeline of the core, queued
+                  with ``clk`` running  records and counts, the core side of
+                                        both crossings; settings to defaults
+``ring_rst_n``    4 ``ring_clk``        ring shift register, held update, the
+                  cycles, running       ring side of both crossings, an open
+                                        transfer; ``ring_so`` goes low
+================  ====================  ========================================
+
+The two resets need no order. A core reset leaves the ring domain as it is
+and does not need ``ring_clk``, and a ring reset leaves the core's settings,
+status and kernel table as they are. During a core reset no core port
+accepts a transfer, and after its release the first captured beat is taken
+two ``clk`` edges after ``rst_n`` is first sampled high, and the first
+rendered beat one edge later. A core reset discards the line in progress. A
+settings transfer open at a core reset is discarded, and its kernel write
+may or may not have been done. The kernel table is not reset and is
+undefined until written.
+
+5. Scan
+=======
+
+Scan uses 8 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by
+placement and not inverting. Both clocks run at 10 ns in shift, with
+``scan_en`` at 1, and ``scan_en`` must be 0 in functional operation. The
+chains below, with their clock, length and number of falling-edge flops, are
+those of run r14's stitching, whose placement is the same as that of run
+r13. Each chain runs from its first flop at ``scan_in[i]`` to its last flop
+at ``scan_out[i]``.
+
+=====  ============  =====  =======  ==============================================
+chain  clock         flops  falling  first flop and last flop
+=====  ============  =====  =======  ==============================================
+0      ``clk``       826    0        u_back0.u_line_buffer.u_buffer_a.read_data[1]
+                                     u_back0.u_line_buffer.u_buffer_b.read_data[5]
+1      ``clk``       826    0        u_back0.u_line_buffer.u_buffer_b.read_data[2]
+                                     u_front0.u_fir.u_lane1.active_taps_q[38]
+2      ``clk``       826    0        u_kernel.u_table.read_data[11]
+                                     u_kernel.u_table.write_data_q[44]
+3      ``clk``       826    0        u_settings.kernel_write_data[44]
+                                     u_kernel.u_table.read_data[42]
+4      ``clk``       826    0        u_front1.u_fir.pending_taps_q[39]
+                                     u_back1.u_line_buffer.u_buffer_a.read_data[5]
+5      ``clk``       826    0        u_back1.u_line_buffer.u_buffer_b.read_data[3]
+                                     u_back1.u_line_buffer.u_buffer_b.enable_q
+6      ``clk``       826    0        u_core_reset.stage1_q
+                                     u_back1.u_line_buffer.column_modeled[7]
+7      ``ring_clk``  492    125      u_ring.update_q[64]
+                                     u_ring_reset.stage2_q
+=====  ============  =====  =======  ==============================================
+
+The flop names above leave out the suffix that synthesis adds to each
+register name (for example ``$_DFF_P_``). Chain 7 holds the ring's update
+register, which is clocked on the falling edge of ``ring_clk``. Its 125
+falling-edge flops are stitched ahead of its rising-edge flops, so a pattern
+shifts through it without losing a bit. No
+chain crosses clocks, and no chain ends on the first stage of a
+synchronizer.
+
+6. Register ring
 ================
 
 Each instance has a ring segment of 128 bits between ``ring_si`` and
@@ -95,44 +211,85 @@ one instance driving ``ring_si`` of the next, so the ring is 512 bits long.
 ``ring_clk``, ``ring_rst_n``, ``ring_capture``, ``ring_shift`` and
 ``ring_update`` go to all four instances in parallel. A frame enters bit 0
 first, so the frame of the instance nearest the chain's output is shifted in
-first. A full pass of 512 shift steps takes 5.12 us at 100 MHz. An update
-reaches the core's pending settings within 60 ns when no transfer is open,
-and each beam applies them at its next header (Kindula-DDC interface
-specification, section 5.4).
+first. A full pass of 512 shift steps takes 5.12 us at 100 MHz. The bit
+fields of the update frame and of the capture frame are tabled in the
+Kindula-DDC interface specification, sections 5.2 and 5.3, and the transfer
+to the core in section 5.4.
 
 ``ring_so`` comes straight from a register. The links between instances are
 timed at the top with the instances' timing models, and the ``ring_clk``
 skew between neighbouring instances enters their hold checks.
 
-6. Power
+7. Power
 ========
 
-The supply pins are the block's M9 straps, named VDD and VSS, and the top
-connects its grid to them on M9. The block's static IR drop is held to 3% of
-the supply on each rail, measured from those pins with the four
-``fakeram_256x64`` macros at 3.0 mW each and the ``fakeram7_128x64`` at
-1.5 mW. Drops add across the hierarchy, so this 3% is the block's share only.
-The drop of the top's grid from the bumps to the block's pins comes on top
-of it, and the top's share must be set so that the sum stays within the
-ASIC's total budget.
+The block's static IR drop was computed with ideal supplies at the supply
+points below, which model bumps of 16 um centred on the block's M9 straps.
+Each bump feeds its strap at five points 4 um apart along the pad, from the
+first to the last y given. The rows are 25 um apart, along a row the rails
+alternate 32.4 um apart, and alternate rows are offset, so each rail's bumps
+stand about 50 um apart. Coordinates are in um in the LEF's frame, and the
+same points are listed in the sign-off configuration's power sources.
 
-7. Scan
-=======
+=====  ============  ======================  ======================
+row    y (um)        VDD strap x (um)        VSS strap x (um)
+=====  ============  ======================  ======================
+1      4.0 to 20.0   14.96, 79.76, 144.56    47.36, 112.16
+2      29.0 to 45.0  58.16, 122.96           25.76, 90.56
+3      54.0 to 70.0  14.96, 79.76, 144.56    47.36, 112.16
+4      79.0 to 95.0  58.16, 122.96           25.76, 90.56
+=====  ============  ======================  ======================
 
-Scan uses 8 chains from ``scan_in[i]`` to ``scan_out[i]``, on the south
-edge. Chains 0 to 6 run on ``clk`` and chain 7 on ``ring_clk``, and both
-clocks run at 10 ns in shift. ``scan_en`` is 1 in shift and must be held at
-0 in functional operation.
+This gives 10 VDD bumps (50 points) and 8 VSS bumps (40 points). The
+sign-off power figure on the sustained workload at TT is 39.8 mW (run r13),
+of which 29.4 mW are the SRAMs, whose power rests on their Liberty views and
+the specification's figures, so the figure is an estimate. Divided by the analysis supply of 0.7 V,
+each rail carries 56.8 mA, or about 5.7 mA per VDD bump and 7.1 mA per VSS
+bump on average. The current of each bump was not read out.
 
-8. Delivery status
-==================
+The specification limits the static drop to 3% of the supply on each rail,
+and drops add across the hierarchy, so the top's drop from its supply to
+these points comes on top of the block's. The top must keep its own drop to
+each rail within the rest of the limit, as given below.
 
-The views are written by ``make handoff`` from the final layout into
-build/handoff: the GDS, an abstract LEF, Liberty timing models at SS and FF
-(each written in a session with that corner alone), the netlist, the SPEF
-and the functional SDC. The layout they come from passed sign-off in run
-r13, and run r14 rebuilds them from a clean checkout. They have not yet
-been read back at a top. The block's own hold margin is +7.6 ps (run r13),
-so a top should time the block flat or keep a few picoseconds of hold
-margin at its boundary, since hold inside a block reads worse in flat
-timing.
+=====  ==========================  ==========================
+rail   block's drop (run r13)      left for the top
+=====  ==========================  ==========================
+VDD    2.01% (14.1 mV)             0.99% (6.9 mV at 0.7 V)
+VSS    2.44% (17.1 mV)             0.56% (3.9 mV at 0.7 V)
+=====  ==========================  ==========================
+
+A top that feeds the block through fewer or other points than the table
+above invalidates the block's figure, which must then be computed again.
+
+8. Timing at the top
+====================
+
+The block's worst hold slack is +7.6 ps at SS and +8.1 ps at FF in run r13,
+and +5.3 ps in run r14. The sign-off command's documentation (``signoff help
+closing``, section asap7, at 20,000 cells and more) reports a study in
+which hold inside a block read 4 to 6 ps worse in flat timing at a top than
+in the block alone. This project has not measured that effect, so it is an
+assumption here. On it, the block's hold margin at a top would be between
+-0.7 and +1.3 ps for the layout of r14, and between +1.6 and +3.6 ps for
+that of r13, so the top must time the block flat with its netlist and SPEF
+at FF, and repair any hold path that fails there.
+
+9. What was not checked
+=======================
+
+The following items have not been checked by any run.
+
+- No view has been read at a real top. The LEF, the timing models and the
+  SPEF have not been placed, routed or timed in a top-level design.
+- The timing models have not been compared with flat timing of the netlist
+  and its SPEF at a top.
+- The sign-off runs r13 and r14 judged the block before views/ existed, so
+  their rebuilt check did not apply, and no sign-off run has yet compared a
+  rebuild with the committed views.
+- The flat-timing hold penalty of section 8 is taken from the sign-off
+  command's documentation, not measured.
+- The current of each supply bump, and the drop of any top-level grid, were
+  not computed.
+- The SRAM timing and power rest on typical-only views and the
+  specification's power figures, and the GDS holds no SRAM layout.
