@@ -393,8 +393,10 @@ where beam 0's FIR meets beam 1's front end. The ring's registers have
 a median position of x = 69 um and y = 72 um on the 152 x 103 um die, and
 the settings' registers of x = 64 um and y = 75 um. About a quarter of the
 ring's registers, most of them holding the kernel set, stand beside the
-kernel table in the south. Only the reset synchronizers' first stages and the
-ring port buffers remain by their pins in the south-east corner.
+kernel table in the south. Only the ring reset synchronizer, the core
+reset's first stage and the port buffers of ``ring_si``, ``ring_so``,
+``ring_capture`` and ``ring_update`` remain by their pins in the south-east
+corner.
 
 The placer puts them there because of their connections. The ring has seven
 pins, but the settings it carries drive registers in both beams' front ends,
