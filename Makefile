@@ -48,6 +48,7 @@ ci:
 	scripts/ci.sh
 
 include flow/flow.mk
+include flow/unit_size.mk
 include flow/backend.mk
 include flow/handoff.mk
 
