@@ -45,13 +45,13 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=reset_core",
-      "+test=lag",
       "+test=errors",
       "+test=settings",
       "+test=backpressure",
       "+test=limits",
-      "+test=review",
-      "+test=directed"
+      "+test=directed",
+      "+test=merge",
+      "+test=crossing"
     ]
   },
   "spec": "doc/spec.rst",

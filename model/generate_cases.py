@@ -248,6 +248,11 @@ class Case:
         folder = os.path.join(out, self.name)
         os.makedirs(folder, exist_ok=True)
         commands = sorted(self.commands, key=lambda c: c.cycle)
+        if getattr(self.result, "merged", None) is not None:
+            with open(os.path.join(folder, "merged.txt"), "w") as f:
+                f.write(BANNER + "\n")
+                for record in self.result.merged:
+                    f.write("%016x\n" % record)
         with open(os.path.join(folder, "stim.txt"), "w") as f:
             f.write(BANNER + "\n")
             for note in self.about:
@@ -1118,8 +1123,279 @@ def case_directed():
     return case
 
 
-CASES = [case_workload, case_ring, case_reset_ring, case_reset_both, case_lag, case_errors, case_reset_core, case_settings, case_backpressure,
-         case_limits, case_review, case_directed]
+def finish_picked(case, end, variants=((1, 1), (8, 8), (24, 24)), alternatives=False, bound=None):
+    """Finish a run along two worlds: every open transfer taken early, or late.
+
+    Lines whose records differ between the two are ignored, read fields that
+    differ are masked, and the merged stream and dropped runs come from the
+    merge model, which must give one answer for every latency it is run with.
+    """
+    end = max(int(end), case.ring_free + 20)
+    case.add(end, "END")
+
+    # A transfer that bound() names lands within the 60 ns of section 5.4.
+    def within(tr, options):
+        if bound is None or not bound(tr):
+            return options
+        return [o for o in options if o[0] == "take" and o[1] <= tr.high] or options
+
+    def early(tr, options):
+        return within(tr, options)[:1]
+
+    def late(tr, options):
+        return within(tr, options)[-1:]
+
+    ready = sorted((c.cycle, c.args[0]) for c in case.commands if c.op == "T")
+    horizon = end + 3000
+    drops = []
+    for _ in range(2):
+        results = [km.evaluate(case.commands, pick=pick, drops=drops) for pick in (early, late)]
+        reads = [dict(r.q_results) for r in results]
+        keyed = []
+        for result in results:
+            keyed.append({(l.beam, l.number, l.start): result.worlds[0].records.get(id(l))
+                          for l in result.lines if l.status == "done"})
+        ignore = set(results[0].ignore) | set(results[1].ignore)
+        for key, records in keyed[0].items():
+            if records != keyed[1].get(key):
+                ignore.add(key[:2])
+        answers = set()
+        if not variants:
+            break
+        for result in results:
+            for latency in variants:
+                stream, dropped = km.merge_stream(result.lines, result.worlds[0].records, ignore,
+                                                  ready, horizon, latency)
+                kept = tuple(r for _, r in stream
+                             if r >> 63 or (km.field(r, 62, 1), km.field(r, 53, 9)) not in ignore)
+                cycles = tuple(t for t, r in stream if r >> 63 or
+                               (km.field(r, 62, 1), km.field(r, 53, 9)) not in ignore)
+                answers.add((kept, tuple((b, n) for _, b, n in dropped)))
+                last = (stream, dropped)
+        if len(answers) != 1:
+            raise km.Unspecified("%s: the merged stream depends on latency or timing" % case.name)
+        drops = [(t, t + 600, b, 1) for t, b, _ in last[1]]
+    case.merge_cycles = last[0] if variants else None
+    for beam, number in sorted(ignore):
+        case.add(0, "I", beam, number)
+    op_of = {id(cmd): op_id for op_id, cmd in results[0].ring_ops}
+    for op_id, cmd in results[0].ring_ops:
+        if cmd.op in ("Q", "E", "V"):
+            (value0, mask0), (value1, mask1) = reads[0][op_id], reads[1][op_id]
+            mask = mask0 & mask1
+            if not alternatives:
+                mask &= ~(value0 ^ value1)
+            cmd.expect = (value0 & mask, mask)
+            if (value0 ^ value1) & mask:
+                cmd.other = value1 & mask
+    result = results[0]
+    result.ignore = ignore
+    if variants:
+        result.merged = list(answers.pop()[0])
+        result.expect = tuple([r for r in result.merged if not r >> 63 and km.field(r, 62, 1) == beam]
+                              for beam in (0, 1))
+    else:
+        result.expect = tuple([r for r in result.expect[beam] if (beam, km.field(r, 53, 9)) not in ignore]
+                              for beam in (0, 1))
+    result.keyed = keyed
+    case.result = result
+    case.end = end
+    return result
+
+
+def case_merge():
+    case = Case("merge", 1313, [
+        "both beams in lock-step: the first records after reset meet in the merge, then",
+        "m_defect_tready low over two lines so that drops are deterministic, a burst with both",
+        "overflow records and the alternating FIFOs, dropped counts read and partly cleared,",
+        "and flag probes timed so that a status clear meets a flag event in one cycle",
+    ])
+    case.add(0, "M", 2)
+    ready = start_run(case, settings(1, 10, 4, 0), settings(1, 10, 4, 0), kernels=(0, 4))
+
+    # first records after the start-up reset, one per beam in one cycle
+    t = ready[4] + 10
+    for beam in (0, 1):
+        r, c = offset_line(100, 0, [(100, 1, 60), (300, 1, 60)])
+        case.line(beam, t, 0, 4, r, c)
+    t += GAPLESS + 600
+
+    # m_defect_tready low over lines 1 and 2: 10 runs kept per beam, the rest counted
+    case.add(t - 50, "T", 0)
+    runs = {0: [40 + 40 * j for j in range(20)], 1: [60 + 40 * j for j in range(20)]}
+    for beam in (0, 1):
+        r, c = offset_line(100, 0, [(x, 1, 60) for x in runs[beam]])
+        case.line(beam, t, 1, 4, r, c)
+    later = {0: [100 * j for j in range(1, 6)], 1: [150 * j for j in range(1, 4)]}
+    for beam in (0, 1):
+        r, c = offset_line(100, 0, [(x, 1, 60) for x in later[beam]])
+        case.line(beam, t + GAPLESS, 2, 4, r, c)
+    release = t + 2 * GAPLESS + 2 + 512 + km.LATENCY_HIGH + 100
+    case.add(release, "T", 1)
+    burst = case.add(release, "G", 20)
+
+    # counts read back, then cleared by 5 on beam 0 and by more than held on beam 1
+    case.read(release + 700)
+    case.write(0, update_frame(clear=km.put(85, 11, 5) | km.put(96, 11, 20)), beams=())
+    case.read(0)
+
+    # flag probes: beam 0 header pair and beam 1 header mismatch in one cycle H,
+    # swept over every cycle in which the clear can be taken
+    period = 45 * 82
+    first = case.ring_free + 100
+    first += (-first) % 45
+    for i in range(80):
+        w = first + i * period
+        threshold = 255 if i % 2 == 0 else 10
+        frame = update_frame(beam0=settings(1, threshold, 4, 0), clear=km.put(59, 1, 1))
+        case.write(w, frame, place=False)
+        header = w + int(128.5 * RC) + 2 + i
+        r, c = offset_line(100, 0, [(200, 1, 60), (600, 1, 60)])
+        case.line(0, header - 2, 100 + i, 4, r, c)
+        number = 300 + 2 * i
+        flat = flat_line(80)
+        beats = line_beats(number, flat)
+        case.captured(1, header - 12, beats[:1])
+        case.captured(1, header - 9, beats[1:])
+        case.rendered(1, header - 1, [(1, 0, header_data(number - 1, 4))])
+        case.rendered(1, header, line_beats(number, flat, 4))
+        cmd = case.read(0)
+        cmd.op = "V"
+        cmd.probe = (59, i)
+        case.probes = getattr(case, "probes", []) + [(i, header, 100 + i)]
+    finish_picked(case, case.ring_free + 200)
+
+    # probe checks on the model side
+    lines, flags, _ = case.align()
+    starts = {(l.beam, l.number): l.start for l in lines}
+    mismatch = {t for t, beam, name in flags if (beam, name) == (1, "header_mismatch")}
+    for i, header, number in case.probes:
+        if starts.get((0, number)) != header or header not in mismatch:
+            raise km.Unspecified("merge: probe %d header pair or flag not at cycle %d" % (i, header))
+        key = [k for k in case.result.keyed[0] if k[:2] == (0, number)][0]
+        new = len(case.result.keyed[0][key])
+        old = len(case.result.keyed[1][key])
+        if new == old:
+            raise km.Unspecified("merge: probe %d cannot tell the settings apart" % i)
+        case.add(0, "J", i, 0, number, new, old)
+
+    # burst length and timing from the merge model
+    leaving = [t for t, _ in case.merge_cycles if t >= release]
+    if leaving[:20] != list(range(release, release + 20)) or (len(leaving) > 20 and leaving[20] == release + 20):
+        raise km.Unspecified("merge: burst is not 20 records in consecutive cycles")
+    return case
+
+
+SWEEP_SPAN = int(18 * RC)
+
+
+def case_crossing(step=1, ring_points=19):
+    """Resets at their minimum length started in every cycle of a settings transfer."""
+    case = Case("crossing", 1414, [
+        "core, ring and both resets at their minimum lengths, started in each clk cycle (core",
+        "and both) and each ring cycle (ring) from a settings transfer's update step until",
+        "it closes, each followed by a read of old or new settings whole (defaults after a",
+        "core reset), a recovery transfer and a line processed with its settings",
+    ])
+    recovery = (settings(1, 10, 4, 0), settings(1, 12, 5, 0))
+    start_run(case, *recovery, kernels=(0, 4))
+    points = [("core", o) for o in range(0, SWEEP_SPAN, step)]
+    points += [("both", o) for o in range(0, SWEEP_SPAN, step)]
+    points += [("ring", int(round(k * RC))) for k in range(ring_points)]
+    period = 45 * 79
+    first = case.ring_free + 2000
+    first += (-first) % 45
+    number = 0
+    case.points = []
+    for i, (kind, offset) in enumerate(points):
+        w = first + i * period
+        if kind == "ring":
+            swept = (settings(1, 40 + i % 7, 4, 0), settings(1, 50 + i % 5, 5, 0))
+        else:
+            swept = (settings(0, 90 + i % 11, 9, 300 + i), settings(0, 70 + i % 13, 8, -300 - i))
+        case.write(w, update_frame(beam0=swept[0], beam1=swept[1]), place=False)
+        reset = w + int(128 * RC) + offset
+        case.add(reset, "X", kind, 4)
+        apply = w + int(129.5 * RC) + SWEEP_SPAN + int(6 * RC) + 60
+        for beam in (0, 1):
+            r, c = offset_line(100, 0)
+            case.line(beam, apply + 23 * beam, number, 4, r, c)
+        read = case.add(apply + int(14 * RC) + 60, "E",
+                        frame=update_frame(beam0=recovery[0], beam1=recovery[1]))
+        case.ring_free = read.cycle + RING_OP
+        probe = read.cycle + int(129.5 * RC) + km.TAKE_MAX + 30
+        for beam in (0, 1):
+            r, c = offset_line(100, 0, [(200 + 100 * beam, 3, 60), (700, 1, -60)])
+            case.line(beam, probe + 23 * beam, number + 1, 4, r, c)
+        case.points.append((kind, offset, number))
+        number = (number + 2) % km.LINE_MOD
+    restore = km.frame_effect(update_frame(beam0=recovery[0], beam1=recovery[1]), km.FRAME_ALL)
+    finish_picked(case, max(c.cycle for c in case.commands) + 100, variants=(), alternatives=True,
+                  bound=lambda tr: tr.effect == restore)
+    return case
+
+
+def chain(name, about, parts, gap=1000):
+    """One run made of built runs in sequence, each after both resets.
+
+    Every part keeps its own stimulus and records. A part starts 200 cycles
+    after a reset of both domains at their minimum length, which returns
+    the block to its state after power-up except for the kernel table, and
+    that reset comes when the earlier part has drained.
+    """
+    run = Case(name, 0, about)
+    run.result = km.Result()
+    run.result.expect = ([], [])
+    run.result.lines = []
+    run.result.ignore = set()
+    run.result.worlds = [None]
+    statics = set()
+    base = 0
+    for index, part in enumerate(parts):
+        if index > 0:
+            reset = base + part_end + gap
+            run.commands.append(Command(reset, "X", "both", 4))
+            base = reset + 200
+        for cmd in part.commands:
+            if cmd.op == "END":
+                continue
+            if cmd.op in ("I", "M", "F", "J"):
+                key = (cmd.op,) + tuple(cmd.args)
+                if cmd.op == "I" and key in statics:
+                    raise km.Unspecified("%s: line %r is ignored in two parts" % (name, cmd.args))
+                if key not in statics:
+                    statics.add(key)
+                    run.commands.append(cmd)
+                continue
+            cmd.cycle += base
+            run.commands.append(cmd)
+        part_end = part.end
+        for beam in (0, 1):
+            run.result.expect[beam].extend(part.result.expect[beam])
+        run.result.lines += part.result.lines
+        run.result.ignore |= part.result.ignore
+    if len({c.args[0] for c in run.commands if c.op == "M"}) > 1:
+        raise km.Unspecified("%s: parts of different modes" % name)
+    run.end = base + part_end
+    run.commands.append(Command(run.end, "END"))
+    return run
+
+
+def case_lag_errors():
+    return chain("errors", [
+        "two parts: rendered headers 15 to 18 cycles late (lag), then framing, header",
+        "mismatch and overflow errors (errors)",
+    ], [case_lag(), case_errors()])
+
+
+def case_review_directed():
+    return chain("directed", [
+        "two parts: the cases of the second review, then the directed cases",
+    ], [case_review(), case_directed()])
+
+
+CASES = [case_workload, case_ring, case_reset_ring, case_reset_both, case_lag_errors, case_reset_core,
+         case_settings, case_backpressure, case_limits, case_review_directed, case_merge, case_crossing]
 
 
 def main():

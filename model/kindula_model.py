@@ -420,6 +420,8 @@ class Command:
         self.args = args
         self.frame = frame
         self.expect = None
+        self.other = None
+        self.probe = None
 
     def text(self):
         a = self.args
@@ -428,7 +430,18 @@ class Command:
         if self.op == "W":
             return "%d W %032x" % (self.cycle, self.resolved)
         if self.op == "Q":
-            return "%d Q %032x %032x" % (self.cycle, self.expect[0], self.expect[1])
+            text = "%d Q %032x %032x" % (self.cycle, self.expect[0], self.expect[1])
+            return text if self.other is None else text + " %032x" % self.other
+        if self.op == "E":
+            text = "%d E %032x %032x %032x" % (self.cycle, self.resolved, self.expect[0], self.expect[1])
+            return text if self.other is None else text + " %032x" % self.other
+        if self.op == "V":
+            return "%d V %032x %032x %d %d" % (self.cycle, self.expect[0], self.expect[1],
+                                               self.probe[0], self.probe[1])
+        if self.op == "G":
+            return "%d G %d" % (self.cycle, a[0])
+        if self.op == "J":
+            return "%d J %d %x %d %d %d" % (self.cycle, a[0], a[1], a[2], a[3], a[4])
         if self.op == "X":
             return "%d X %s %d" % (self.cycle, a[0], a[1])
         if self.op == "I":
@@ -457,6 +470,22 @@ def parse_stimulus(text):
         elif op == "Q":
             cmd = Command(cycle, op)
             cmd.expect = (int(rest[0], 16), int(rest[1], 16))
+            if len(rest) > 2:
+                cmd.other = int(rest[2], 16)
+        elif op == "E":
+            cmd = Command(cycle, op, frame=int(rest[0], 16))
+            cmd.expect = (int(rest[1], 16), int(rest[2], 16))
+            if len(rest) > 3:
+                cmd.other = int(rest[3], 16)
+        elif op == "V":
+            cmd = Command(cycle, op)
+            cmd.expect = (int(rest[0], 16), int(rest[1], 16))
+            cmd.probe = (int(rest[2]), int(rest[3]))
+        elif op == "G":
+            cmd = Command(cycle, op, int(rest[0]))
+        elif op == "J":
+            cmd = Command(cycle, op, int(rest[0]), int(rest[1], 16), int(rest[2]), int(rest[3]),
+                          int(rest[4]))
         elif op == "X":
             cmd = Command(cycle, op, rest[0], int(rest[1]))
         elif op == "I":
@@ -493,10 +522,16 @@ def ring_schedule(ring_ops, ring_resets, phase):
                 steps[start + i] = (0, 1, 0, (cmd.resolved >> i) & 1, op_id)
             steps[start + FRAME_BITS] = (0, 0, 1, 0, op_id)
             end = start + FRAME_BITS
-        elif cmd.op == "Q":
+        elif cmd.op in ("Q", "V"):
             steps[start] = (1, 0, 0, 0, op_id)
             for i in range(1, FRAME_BITS + 1):
                 steps[start + i] = (0, 1, 0, 0, op_id)
+            end = start + FRAME_BITS
+        elif cmd.op == "E":
+            steps[start] = (1, 0, 0, 0, op_id)
+            for i in range(1, FRAME_BITS + 1):
+                steps[start + i] = (0, 1, 0, (cmd.resolved >> (i - 1)) & 1, op_id)
+            steps[start + FRAME_BITS] = (0, 1, 1, (cmd.resolved >> (FRAME_BITS - 1)) & 1, op_id)
             end = start + FRAME_BITS
         else:
             steps[start] = tuple(cmd.args) + (op_id,)
@@ -629,6 +664,12 @@ class World:
         self.beams[beam]["flags"][name] = 1
         self.note(beam, name, t, t + FLAG_SPREAD, 1)
 
+    def drops(self, beam, count, low, high):
+        state = self.beams[beam]
+        if state["drop"] is not None:
+            state["drop"] = min(COUNT_MAX, state["drop"] + count)
+        self.note(beam, "drop", low, high, state["drop"])
+
     def counts_lost(self, t):
         for beam in (0, 1):
             self.beams[beam]["drop"] = None
@@ -695,8 +736,13 @@ def line_text(line):
                                                      line.start, line.end)
 
 
-def evaluate(commands, lossy=None):
-    """Expected records, Q frames and checks for one run."""
+def evaluate(commands, lossy=None, pick=None, drops=()):
+    """Expected records, Q frames and checks for one run.
+
+    pick, where given, chooses the timing outcomes of each transfer, so that
+    a run with many open transfers is followed along a few chosen worlds.
+    drops lists (low, high, beam, count) additions to the dropped-run counts.
+    """
     commands = sorted(commands, key=lambda c: c.cycle)
     end_cycle = max(c.cycle for c in commands)
     mode = 0
@@ -718,7 +764,7 @@ def evaluate(commands, lossy=None):
                 core_resets.append((cmd.cycle, cmd.cycle + length))
             if which in ("ring", "both"):
                 ring_resets.append((cmd.cycle, length))
-        elif cmd.op in ("W", "Q", "P"):
+        elif cmd.op in ("W", "Q", "P", "E", "V"):
             ring_ops.append((i, cmd))
         elif cmd.op == "I":
             manual_ignore.add((cmd.args[0], cmd.args[1]))
@@ -745,17 +791,17 @@ def evaluate(commands, lossy=None):
         figure.append(transfers)
     lines.sort(key=lambda l: (l.start, l.beam))
 
-    q_ops = [op_id for op_id, cmd in ring_ops if cmd.op == "Q"]
+    q_ops = [op_id for op_id, cmd in ring_ops if cmd.op in ("Q", "E", "V")]
     q_results = {op_id: (0, 0) for op_id in q_ops}
     op_of = {id(cmd): op_id for op_id, cmd in ring_ops}
     for _ in range(8):
         def lookup(q_cmd):
             return q_results[op_of[id(q_cmd)]]
         for op_id, cmd in ring_ops:
-            if cmd.op == "W":
+            if cmd.op in ("W", "E"):
                 cmd.resolved = cmd.frame(lookup) if callable(cmd.frame) else cmd.frame
         result = evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops,
-                               ready_events, lossy)
+                               ready_events, lossy, pick, drops)
         if result.q_results == q_results:
             break
         q_results = result.q_results
@@ -790,17 +836,18 @@ def evaluate(commands, lossy=None):
     for key, count in numbers.items():
         if count > 1 and key in result.ignore:
             raise Unspecified("beam %d line %d is ignored but appears %d times" % (key + (count,)))
-    if not lossy:
+    if not lossy and mode != 2:
         check_record_rate(lines, result)
     for op_id, cmd in ring_ops:
-        if cmd.op == "Q":
+        if cmd.op in ("Q", "E", "V"):
             cmd.expect = result.q_results[op_id]
     result.ring_ops = ring_ops
     result.figure = figure
     return result
 
 
-def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, ready_events, lossy):
+def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, ready_events, lossy,
+                  pick=None, drops=()):
     by_id = dict(ring_ops)
 
     # ring edges at every phase
@@ -811,7 +858,7 @@ def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, re
         spans, caps, upds, resets = ring_schedule(ring_ops, ring_resets, phase)
         for op_id, (start, end) in spans.items():
             span_end = max(span_end, ring_time(end, phase))
-        for op_id in [o for o, c in ring_ops if c.op == "Q"]:
+        for op_id in [o for o, c in ring_ops if c.op in ("Q", "E", "V")]:
             edge = caps.get(op_id)
             entry = captures.setdefault(op_id, [])
             entry.append(None if edge is None else ring_time(edge, phase))
@@ -882,7 +929,7 @@ def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, re
                 options = [("discard", lost_kernel)] + [o for o in options if o[1] > f + 1]
         if tr.outcome == "maybe":
             options = [("discard", kernel is not None)] + options
-        tr.options = options
+        tr.options = options if pick is None else pick(tr, options)
         tr.near = points
 
     choices = [tr.options for tr in transfers]
@@ -908,6 +955,8 @@ def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, re
                 events.append((option[1], 2, "transfer", tr))
             elif option[1]:
                 events.append((tr.low, 2, "kernel_lost", tr.effect[2][0]))
+        for low, high, beam, count in drops:
+            events.append((low, 3, "drop", (beam, count, high)))
         if lossy:
             for t, v in ready_events:
                 if v == 0:
@@ -926,6 +975,8 @@ def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, re
                 world.table[item] = None
             elif kind == "ready_low":
                 world.counts_lost(t)
+            elif kind == "drop":
+                world.drops(item[0], item[1], t, item[2])
         worlds.append(world)
 
     # capture frames
@@ -985,3 +1036,81 @@ def check_record_rate(lines, result):
             last = t
             if level > 6:
                 raise Unspecified("beam %d: record FIFO may fill near cycle %d" % (beam, t))
+
+
+# ------------------------------------------------------------------------------
+# Record merge
+# ------------------------------------------------------------------------------
+
+RECORD_FIFO  = 8
+STAGE_DEPTH  = 2
+LATENCY_LOW  = 1
+LATENCY_HIGH = 24
+
+
+def merge_stream(lines, records, ignore, ready_events, end, latency):
+    """Cycle model of the packer FIFOs, overflow registers and merge (section 4.2).
+
+    A run whose last column is x enters its FIFO latency[beam] + x // 2 cycles
+    after its line's last pair, and the line's count 512 cycles after that
+    pair. Returns the records in leaving order with the cycle each leaves,
+    and the dropped runs as (cycle, beam, line).
+    """
+    arrivals = {}
+    for line in lines:
+        if line.status != "done" or not isinstance(records.get(id(line)), list):
+            continue
+        base = line.end + latency[line.beam]
+        for record in records[id(line)]:
+            last_column = field(record, 43, 10) + field(record, 32, 11) - 1
+            arrivals.setdefault(base + last_column // 2, []).append(("run", line, record))
+        arrivals.setdefault(base + LINE_BEATS, []).append(("count", line, None))
+    ready = 1
+    changes = dict(ready_events)
+    fifos = (deque(), deque())
+    overflow = [None, None]
+    dropped = {}
+    stage = deque()
+    turn = 0
+    stream = []
+    drops = []
+    for t in range(min(arrivals, default=0), end):
+        ready = changes.get(t, ready)
+        popped = [False, False]
+
+        # output stage and merge, both seeing the state before this edge
+        leaving = stage[0] if stage and ready else None
+        if len(stage) < STAGE_DEPTH:
+            if overflow[0] is not None:
+                stage.append(overflow_record(0, *overflow[0]))
+                overflow[0] = None
+            elif overflow[1] is not None:
+                stage.append(overflow_record(1, *overflow[1]))
+                overflow[1] = None
+            elif fifos[0] or fifos[1]:
+                beam = turn if (fifos[0] and fifos[1]) else (0 if fifos[0] else 1)
+                stage.append(fifos[beam].popleft())
+                popped[beam] = True
+                turn = 1 - beam
+        if leaving is not None:
+            stream.append((t, stage.popleft()))
+
+        # runs and counts of this cycle
+        for kind, line, record in arrivals.get(t, []):
+            beam = line.beam
+            if kind == "run":
+                if len(fifos[beam]) + popped[beam] >= RECORD_FIFO:
+                    if popped[beam]:
+                        raise Unspecified("beam %d cycle %d: run meets a full FIFO that is popped" % (beam, t))
+                    dropped[id(line)] = dropped.get(id(line), 0) + 1
+                    drops.append((t, beam, line.number))
+                else:
+                    fifos[beam].append(record)
+            elif dropped.get(id(line), 0):
+                count = dropped[id(line)]
+                if overflow[beam] is None:
+                    overflow[beam] = (line.number, line.number, count)
+                else:
+                    first, _, total = overflow[beam]
+                    overflow[beam] = (first, line.number, min(COUNT_MAX, total + count))
+    return stream, drops

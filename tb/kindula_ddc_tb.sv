@@ -1073,7 +1073,7 @@ module kindula_ddc_tb;
       cycle   = cycle + 1;
       started = 1'b1;
       core_step();
-      if (cycle >= end_cycle && cycle - last_record_cycle >= QUIET_CYCLES && ring_idle && ring_commands.size() == 0 && ring_reset_cycle.size() == 0) begin
+      if (cycle >= end_cycle && cycle - ((last_record_cycle > end_cycle) ? last_record_cycle : end_cycle) >= QUIET_CYCLES && ring_idle && ring_commands.size() == 0 && ring_reset_cycle.size() == 0) begin
         break;
       end
       if (cycle >= end_cycle + WATCHDOG_CYCLES) begin
