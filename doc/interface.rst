@@ -260,8 +260,10 @@ to the beam's dropped-run status count.
 The output stage holds two records. Whenever it has room, the merge moves
 one record into it, choosing in this order: beam 0's overflow record, beam
 1's overflow record, then a defect record. When both FIFOs hold defect
-records they are served alternately, starting with beam 0 after a core
-reset. A FIFO that is the only one holding records is served in every cycle.
+records, the FIFO that was not served last is served (beam 0 if neither has
+been served since a core reset), so they are served alternately. A FIFO that
+is the only one holding records is served in every cycle, and that service
+counts as its last.
 With ``m_defect_tready`` held at 1, one record leaves per cycle.
 
 Within one beam, defect records leave in the order of their lines and
