@@ -6,7 +6,7 @@ HANDOFF         ?= build/handoff
 HANDOFF_LOGS    := $(HANDOFF)/logs
 VIEW_THREADS    ?= 4
 
-.PHONY: handoff lef lib netlist spef sdc
+.PHONY: handoff lef lib netlist spef sdc check-views
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -56,3 +56,15 @@ $(HANDOFF)/kindula_ddc_SS.spef $(HANDOFF)/kindula_ddc_FF.spef: $(FLOW_BUILD)/6_f
 $(HANDOFF)/kindula_ddc.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Read-back of the views
+# ------------------------------------------------------------------------------
+# The LEF against the RTL's ports and the pin plan, the Liberty in OpenSTA and
+# Yosys, the Liberty's boundary timing against flat timing, and the SDC on
+# the netlist.
+VIEWS_CHECK   := build/views_check
+
+check-views: handoff
+	HANDOFF=$(HANDOFF) VIEWS_CHECK=$(VIEWS_CHECK) VIEW_THREADS=$(VIEW_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) scripts/check_views.tcl

@@ -37,6 +37,7 @@ own clock_trees         make clock-report
 own clock_report_fault  make clock-report-fails
 own loop_groups         make loop-report
 own final_targets       make check-final
+own views               make check-views
 
 echo "own checks failed: $failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,589 @@
+# ==============================================================================
+# check_views.tcl : hand-off views read back against the layout
+# ==============================================================================
+
+# Paths are taken from the project's root. The timing and constraint sessions run this file again under sta, one
+# design and one corner each, selected by VIEWS_PART.
+set script_path [file normalize [info script]]
+cd [file dirname $script_path]/..
+set handoff     [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF) : "build/handoff"}]
+set scratch     [expr {[info exists ::env(VIEWS_CHECK)] ? $::env(VIEWS_CHECK) : "build/views_check"}]
+set flow_build  [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set threads     [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : 4}]
+set part        [expr {[info exists ::env(VIEWS_PART)] ? $::env(VIEWS_PART) : "views"}]
+
+# A fault case may run some groups, corners and kinds alone.
+set groups  [expr {[info exists ::env(VIEWS_ITEMS)] ? $::env(VIEWS_ITEMS) : {abstract liberty timing sdc}}]
+set corners [expr {[info exists ::env(VIEWS_CORNERS)] ? $::env(VIEWS_CORNERS) : {SS FF}}]
+set kinds   [expr {[info exists ::env(VIEWS_KINDS)] ? $::env(VIEWS_KINDS) : {setup hold output_max output_min}}]
+set platform    $::env(FLOW_HOME)/platforms/asap7
+
+# Boundary timing by the Liberty must equal flat timing within the larger of
+# 3 ps and 2% of the flat figure. Both sides see a 10 ps slew at every input.
+set tolerance_ps  3.0
+set tolerance_pct 2.0
+set input_slew_ps 10.0
+
+proc read_corner_libraries {corner_tag} {
+  upvar #0 platform platform
+  foreach vt {L SL} {
+    foreach file [list AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz \
+                       OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
+                       SEQ_${vt}VT_${corner_tag}_nldm_220123.lib] {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
+    }
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner_tag}_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+}
+
+# ==============================================================================
+# Timing session: one side, one corner
+# ==============================================================================
+# Inputs give setup and hold as worst slack from the port, outputs the
+# latest and earliest arrival. Each line also carries the figure that the
+# tolerance scales with: the setup or hold time seen at the port, or the
+# clock-to-output delay.
+if {$part eq "timing"} {
+  set side   $::env(VIEWS_SIDE)
+  set corner $::env(VIEWS_CORNER)
+  read_corner_libraries $corner
+  if {$side eq "flat"} {
+    read_verilog $handoff/kindula_ddc.v
+    link_design kindula_ddc
+    read_spef $handoff/kindula_ddc_$corner.spef
+    report_parasitic_annotation
+  } else {
+    read_liberty $handoff/kindula_ddc_$corner.lib
+    read_verilog $scratch/boundary_wrapper.v
+    link_design boundary_wrapper
+  }
+  read_sdc $scratch/compare.sdc
+  set_propagated_clock [all_clocks]
+  set_input_transition $input_slew_ps [all_inputs]
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set output [open $scratch/timing_${side}_$corner.txt w]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set input [expr {[get_property $port direction] eq "input"}]
+    foreach {delay kind} [expr {$input ? {max setup min hold} : {max output_max min output_min}}] {
+      set ends [expr {$input ? [find_timing_paths -from $port -path_delay $delay -sort_by_slack] : [find_timing_paths -to $port -path_delay $delay -sort_by_slack]}]
+      if {![llength $ends]} {
+        puts $output [list $name $kind none 0 0 -]
+        continue
+      }
+      set end     [lindex $ends 0]
+      set type    [expr {[$end is_path_delay] ? "path_delay" : "check"}]
+      set slack   [sta::time_sta_ui [$end slack]]
+      set arrival [sta::time_sta_ui [$end data_arrival_time]]
+      set start   [get_property [lindex [get_property $end points] 0] arrival]
+      set point   [get_full_name [get_property $end [expr {$input ? "endpoint" : "startpoint"}]]]
+      switch $type/$kind {
+        path_delay/setup - path_delay/hold { set value $slack; set figure 0.0 }
+        check/setup   { set value $slack;   set figure [expr {[sta::time_sta_ui [[$end target_clk] period]] - $slack - $start}] }
+        check/hold  { set value $slack;   set figure [expr {$start - $slack}] }
+        default { set value $arrival; set figure $arrival }
+      }
+      puts $output [list $name $kind $type [format %.2f $value] [format %.2f $figure] $point]
+    }
+  }
+  close $output
+  exit 0
+}
+
+# ==============================================================================
+# Constraint session: one mode's SDC on the final netlist
+# ==============================================================================
+if {$part eq "sdc"} {
+  read_corner_libraries SS
+  read_verilog $handoff/kindula_ddc.v
+  link_design kindula_ddc
+  read_sdc $handoff/kindula_ddc_$::env(VIEWS_MODE).sdc
+  with_output_to_variable report { check_setup -verbose }
+  foreach line [split [string trim $report] "\n"] {
+    if {[string trim $line] ne ""} { puts "check_setup: $line" }
+  }
+
+  # OpenSTA passes no rising edge through an ICG whose enable or SE is held
+  # at 1, so in shift the registers behind clock gates are counted apart.
+  with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+  set gated 0
+  set endpoints [lrange [split [string trim $report] "\n"] 1 end]
+  foreach name $endpoints {
+    set pin [get_pins -quiet [string trim $name]]
+    if {![llength $pin]} continue
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+      set at $clock_pin
+      for {set step 0} {$step < 40} {incr step} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $at] -filter "direction==output"]
+        if {![llength $driver]} break
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]]} { incr gated; break }
+        set at [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+      }
+    }
+  }
+  puts "check_setup done: [llength $endpoints] unconstrained, $gated clocked through a clock gate"
+  exit 0
+}
+
+# ==============================================================================
+# Views session
+# ==============================================================================
+set failures 0
+
+proc verdict {name ok detail} {
+  upvar #0 failures failures
+  puts [format "%-4s %-20s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} { incr failures }
+}
+
+proc finish {} {
+  upvar #0 failures failures
+  puts "check_views: $failures failed"
+  exit [expr {$failures ? 1 : 0}]
+}
+
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_file {path text} {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# The ports of a Yosys 'portlist', bit by bit: {name direction ...}.
+proc portlist_bits {text} {
+  set bits {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(input|output|inout) \[(\d+):(\d+)\] (\S+)$} [string trim $line] -> direction high low name]} continue
+    if {$high == 0 && $low == 0 && ![string match *\[* $name]} {
+      dict set bits $name $direction
+      continue
+    }
+    for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} { dict set bits "$name\[$bit\]" $direction }
+  }
+  return $bits
+}
+
+# Differences between two {name direction} dictionaries, at most five shown.
+proc port_difference {want have} {
+  set missing [lmap name [dict keys $want] { expr {[dict exists $have $name] ? [continue] : $name} }]
+  set extra   [lmap name [dict keys $have] { expr {[dict exists $want $name] ? [continue] : $name} }]
+  set turned  [lmap name [dict keys $want] {
+    expr {[dict exists $have $name] && [dict get $have $name] ne [dict get $want $name] ? $name : [continue]}
+  }]
+  set text {}
+  if {[llength $missing]} { lappend text "missing [llength $missing]: [lrange $missing 0 4]" }
+  if {[llength $extra]}   { lappend text "extra [llength $extra]: [lrange $extra 0 4]" }
+  if {[llength $turned]}  { lappend text "direction differs [llength $turned]: [lrange $turned 0 4]" }
+  return [join $text "; "]
+}
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+set needed {rtl/kindula_ddc.sv}
+if {"abstract" in $groups} { lappend needed $handoff/kindula_ddc.lef $flow_build/6_final.def flow/pins.tcl }
+if {"liberty" in $groups}  { foreach corner $corners { lappend needed $handoff/kindula_ddc_$corner.lib } }
+if {"timing" in $groups} {
+  lappend needed $handoff/kindula_ddc.v constraints/func.sdc
+  foreach corner $corners { lappend needed $handoff/kindula_ddc_$corner.lib $handoff/kindula_ddc_$corner.spef }
+}
+if {"sdc" in $groups} { lappend needed $handoff/kindula_ddc.v $handoff/kindula_ddc_func.sdc $handoff/kindula_ddc_shift.sdc }
+if {[llength $groups] == 4} { lappend needed $handoff/kindula_ddc.gds }
+set needed [lsort -unique $needed]
+set absent [lmap file $needed { expr {[file exists $file] ? [continue] : $file} }]
+verdict inputs [expr {![llength $absent]}] [expr {[llength $absent] ? "absent: $absent" : "[llength $needed] files for $groups"}]
+if {[llength $absent]} finish
+file mkdir $scratch
+
+# ------------------------------------------------------------------------------
+# RTL top's ports
+# ------------------------------------------------------------------------------
+set nldm $platform/lib/NLDM
+set script "read_liberty -lib $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $nldm/fakeram_256x64.lib $nldm/fakeram7_128x64.lib;\
+            read_slang [lsort [glob rtl/*.sv]] --top kindula_ddc; tee -q -o $scratch/rtl_ports.txt portlist kindula_ddc"
+if {[catch {exec yosys -q -p $script 2>@1} message]} {
+  verdict rtl_ports 0 "yosys could not read the RTL: [lindex [split $message \n] 0]"
+  finish
+}
+set rtl_ports [portlist_bits [read_file $scratch/rtl_ports.txt]]
+verdict rtl_ports [expr {[dict size $rtl_ports] > 0}] "[dict size $rtl_ports] port bits of kindula_ddc read by yosys read_slang"
+
+set lef_ports {}
+set supplies {}
+if {"abstract" in $groups} {
+  # ------------------------------------------------------------------------------
+  # Pin plan of the floorplan scripts
+  # ------------------------------------------------------------------------------
+  # The order lists of flow/pins.tcl are evaluated on their own, and the layer
+  # is the one its place_pin calls name.
+  set plan_text [read_file flow/pins.tcl]
+  set first [string first "set north \{\}" $plan_text]
+  set last  [string first "# Positions" $plan_text]
+  set layers [lsort -unique [lmap {match layer} [regexp -all -inline -- {place_pin [^\n]*-layer (\S+)} $plan_text] {set layer}]]
+  set plan_ok [expr {$first >= 0 && $last > $first && [llength $layers] == 1 && [string match M* $layers]}]
+  if {$plan_ok} {
+    set reader [interp create -safe]
+    set plan_ok [expr {![catch {$reader eval [string range $plan_text $first $last-1]} message]}]
+    if {$plan_ok} {
+      set plan_north [$reader eval {set north}]
+      set plan_south [$reader eval {set south}]
+    }
+    interp delete $reader
+  }
+  if {!$plan_ok} {
+    verdict pin_plan 0 "flow/pins.tcl gives no readable north and south lists and one layer"
+    finish
+  }
+  set plan_layer $layers
+
+  # The plan itself keeps the channel order: beam 0 rendered, beam 0 captured,
+  # beam 1 rendered, beam 1 captured, clk, defect records, each bus LSB first.
+  set channels {}
+  set buses_ok 1
+  set last_bit [dict create]
+  foreach name $plan_north {
+    regexp {^(s_rend0|s_capt0|s_rend1|s_capt1|clk|m_defect)?} $name -> group
+    if {$group eq ""} { set group $name }
+    if {[lindex $channels end] ne $group} { lappend channels $group }
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+      if {[dict exists $last_bit $bus] && $bit != [dict get $last_bit $bus] + 1} { set buses_ok 0 }
+      if {![dict exists $last_bit $bus] && $bit != 0} { set buses_ok 0 }
+      dict set last_bit $bus $bit
+    }
+  }
+  set plan_ports [lsort [concat $plan_north $plan_south]]
+  set plan_ok [expr {$channels eq {s_rend0 s_capt0 s_rend1 s_capt1 clk m_defect} && $buses_ok &&
+                     $plan_ports eq [lsort [dict keys $rtl_ports]]}]
+  verdict pin_plan $plan_ok "north groups: $channels, buses LSB westmost: [expr {$buses_ok ? "yes" : "no"}],\
+    [llength $plan_north] north and [llength $plan_south] south on $plan_layer,\
+    [expr {$plan_ports eq [lsort [dict keys $rtl_ports]] ? "every RTL port placed once" : "not the RTL's ports"}]"
+
+  # ------------------------------------------------------------------------------
+  # Layout: die, rows and pins of the final DEF
+  # ------------------------------------------------------------------------------
+  set channel [open $flow_build/6_final.def]
+  set def_pins [dict create]
+  set rows {}
+  set pin ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> die_lx die_ly die_ux die_uy]} continue
+    if {[regexp {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)} $line -> x y count step]} {
+      lappend rows [list $x $y [expr {$x + $count * $step}]]
+      continue
+    }
+    if {[regexp {^\s+- (\S+) \+ NET \S+ .*\+ USE SIGNAL} $line -> name]} { set pin $name; continue }
+    if {$pin ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer lx ly ux uy]} {
+      dict set def_pins $pin [list $layer $lx $ly $ux $uy]
+      continue
+    }
+    if {$pin ne "" && [regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+      lassign [dict get $def_pins $pin] layer lx ly ux uy
+      switch $orient {
+        N  { set box [list $lx $ly $ux $uy] }
+        S  { set box [list [expr {-$ux}] [expr {-$uy}] [expr {-$lx}] [expr {-$ly}]] }
+        FN { set box [list [expr {-$ux}] $ly [expr {-$lx}] $uy] }
+        FS { set box [list $lx [expr {-$uy}] $ux [expr {-$ly}]] }
+        default { set box {} }
+      }
+      if {[llength $box]} {
+        lassign $box lx ly ux uy
+        set box [lmap value [list [expr {$x + $lx}] [expr {$y + $ly}] [expr {$x + $ux}] [expr {$y + $uy}]] {expr {$value / double($def_units)}}]
+      }
+      dict set def_pins $pin [list $layer {*}$box]
+      set pin ""
+    }
+    if {[string match "END PINS*" $line]} break
+  }
+  close $channel
+  set layout_ok [expr {[info exists die_ux] && [llength $rows] && [dict size $def_pins]}]
+  if {!$layout_ok} {
+    verdict layout 0 "$flow_build/6_final.def gives no die area, rows or pins"
+    finish
+  }
+  set die_width  [expr {($die_ux - $die_lx) / double($def_units)}]
+  set die_height [expr {($die_uy - $die_ly) / double($def_units)}]
+  set row_ys [lsort -integer -unique [lmap row $rows {lindex $row 1}]]
+  set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+  set core [list [expr {[tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]] / double($def_units)}] \
+                 [expr {[lindex $row_ys 0] / double($def_units)}] \
+                 [expr {[tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]] / double($def_units)}] \
+                 [expr {([lindex $row_ys end] + $row_height) / double($def_units)}]]
+
+  # ==============================================================================
+  # (a) Abstract
+  # ==============================================================================
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  if {[catch {read_lef $handoff/kindula_ddc.lef} message]} {
+    verdict lef_read 0 "OpenROAD could not read $handoff/kindula_ddc.lef: $message"
+    finish
+  }
+  set master [[ord::get_db] findMaster kindula_ddc]
+  if {$master eq "NULL"} {
+    verdict lef_read 0 "$handoff/kindula_ddc.lef defines no macro kindula_ddc"
+    finish
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  proc um {value} {
+    upvar #0 dbu dbu
+    return [expr {$value / double($dbu)}]
+  }
+  set width  [um [$master getWidth]]
+  set height [um [$master getHeight]]
+  verdict lef_outline [expr {abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001}] \
+    [format "SIZE %.3f x %.3f um, die %.3f x %.3f um" $width $height $die_width $die_height]
+
+  # Ports and directions
+  set lef_ports [dict create]
+  set supplies {}
+  set shapes [dict create]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} { lappend supplies [$mterm getName]; continue }
+    dict set lef_ports [$mterm getName] [string tolower [$mterm getIoType]]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict lappend shapes [$mterm getName] [list [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+  set difference [port_difference $rtl_ports $lef_ports]
+  verdict lef_ports [expr {$difference eq ""}] \
+    [expr {$difference eq "" ? "[dict size $lef_ports] signal pins with the RTL's directions, supplies [lsort $supplies]" : $difference}]
+
+  # Edges, layer, order and place
+  set on_edge {north {} south {} west {} east {} none {}}
+  set wrong_layer {}
+  set moved {}
+  dict for {name boxes} $shapes {
+    if {[llength $boxes] != 1} { dict lappend on_edge none $name; continue }
+    lassign [lindex $boxes 0] layer lx ly ux uy
+    if {$layer ne $plan_layer} { lappend wrong_layer "$name on $layer" }
+    set centre [expr {($lx + $ux) / 2.0}]
+    if {abs($uy - $height) < 0.0005}   { dict lappend on_edge north [list $centre $name]
+    } elseif {abs($ly) < 0.0005}       { dict lappend on_edge south [list $centre $name]
+    } elseif {abs($lx) < 0.0005}       { dict lappend on_edge west $name
+    } elseif {abs($ux - $width) < 0.0005} { dict lappend on_edge east $name
+    } else                             { dict lappend on_edge none $name }
+    set placed [expr {[dict exists $def_pins $name] ? [dict get $def_pins $name] : {}}]
+    if {[llength $placed] != 5 || [lindex $placed 0] ne $layer ||
+        max(abs([lindex $placed 1] - $lx), abs([lindex $placed 2] - $ly), abs([lindex $placed 3] - $ux), abs([lindex $placed 4] - $uy)) > 0.0005} {
+      lappend moved $name
+    }
+  }
+  set north_order [lmap item [lsort -real -index 0 [dict get $on_edge north]] {lindex $item 1}]
+  set south_order [lmap item [lsort -real -index 0 [dict get $on_edge south]] {lindex $item 1}]
+  set first_wrong ""
+  foreach edge {north south} {
+    set plan [set plan_$edge]
+    set have [set ${edge}_order]
+    for {set index 0} {$index < max([llength $plan], [llength $have])} {incr index} {
+      if {[lindex $plan $index] ne [lindex $have $index]} {
+        set first_wrong "$edge pin [expr {$index + 1}] is [lindex $have $index], planned [lindex $plan $index]"
+        break
+      }
+    }
+    if {$first_wrong ne ""} break
+  }
+  set elsewhere [concat [dict get $on_edge west] [dict get $on_edge east] [dict get $on_edge none]]
+  set pins_ok [expr {$first_wrong eq "" && ![llength $elsewhere] && ![llength $wrong_layer]}]
+  verdict lef_pin_order $pins_ok [expr {$pins_ok ?
+    "[llength $north_order] north and [llength $south_order] south, in the plan's order west to east, all on $plan_layer" :
+    [string trim "$first_wrong [expr {[llength $elsewhere] ? "off the plan's edges: [lrange $elsewhere 0 4]" : ""}] [lrange $wrong_layer 0 4]"]}]
+  verdict lef_pin_place [expr {![llength $moved]}] [expr {[llength $moved] ?
+    "[llength $moved] pins not where the final layout has them: [lrange $moved 0 4]" :
+    "every pin shape equals the final layout's"}]
+
+  # Obstructions: each of M1 to M7 must be closed over the whole core.
+  set covered {}
+  set open {}
+  foreach level {1 2 3 4 5 6 7} {
+    set layer M$level
+    set closed 0
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] ne $layer} continue
+      if {[um [$box xMin]] <= [lindex $core 0] + 0.0005 && [um [$box yMin]] <= [lindex $core 1] + 0.0005 &&
+          [um [$box xMax]] >= [lindex $core 2] - 0.0005 && [um [$box yMax]] >= [lindex $core 3] - 0.0005} { set closed 1 }
+    }
+    if {$closed} { lappend covered $layer } else { lappend open $layer }
+  }
+  verdict lef_obstructions [expr {![llength $open]}] [expr {[llength $open] ?
+    "core [format "%.3f %.3f %.3f %.3f" {*}$core] not closed on $open" :
+    "M1 to M7 closed over the core [format "%.3f %.3f %.3f %.3f" {*}$core]"}]
+}
+
+# ==============================================================================
+# (b) Liberty in OpenSTA and Yosys
+# ==============================================================================
+foreach corner [expr {"liberty" in $groups ? $corners : {}}] {
+  set path $handoff/kindula_ddc_$corner.lib
+  if {[catch {read_liberty $path} message] || [catch {get_lib_cells kindula_ddc_$corner/kindula_ddc} cell] || ![llength $cell]} {
+    verdict liberty_sta_$corner 0 "OpenSTA could not read kindula_ddc from $path"
+    continue
+  }
+  set sta_ports [dict create]
+  foreach pin [get_lib_pins kindula_ddc_$corner/kindula_ddc/*] {
+    set direction [get_property $pin direction]
+    if {"abstract" ni $groups && $direction ni {input output inout}} { lappend supplies [get_full_name $pin] }
+    if {[$pin is_bus] || [get_full_name $pin] in $supplies} continue
+    dict set sta_ports [get_full_name $pin] $direction
+  }
+  set supplies [lsort -unique $supplies]
+  if {"abstract" ni $groups} { set lef_ports $rtl_ports }
+  set difference [string trim "[port_difference $rtl_ports $sta_ports] [port_difference $lef_ports $sta_ports]"]
+  verdict liberty_sta_$corner [expr {$difference eq ""}] \
+    [expr {$difference eq "" ? "[dict size $sta_ports] pins, as in the RTL and the LEF" : $difference}]
+
+  set script "read_liberty -lib $path; setattr -mod -unset blackbox =kindula_ddc; tee -q -o $scratch/liberty_ports_$corner.txt portlist kindula_ddc"
+  if {[catch {exec yosys -q -p $script 2>@1} message]} {
+    verdict liberty_yosys_$corner 0 "yosys could not read $path: [lindex [split $message \n] 0]"
+    continue
+  }
+  set yosys_ports [portlist_bits [read_file $scratch/liberty_ports_$corner.txt]]
+  set yosys_supplies [lsort [lmap name $supplies { expr {[dict exists $yosys_ports $name] ? $name : [continue]} }]]
+  foreach name $supplies { dict unset yosys_ports $name }
+  set difference [string trim "[port_difference $rtl_ports $yosys_ports] [port_difference $lef_ports $yosys_ports]"]
+  verdict liberty_yosys_$corner [expr {$difference eq "" && $yosys_supplies eq [lsort $supplies]}] \
+    [expr {$difference eq "" ? "[dict size $yosys_ports] pins, as in the RTL and the LEF, supplies $yosys_supplies" : $difference}]
+}
+
+# ==============================================================================
+# (c) Boundary timing: Liberty against the flat netlist
+# ==============================================================================
+# Both sides read the functional SDC without its driving cells, as the
+# Liberty was written, and without its path groups, whose cells the wrapper
+# lacks. The SDC is read before the clocks are propagated, so that each port
+# delay counts from the clock port, which both sides share. The wrapper has
+# the block's ports and one instance of the Liberty cell, so a top's derates
+# reach the model as they would at the top.
+set lines {}
+foreach line [split [read_file constraints/func.sdc] "\n"] {
+  if {[regexp {^\s*(set_driving_cell|group_path)\s} $line]} {
+    if {[string index $line end] eq "\\"} { error "check_views: a continued set_driving_cell or group_path in constraints/func.sdc" }
+    continue
+  }
+  lappend lines $line
+}
+write_file $scratch/compare.sdc [join $lines "\n"]
+
+set declarations {}
+set connections {}
+foreach line [split [read_file $scratch/rtl_ports.txt] "\n"] {
+  if {![regexp {^(input|output|inout) \[(\d+):(\d+)\] (\S+)$} [string trim $line] -> direction high low name]} continue
+  lappend declarations [expr {$high == 0 && $low == 0 ? "  $direction $name;" : "  $direction \[$high:$low\] $name;"}]
+  lappend connections ".$name\($name\)"
+}
+write_file $scratch/boundary_wrapper.v [join [list \
+  "module boundary_wrapper ([join [lmap item $connections {regsub {^\.(\S+)\(.*$} $item {\1}}] {, }]);" \
+  {*}$declarations \
+  "  kindula_ddc u_block ([join $connections {, }]);" \
+  "endmodule" ""] "\n"]
+
+proc run_session {log args} {
+  upvar #0 threads threads
+  foreach {key value} $args { set ::env($key) $value }
+  set failed [catch {exec sta -no_init -exit -threads $threads $::script_path > $log 2>@1}]
+  foreach {key value} $args { unset ::env($key) }
+  return [expr {!$failed}]
+}
+
+proc read_figures {path} {
+  set figures [dict create]
+  foreach line [split [string trim [read_file $path]] "\n"] {
+    lassign $line name kind type value figure point
+    dict set figures "$name $kind" [list $type $value $figure $point]
+  }
+  return $figures
+}
+
+foreach corner [expr {"timing" in $groups ? $corners : {}}] {
+  set ran 1
+  foreach side {flat wrapper} {
+    file delete $scratch/timing_${side}_$corner.txt
+    if {![run_session $scratch/timing_${side}_$corner.log VIEWS_PART timing VIEWS_SIDE $side VIEWS_CORNER $corner] ||
+        ![file exists $scratch/timing_${side}_$corner.txt]} {
+      verdict timing_$corner 0 "the $side session failed: [lindex [split [string trim [read_file $scratch/timing_${side}_$corner.log]] \n] end]"
+      set ran 0
+      break
+    }
+  }
+  if {!$ran} continue
+  set flat    [read_figures $scratch/timing_flat_$corner.txt]
+  set wrapper [read_figures $scratch/timing_wrapper_$corner.txt]
+  set annotation [regexp -inline {Found \d+ unannotated drivers} [read_file $scratch/timing_flat_$corner.log]]
+
+  # Bounds set with -ignore_clock_latency have no Liberty form, since a
+  # model's arcs count from the clock pin. They are listed, not compared.
+  set compared 0
+  set over {}
+  set one_side {}
+  set unmodelled {}
+  set unconstrained {}
+  set worst [dict create]
+  dict for {key record} $flat {
+    lassign $record type value figure point
+    lassign $key name kind
+    if {$kind ni $kinds} continue
+    set other [expr {[dict exists $wrapper $key] ? [dict get $wrapper $key] : {missing}}]
+    if {$type eq "path_delay"} { lappend unmodelled "$name $kind"; continue }
+    if {$type eq "none" || [lindex $other 0] in {none missing}} {
+      if {$type eq "none" && [lindex $other 0] eq "none"} { lappend unconstrained $key; continue }
+      lappend one_side "$name $kind flat [lindex [list $value $type] [expr {$type eq "none"}]] wrapper [lindex $other 0]"
+      continue
+    }
+    incr compared
+    set difference [expr {[lindex $other 1] - $value}]
+    set allowed [expr {max($tolerance_ps, $tolerance_pct / 100.0 * abs($figure))}]
+    if {abs($difference) > $allowed} { lappend over $key }
+    if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
+      dict set worst $kind [list $difference $name $figure $allowed]
+    }
+  }
+  foreach key [dict keys $wrapper] {
+    if {[lindex $key 1] in $kinds && ![dict exists $flat $key] && [lindex [dict get $wrapper $key] 0] ne "none"} { lappend one_side "$key wrapper only" }
+  }
+  foreach kind {setup hold output_max output_min} {
+    if {![dict exists $worst $kind]} continue
+    lassign [dict get $worst $kind] difference name figure allowed
+    puts [format "info timing_%s %-10s worst %+7.2f ps at %s (flat figure %.2f ps, allowed %.2f)" $corner $kind $difference $name $figure $allowed]
+  }
+  puts "info timing_$corner flat SPEF: [expr {[llength $annotation] ? [lindex $annotation 0] : "annotation report not found"}]"
+  if {[llength $unmodelled]} { puts "info timing_$corner not modelled (-ignore_clock_latency bounds): [lsort $unmodelled]" }
+  if {[llength $unconstrained]} { puts "info timing_$corner no path on either side: [llength $unconstrained]" }
+  set ok [expr {$compared > 0 && ![llength $over] && ![llength $one_side]}]
+  set detail "$compared figures compared, [llength $over] beyond the tolerance"
+  if {[llength $over]} { append detail " ([lrange $over 0 2] ...)" }
+  if {[llength $one_side]} { append detail ", [llength $one_side] on one side only: [lrange $one_side 0 2]" }
+  verdict timing_$corner $ok $detail
+}
+
+# ==============================================================================
+# (d) Constraints on the final netlist
+# ==============================================================================
+foreach mode [expr {"sdc" in $groups ? {func shift} : {}}] {
+  set log $scratch/sdc_$mode.log
+  set ran [run_session $log VIEWS_PART sdc VIEWS_MODE $mode]
+  set text [read_file $log]
+  set unmatched [regexp -all -inline -line {^.*not found.*$} $text]
+  set findings  [regexp -all -inline -line {^check_setup: .*$} $text]
+  set done [regexp -line {^check_setup done: (.*)$} $text -> count]
+  set ok [expr {$ran && $done && ![llength $unmatched] && ![llength $findings]}]
+  verdict sdc_$mode $ok [expr {$ok ? "$handoff/kindula_ddc_$mode.sdc matches every object, check_setup clean" :
+    !$ran || !$done ? "the session failed: [lindex [split [string trim $text] \n] end]" :
+    "[llength $unmatched] unmatched, [llength $findings] check_setup lines ($count): [lindex [concat $unmatched $findings] 0]"}]
+}
+
+finish
