@@ -57,14 +57,14 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT) flow/final.tcl
 # ------------------------------------------------------------------------------
 # ECO on the routed database
 # ------------------------------------------------------------------------------
-# The nets of the one routing marker that sign-off found on the routed
-# database of r12 are routed again.
-ECO_NETS     ?= _12506_ _12513_
-
+# Hold repair on the extracted layout, with only the touched nets routed again.
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl
-	$(call backend_stage,flow/eco.tcl,ECO_NETS="$(ECO_NETS)",5_3_eco)
+$(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl
+	$(call backend_stage,flow/extract.tcl,EXTRACT_STAGE=5_2_route,5_2_extract)
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef flow/eco.tcl
+	$(call backend_stage,flow/eco.tcl,,5_3_eco)
 
 # KLayout reads a .lyt's LEF paths from the DEF's folder, so the technology
 # file is made for that folder. Streamed from elsewhere, the GDS would lose its

@@ -1,28 +1,110 @@
 # ==============================================================================
-# eco.tcl : reroute of the nets named in a routing marker
+# eco.tcl : hold repair on the routed database
 # ==============================================================================
 
 set stage_input 5_2_route.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set_thread_count 6
 set_flow_rc
+set_flow_dont_use
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+set block [ord::get_db_block]
+file mkdir $flow_build/reports
 
 # ------------------------------------------------------------------------------
-# Nets to reroute
+# Extracted parasitics
 # ------------------------------------------------------------------------------
-# Sign-off's fresh check found a corner spacing marker on M3 that the
-# router's own last check had missed (r12). Both nets lose their wires and
-# are routed again on their global route guides.
-set block [ord::get_db_block]
-foreach name $::env(ECO_NETS) {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "eco: no net $name" }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  puts "eco: $name unrouted"
+# The kit has one set of extraction rules, so both corners read one SPEF.
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_build/5_2_route.spef
 }
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# The enable is released, as in the earlier repairs, so that shift paths into
+# the scan inputs are repaired too.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Nets and places before the repair
+# ------------------------------------------------------------------------------
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $terms]
+}
+
+set net_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set net_before [$net getName] [net_terms $net]
+}
+set place_before [dict create]
+foreach inst [$block getInsts] {
+  dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+# Sign-off reads hold on the extracted layout, where the global route estimate
+# had left some port and scan paths at 5 to 8 ps. The margin of 15 ps keeps
+# every mode at 10 ps or more with room for the final extraction.
+global_route -start_incremental
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+
+# Cells already placed stay where they are, so that only the new buffers move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $place_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Wires of the changed nets
+# ------------------------------------------------------------------------------
+# A net loses its wires when its pins changed or one of its cells moved or was
+# resized, and is routed again.
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set redo [expr {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_terms $net]}]
+  if {!$redo} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+      if {![dict exists $place_before [$inst getName]] || [dict get $place_before [$inst getName]] ne $now} {
+        set redo 1
+        break
+      }
+    }
+  }
+  if {$redo} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+  }
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental
+global_connect
 
 detailed_route \
   -output_drc $flow_build/reports/5_3_eco_drc.rpt \
   -verbose 1
+check_antennas -report_file $flow_build/reports/5_3_antennas.rpt
 write_db $flow_build/5_3_eco.odb
