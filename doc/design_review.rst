@@ -65,7 +65,8 @@ number from r01 onwards.
      - After a core reset the core acknowledges without applying until it
        has seen the request low. An update open at a core reset is
        discarded, and the settings are the defaults.
-     - bench runs reset_core, reset_both
+     - bench runs reset_core, reset_both, and crossing, which starts each
+       reset at its minimum length in every cycle of one settings transfer
    * - R5
      - A 15-cycle core reset in gapless traffic leaves the rendered stream
        about 20 beats behind the captured one, beyond the 16-beat FIFO, and
@@ -76,7 +77,8 @@ number from r01 onwards.
        once idle time has made up the lag. The reset length up to which
        pairing resumes at the next line is stated in the Kindula-DDC
        interface specification, section 8.1.
-     - bench runs reset_core (both sides of that length), lag
+     - bench runs reset_core (both sides of that length), errors (its
+       second part, the former lag run)
    * - R6
      - A 10 um buffer channel leaves 6 x 42 um of rows (252 um2) between its
        halos for about 258 um2 of macro registers and hold buffers, before
@@ -145,7 +147,8 @@ Kindula-DDC interface specification now gives is listed below.
        ``fifo_overflow`` and discards the rest of the line on both streams.
        The line gives no records, its buffer is released, and the bias
        returns to its value at the start of the line.
-     - bench runs review, errors
+     - bench runs directed (its second part, the former review run),
+       errors
    * - S2
      - Captured header 5 comes at cycle 0 and rendered header 5 at cycle 20,
        so captured line 5 is dropped. If rendered header 5 waits for a
@@ -160,7 +163,7 @@ Kindula-DDC interface specification now gives is listed below.
        normally runs ahead. A reset that swallows a captured header
        therefore leaves the streams a line apart until the captured stream
        idles for a line period, which section 8.1 states.
-     - bench runs review, errors, lag
+     - bench runs directed (second part), errors (both parts)
    * - S3
      - An update enables beam 0 of one instance before its next header. A
        later ring write that changes only another instance shifts this
@@ -171,7 +174,7 @@ Kindula-DDC interface specification now gives is listed below.
        as 0. An update without it leaves that beam's pending and applied
        settings unchanged, and the frame uses 125 of its 128 bits
        (section 5.2).
-     - bench runs review, ring
+     - bench runs directed (second part), ring
    * - S4
      - Clearing a captured flag takes at least 512 ring cycles in a ring of
        four instances, about 5,760 core cycles. A line dropped in that time
@@ -181,9 +184,11 @@ Kindula-DDC interface specification now gives is listed below.
      - Status clear resets only the flags returned as 1 and subtracts the
        returned counts, stopping at 0. An event in the same cycle as the
        clear wins (section 5.5).
-     - bench run review (flags). The count subtraction and a same-cycle
-       event are not reached, because the reference model cannot place
-       dropped counts or the clear's cycle exactly.
+     - bench run directed (flags, second part) and merge: dropped counts
+       of 16 and 14 read back, a clear of 5 and 20 leaves 11 and 0, and a
+       flag event in the same cycle as a clear is reached and shown by a
+       cover line. A dropped-run count in the same cycle as a clear is not
+       reached.
 
 3. Results
 ==========
