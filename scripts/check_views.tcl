@@ -63,6 +63,10 @@ if {$part eq "timing"} {
   set_propagated_clock [all_clocks]
   set_input_transition $input_slew_ps [all_inputs]
 
+  # The Liberty is an un-derated model, and the top applies its own OCV
+  # derates to it, so both sides are compared with every derate removed.
+  unset_timing_derate
+
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -105,31 +109,82 @@ if {$part eq "sdc"} {
   read_verilog $handoff/kindula_ddc.v
   link_design kindula_ddc
   read_sdc $handoff/kindula_ddc_$::env(VIEWS_MODE).sdc
-  with_output_to_variable report { check_setup -verbose }
+  with_output_to_variable report {
+    check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+  }
   foreach line [split [string trim $report] "\n"] {
     if {[string trim $line] ne ""} { puts "check_setup: $line" }
   }
 
-  # OpenSTA passes no rising edge through an ICG whose enable or SE is held
-  # at 1, so in shift the registers behind clock gates are counted apart.
+  # The cell that drives a pin or net, through buffers and inverters
+  proc driving_cell {net} {
+    for {set step 0} {$step < 64} {incr step} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} { return {} }
+      set cell [get_cells -of_objects $driver]
+      set inputs [get_pins -of_objects $cell -filter "direction==input"]
+      if {[llength $inputs] != 1 || [llength [get_pins -quiet -of_objects $cell -filter "is_clock==1"]]} { return $cell }
+      set net [get_nets -quiet -of_objects $inputs]
+      if {![llength $net]} { return {} }
+    }
+    return {}
+  }
+
+  # OpenSTA passes no rising edge through an ICG whose ENA or SE is held at
+  # 1, so the registers that such a gate clocks are neither launched nor
+  # captured in shift. A register counts here only when its clock pin is
+  # driven, through buffers and inverters, by such a gate and no rising edge
+  # arrives at the pin. The sign-off command times these registers itself.
+  proc held_open {cell} {
+    if {![llength $cell]} { return 0 }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+    if {[llength $clock_pin] != 1 || [get_property $clock_pin arrival_max_rise] ne "-INF"} { return 0 }
+    set net [get_nets -quiet -of_objects $clock_pin]
+    set gate [expr {[llength $net] ? [driving_cell $net] : {}}]
+    if {![llength $gate] || ![string match ICG* [get_property $gate ref_name]]} { return 0 }
+    foreach enable {SE ENA} {
+      if {[sta::pin_sim_logic_value [get_pins [get_full_name $gate]/$enable]] eq "1"} { return 1 }
+    }
+    return 0
+  }
+
+  # Each unconstrained endpoint is excluded when its own register is held
+  # open (capture), or when its data comes through buffers and inverters
+  # straight from such a register (launch). Every other one is a finding.
   with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
-  set gated 0
-  set endpoints [lrange [split [string trim $report] "\n"] 1 end]
+  set lines [split [string trim $report] "\n"]
+  set count 0
+  if {[llength $lines] && ![regexp {There are (\d+) unconstrained endpoints} [lindex $lines 0] -> count]} {
+    puts "check_setup: unparsed: [lindex $lines 0]"
+  }
+  set endpoints [lmap line [lrange $lines 1 end] {string trim $line}]
+  if {[llength $endpoints] != $count} { puts "check_setup: $count unconstrained endpoints reported, [llength $endpoints] listed" }
+  set capture 0
+  set launch 0
   foreach name $endpoints {
-    set pin [get_pins -quiet [string trim $name]]
-    if {![llength $pin]} continue
-    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
-      set at $clock_pin
-      for {set step 0} {$step < 40} {incr step} {
-        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $at] -filter "direction==output"]
-        if {![llength $driver]} break
-        set cell [get_cells -of_objects $driver]
-        if {[string match ICG* [get_property $cell ref_name]]} { incr gated; break }
-        set at [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
-      }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+      set cell [get_cells -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+      set cell {}
+    } else {
+      puts "check_setup: unconstrained endpoint $name not found in the netlist"
+      continue
+    }
+    if {[held_open $cell]} {
+      incr capture
+    } elseif {[llength $net] && [held_open [driving_cell $net]]} {
+      incr launch
+    } else {
+      puts "check_setup: unconstrained $name"
     }
   }
-  puts "check_setup done: [llength $endpoints] unconstrained, $gated clocked through a clock gate"
+  set gates [llength [lmap gate [get_cells -quiet -hierarchical -filter "ref_name=~ICG*"] {
+    expr {[sta::pin_sim_logic_value [get_pins [get_full_name $gate]/SE]] eq "1" ? $gate : [continue]}
+  }]]
+  puts "check_setup done: $count unconstrained endpoints, $capture excluded as captured and $launch as launched by registers behind the $gates clock gates whose SE is held at 1"
   exit 0
 }
 
@@ -527,6 +582,9 @@ foreach corner [expr {"timing" in $groups ? $corners : {}}] {
 
   # Bounds set with -ignore_clock_latency have no Liberty form, since a
   # model's arcs count from the clock pin. They are listed, not compared.
+  # The model has one clock-to-output arc per output, the latest, so the
+  # earliest output change is printed and not judged. The block's own
+  # output_hold items cover it.
   set compared 0
   set over {}
   set one_side {}
@@ -544,10 +602,12 @@ foreach corner [expr {"timing" in $groups ? $corners : {}}] {
       lappend one_side "$name $kind flat [lindex [list $value $type] [expr {$type eq "none"}]] wrapper [lindex $other 0]"
       continue
     }
-    incr compared
     set difference [expr {[lindex $other 1] - $value}]
     set allowed [expr {max($tolerance_ps, $tolerance_pct / 100.0 * abs($figure))}]
-    if {abs($difference) > $allowed} { lappend over $key }
+    if {$kind ne "output_min"} {
+      incr compared
+      if {abs($difference) > $allowed} { lappend over $key }
+    }
     if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
       dict set worst $kind [list $difference $name $figure $allowed]
     }
@@ -555,10 +615,14 @@ foreach corner [expr {"timing" in $groups ? $corners : {}}] {
   foreach key [dict keys $wrapper] {
     if {[lindex $key 1] in $kinds && ![dict exists $flat $key] && [lindex [dict get $wrapper $key] 0] ne "none"} { lappend one_side "$key wrapper only" }
   }
-  foreach kind {setup hold output_max output_min} {
+  foreach kind {setup hold output_max} {
     if {![dict exists $worst $kind]} continue
     lassign [dict get $worst $kind] difference name figure allowed
     puts [format "info timing_%s %-10s worst %+7.2f ps at %s (flat figure %.2f ps, allowed %.2f)" $corner $kind $difference $name $figure $allowed]
+  }
+  if {[dict exists $worst output_min]} {
+    lassign [dict get $worst output_min] difference name figure
+    puts [format "info timing_%s %-10s worst %+7.2f ps at %s (flat figure %.2f ps, not judged: the model has the latest arc only)" $corner output_min $difference $name $figure]
   }
   puts "info timing_$corner flat SPEF: [expr {[llength $annotation] ? [lindex $annotation 0] : "annotation report not found"}]"
   if {[llength $unmodelled]} { puts "info timing_$corner not modelled (-ignore_clock_latency bounds): [lsort $unmodelled]" }
@@ -580,8 +644,10 @@ foreach mode [expr {"sdc" in $groups ? {func shift} : {}}] {
   set unmatched [regexp -all -inline -line {^.*not found.*$} $text]
   set findings  [regexp -all -inline -line {^check_setup: .*$} $text]
   set done [regexp -line {^check_setup done: (.*)$} $text -> count]
+  if {$done} { puts "info sdc_$mode $count" }
+  foreach line [lrange [concat $unmatched $findings] 0 9] { puts "info sdc_$mode finding: [regsub {^check_setup: } $line {}]" }
   set ok [expr {$ran && $done && ![llength $unmatched] && ![llength $findings]}]
-  verdict sdc_$mode $ok [expr {$ok ? "$handoff/kindula_ddc_$mode.sdc matches every object, check_setup clean" :
+  verdict sdc_$mode $ok [expr {$ok ? "$handoff/kindula_ddc_$mode.sdc matches every object, check_setup clean apart from the excluded" :
     !$ran || !$done ? "the session failed: [lindex [split [string trim $text] \n] end]" :
     "[llength $unmatched] unmatched, [llength $findings] check_setup lines ($count): [lindex [concat $unmatched $findings] 0]"}]
 }
