@@ -191,6 +191,15 @@ command = "env VIEWS_ITEMS=timing VIEWS_CORNERS=FF VIEWS_KINDS=output_max VIEWS_
 says    = "FAIL timing_FF"
 needs   = ["build/handoff/kindula_ddc.v", "build/handoff/kindula_ddc_FF.spef"]
 
+# An output left without its delay must not pass as a register behind a
+# clock gate held open in shift.
+[[fault]]
+name    = "views_sdc_delay"
+build   = "tclsh tests/cases/views_sdc_delay.tcl"
+command = "env VIEWS_ITEMS=sdc VIEWS_CHECK=build/views_check openroad -exit -no_init scripts/check_views.tcl"
+says    = "finding: unconstrained scan_out[2]"
+needs   = ["build/handoff/kindula_ddc.v"]
+
 # Floorplan and chain checks, one fault each, put into the database in place
 [[fault]]
 name    = "floorplan_pin_order"
