@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -1286,16 +1287,23 @@ def case_merge():
     return case
 
 
-SWEEP_SPAN = int(18 * RC)
+SWEEP_SPAN    = int(18 * RC)
+SNAPSHOT_SPAN = int(13 * RC)
+ALL_FLAGS     = km.put(53, 8, 0xFF)
 
 
-def case_crossing(step=1, ring_points=19):
-    """Resets at their minimum length started in every cycle of a settings transfer."""
+def case_crossing(step=1, ring_points=19, snapshot_points=13):
+    """Resets at their minimum length started in every cycle of a settings transfer
+    and in every cycle of a status snapshot."""
     case = Case("crossing", 1414, [
         "core, ring and both resets at their minimum lengths, started in each clk cycle (core",
         "and both) and each ring cycle (ring) from a settings transfer's update step until",
         "it closes, each followed by a read of old or new settings whole (defaults after a",
         "core reset), a recovery transfer and a line processed with its settings",
+        "then the same resets in each clk cycle and ring cycle from a capture step to 12 ring",
+        "cycles after it, each followed by a read at the snapshot bound (defaults after a core",
+        "reset, the applied values after a ring reset) that writes new settings and clears the",
+        "flags, a line of each beam with a header mismatch on one, and a read of its status",
     ])
     recovery = (settings(1, 10, 4, 0), settings(1, 12, 5, 0))
     start_run(case, *recovery, kernels=(0, 4))
@@ -1330,9 +1338,105 @@ def case_crossing(step=1, ring_points=19):
         case.points.append((kind, offset, number))
         number = (number + 2) % km.LINE_MOD
     restore = km.frame_effect(update_frame(beam0=recovery[0], beam1=recovery[1]), km.FRAME_ALL)
+    fresh, checked = snapshot_sweep(case, step, snapshot_points, number)
     finish_picked(case, max(c.cycle for c in case.commands) + 100, variants=(), alternatives=True,
-                  bound=lambda tr: tr.effect == restore)
+                  bound=lambda tr: tr.effect == restore or tr.effect in fresh)
+
+    # every read of the snapshot sweep is checked whole
+    fields = 0
+    for bit, width in km.CAPTURE_FIELDS.values():
+        fields |= km.put(bit, width, km.FRAME_ALL)
+    for cmd, source, want in checked:
+        value, mask = cmd.expect
+        if mask & fields != fields or cmd.other is not None:
+            raise km.Unspecified("crossing: snapshot read at cycle %d is masked" % cmd.cycle)
+        if want is not None and any(q_frame_field(value, key) != v for key, v in want.items()):
+            raise km.Unspecified("crossing: snapshot read at cycle %d reads %032x, not the %s values"
+                                 % (cmd.cycle, value, source))
     return case
+
+
+def q_frame_field(value, key):
+    bit, width = km.CAPTURE_FIELDS[key]
+    return km.field(value, bit, width)
+
+
+def snapshot_sweep(case, step, ring_points, number):
+    """Resets at their minimum length started in every cycle of a status snapshot.
+
+    The snapshot loop runs on its own, so the sweep is timed from a capture
+    step over the 12 ring cycles of the snapshot age. Each reset is followed
+    by an exchange read as early as the model's snapshot bound allows, which
+    writes new settings of both beams and clears every flag, then a line of
+    each beam, the one of the beam named by the point's parity preceded by a
+    mismatching rendered header, and a read of the status that line left.
+    """
+    points = [("core", o) for o in range(0, SNAPSHOT_SPAN + 1, step)]
+    points += [("both", o) for o in range(0, SNAPSHOT_SPAN + 1, step)]
+    points += [("ring", int(round(k * RC))) for k in range(ring_points)]
+    period = 45 * 94
+    first = max(c.cycle for c in case.commands) + 2000
+    first += (-first) % 45
+    defaults = {(beam, name): value for beam in (0, 1)
+                for name, value in km.World.field_defaults().items()}
+    applied = None
+    fresh = set()
+    checked = []
+    for j, (kind, offset) in enumerate(points):
+        q = first + j * period
+        case.step(q, 1, 0, 0)
+        reset = q + offset
+        case.add(reset, "X", kind, 4)
+
+        # read at the bound: a core reset's defaults hold from F+3, and the
+        # model counts a ring reset as 8 ring cycles
+        queued = 0
+        if kind == "ring":
+            for _ in range(6 if offset > 0 else 5):
+                case.step(reset, 0, 0, 0)
+            at = reset
+            queued = 6
+            want = applied
+            source = "applied"
+        elif kind == "core":
+            at = reset + 4 + 4 + km.SNAPSHOT_AGE
+            want = defaults
+            source = "default"
+        else:
+            at = reset + math.ceil(8 * RC) + km.SNAPSHOT_AGE + 1
+            want = defaults
+            source = "default"
+        beams = (settings(1, 20 + j % 17, 3 + j % 5, 16 * (j % 9) - 64),
+                 settings(1, 24 + j % 13, 4 + j % 6, 40 - 8 * (j % 11)))
+        frame = update_frame(beam0=beams[0], beam1=beams[1], clear=ALL_FLAGS)
+        fresh.add(km.frame_effect(frame, km.FRAME_ALL))
+        read = case.add(at, "E", frame=frame)
+        case.ring_free = read.cycle + int(queued * RC) + RING_OP
+        checked.append((read, source, want))
+
+        # a line of each beam with the new settings
+        header = read.cycle + int((queued + 129.5) * RC) + km.TAKE_MAX + 30
+        mismatch = j % 2
+        drift = j % 5 - 2
+        for beam in (0, 1):
+            r, c = offset_line(100, drift, [(200 + 100 * beam, 3, 60), (700, 1, -60)])
+            if beam == mismatch:
+                case.rendered(beam, header + 23 * beam - 3, [(1, 0, header_data(number - 1, 4))])
+            case.line(beam, header + 23 * beam, number, 4, r, c)
+        number = (number + 1) % km.LINE_MOD
+
+        # status of that line
+        status = case.add(header + 23 + GAPLESS + 10 + km.BLINE_SPREAD + km.SNAPSHOT_AGE + 5, "Q")
+        case.ring_free = status.cycle + RING_OP
+        if case.ring_free + 45 > first + (j + 1) * period:
+            raise km.Unspecified("crossing: snapshot point %d overruns its period" % j)
+        applied = {}
+        for beam in (0, 1):
+            en, thr, k, ib = beams[beam]
+            applied.update({(beam, "en"): en, (beam, "thr"): thr, (beam, "k"): km.clamp_shift(k),
+                            (beam, "ib"): ib & 0xFFF, (beam, "header_mismatch"): int(beam == mismatch)})
+        checked.append((status, "new", applied))
+    return fresh, checked
 
 
 def chain(name, about, parts, gap=1000):

@@ -990,8 +990,10 @@ def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, re
             continue
         low = min(times) - SNAPSHOT_AGE
         high = max(times) + 2
+        # A ring reset may abandon the snapshot in flight, so a capture up to
+        # one snapshot age after its span can return values from before it.
         for start, stop in ring_reset_spans:
-            if start - SNAPSHOT_AGE <= high and stop + SNAPSHOT_AGE >= low:
+            if start - SNAPSHOT_AGE <= high and stop + SNAPSHOT_AGE >= min(times):
                 low = min(low, start - SNAPSHOT_AGE)
         value = 0
         mask = FRAME_ALL
