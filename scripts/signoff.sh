@@ -4,17 +4,30 @@
 # ============================================================================
 # Runs every check even after a failure, and fails unless the sign-off verdict
 # is PASS or OPEN (every miss listed in signoff/pending) and every own check
-# passes.
+# passes or is listed there.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 failed=0
+
+# An own check that fails while signoff/pending lists it by name (a key
+# without a colon) is open, not failed.
+pending_reason() {
+    [ -f signoff/pending ] && awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending
+}
 
 own() {
     local name=$1
     shift
     if "$@" > "build/signoff_logs/$name.log" 2>&1; then
         echo "PASS $name"
+        if [ -n "$(pending_reason "$name")" ]; then
+            echo "  signoff/pending lists $name, which now passes: remove the row"
+            failed=$((failed + 1))
+        fi
+    elif [ -n "$(pending_reason "$name")" ]; then
+        echo "OPEN $name ($(pending_reason "$name"))"
+        tail -n 20 "build/signoff_logs/$name.log"
     else
         echo "FAIL $name"
         tail -n 20 "build/signoff_logs/$name.log"
