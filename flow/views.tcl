@@ -43,14 +43,20 @@ if {$view eq "lef"} {
 # ------------------------------------------------------------------------------
 # The model is written from the functional SDC without its driving cells,
 # since write_timing_model would count the clock port's driver into every
-# arc, and the top supplies its own.
+# arc, and the top supplies its own. Its port loads are left out as well.
+# write_timing_model keeps an output's load in the base arrival of the
+# table, yet indexes the table by the load without it, so the top's load
+# would count twice. A set_load given after read_mode changed no arrival
+# in OpenROAD, hence the filter. Each arc holds one input slew, taken as
+# the views check's 10 ps at every input.
 } elseif {$view eq "lib"} {
   set channel [open $::env(PROJECT_ROOT)/constraints/func.sdc]
   set text [read $channel]
   close $channel
   set lines [lmap line [split $text "\n"] {
-    expr {[string match "set_driving_cell *" [string trim $line]] ? "" : $line}
+    expr {[regexp {^(set_driving_cell|set_load)\s} [string trim $line]] ? "" : $line}
   }]
+  lappend lines "set_input_transition 10.0 \[all_inputs\]"
   set channel [file tempfile ::env(MODE_SDC) views_func.sdc]
   puts $channel [join $lines "\n"]
   close $channel

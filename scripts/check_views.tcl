@@ -520,10 +520,12 @@ foreach corner [expr {"liberty" in $groups ? $corners : {}}] {
 # ==============================================================================
 # Both sides read the functional SDC without its driving cells, as the
 # Liberty was written, and without its path groups, whose cells the wrapper
-# lacks. The SDC is read before the clocks are propagated, so that each port
-# delay counts from the clock port, which both sides share. The wrapper has
-# the block's ports and one instance of the Liberty cell, so a top's derates
-# reach the model as they would at the top.
+# lacks. The Liberty was written with unloaded outputs and the same 10 ps
+# input slew, so the SDC's port load counts once on each side. The SDC is
+# read before the clocks are propagated, so that each port delay counts
+# from the clock port, which both sides share. The wrapper has the block's
+# ports and one instance of the Liberty cell, so a top's derates reach the
+# model as they would at the top.
 set lines {}
 foreach line [split [read_file constraints/func.sdc] "\n"] {
   if {[regexp {^\s*(set_driving_cell|group_path)\s} $line]} {
