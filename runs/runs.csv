@@ -11,3 +11,7 @@ r11,uncommitted,6_final,50.2,0.0,5.9,0 grt,0,5663.6,37929,routed clean; signoff 
 r12,uncommitted,6_final,51.0,0.0,8.1,0 grt,1,5664.3,37938,scan_in port buffers; second slew repair at 20% margin; bumps in four offset rows (IR 2.44%); signoff 27 pass; one Corner_Spacing marker on M3
 r13,d3b06b3,6_final,51.0,0.0,7.6,0 grt,0,5664.3,37938,routing ECO on the two nets of the M3 marker; SIGNOFF PASS (29 passed incl. record); IR 2.44%; loops +90.8/+74.4 SS
 r14,d3b06b3,6_final,50.9,0.0,5.3,0 grt,0,5664.3,37938,make signoff from a clean checkout; SIGNOFF PASS (28 passed); own checks pass after the scan check follows hold buffers
+r15,2bda544,4_2_cts_repair,,,,,,5656.9,37886,repeat study; same 4_1 input gives one of a few exact 4_2 databases depending on the process environment and folder name length; equal environments repeat byte for byte
+r16,778485c,5_3_eco,48.2,0.0,15.0,0 grt,0,5688.4,38168,hold ECO trial on the routed database of a working-folder build; hold +7.3 to +15.0 ps at FF; 228 HB cells; first try with extraction in the session gave 892325 router violations
+r17,778485c,6_final,51.1,0.0,15.0,0 grt,0,5687.2,38163,make signoff from a clean checkout beside the lock; views and check from 9152d45; SIGNOFF FAIL on rebuilt only (views of r13); all own checks pass
+r18,778485c,6_final,51.1,0.0,15.0,0 grt,0,5687.2,38163,second clean rebuild beside r17 in a folder of equal name length; final DEF netlist LEF and Liberty byte-identical to r17

@@ -1,15 +1,15 @@
 name,figure,value
 kindula_ddc,bench_pixels_per_cycle,4
-kindula_ddc,cell_area_um2,5664.26
+kindula_ddc,cell_area_um2,5687.22
 kindula_ddc,core_area_um2,14570.8
 kindula_ddc,die_area_um2,15653.9
 kindula_ddc,excepted_endpoints,1060
 kindula_ddc,exceptions,18
-kindula_ddc,hold_slack_ns,0.007608
+kindula_ddc,hold_slack_ns,0.014961
 kindula_ddc,max_delays_ns,10.888
 kindula_ddc,period_ns,0.88888
-kindula_ddc,power_mw,39.7834
-kindula_ddc,setup_slack_ns,0.050977
+kindula_ddc,power_mw,39.6815
+kindula_ddc,setup_slack_ns,0.051076
 kindula_ddc,synth_cells,34560
 kindula_ddc,timed_endpoints,26094
-kindula_ddc,wire_length_um,156153
+kindula_ddc,wire_length_um,156320

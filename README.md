@@ -6,51 +6,63 @@ beam with the rendered database pattern, models edge brightening with an
 8-tap FIR, tracks the charging bias with a per-pair offset loop, compares
 each line against the bias it reached, and reports runs of defective pixels
 as 64-bit AXI4-Stream records. It is one flat ASAP7 block with five SRAM
-macros, aimed at 1.125 GHz at SS with OCV, with a 100 MHz register ring on
+macros, closed at 1.125 GHz at SS with OCV, with a 100 MHz register ring on
 its own clock. The ASIC carries four instances.
 
 ![Final layout](doc/images/placed.png)
 
-The picture shows the final layout of run r13 (`make readme-picture
-PICTURE_DB=build/flow/6_final.odb`): the five SRAMs on the south edge in dark
-grey, beam 0 in blue, beam 1 in green (front end darker, back end lighter),
-the ring in purple, the settings block in brown, the kernel table in orange
-and the record merge in red. Logic cells that flat synthesis left without a
-unit's name, and the clock-tree and repair buffers, are light grey.
+The picture shows the final layout of run r17 (`make
+readme-picture PICTURE_DB=build/flow/6_final.odb`), with every cell coloured
+by the unit whose registers its logic feeds: the five SRAMs on the south
+edge in dark grey, beam 0 in blues in the west, beam 1 in greens in the
+middle and east, the kernel table in orange, the register ring in pink, the
+settings block in brown and the record merge in red along the north-east
+edge. Clock-tree buffers are grey.
 
-**Status: signed off on run r13.** The full `signoff run
-signoff/kindula_ddc.toml` on the routed layout of r13 gave SIGNOFF PASS with
-29 checks passing and none pending. `make signoff` from a clean checkout
-(run r14) rebuilt every result in 52 minutes and gave SIGNOFF PASS again,
-with a worst hold slack of +5.3 ps.
+**Status: SIGNOFF PASS on the clean rebuild r17.** Run r17 cloned the
+repository into an empty folder beside the specification's locked limits
+and ran `make signoff`, which rebuilt every stage from synthesis to GDS, the
+hold ECO and the hand-off views, and ran the sign-off command and the
+project's own checks. A second sign-off run on its build, with the views it
+had written committed, gave `SIGNOFF PASS kindula_ddc: 30 passed; not
+applicable: frozen, antenna, levels, record` and wrote runs/signoff.csv.
+The hand-off views are listed in doc/integration.rst.
 
 ## Targets and results
 
 Each figure names the run that produced it. The runs are listed in
 runs/runs.csv and described in runs/. Sign-off figures are the `signoff`
-command's, timed one corner a session on extracted parasitics.
+command's, timed one corner a session on extracted parasitics. Runs r17 and
+r18 are two clean rebuilds of one commit that gave byte-identical final
+DEF, netlist and views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.0 ps, TNS 0 | r13 |
-| hold at FF (and SS) | slack >= 0 | +8.1 ps at FF, +7.6 ps at SS | r13 |
-| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.4 ps, hold +8.1 ps | r13 |
-| loop_beam0 at SS / FF | slack > 0 | +90.8 / +432.6 ps | r13 |
-| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | r13 |
+| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | r17 |
+| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | func +21.5 ps at SS, +15.0 ps at FF; shift the same | r17 |
+| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | r17 |
+| loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | r17 |
+| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | r17 |
 | throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | bench run `workload` |
-| size | about 48,000 cells, TAPS 6 to 8 | 34,560 synthesized at TAPS = 8, 37,938 placed | r13 |
-| outline | 3:2 at 54% starting utilization | 147.852 x 98.550 um core, 54.06% synthesized, 61.1% final | r07, r13 |
-| SLVT share | at most 32% of cells | 7.6% | r13 |
-| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check | r13 |
-| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | r13 |
-| static IR drop | at most 3% per rail | 2.44% (17.1 mV) | r13 |
-| clk skew at SS / TT / FF | | 39.8 / 32.4 / 28.6 ps, insertion 218 to 258 ps | r13 |
-| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | r13 |
-| power on the workload (TT) | | 39.8 mW, 29.4 mW of it the SRAMs | r13 |
+| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | r17 |
+| outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | r17 |
+| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | r17 |
+| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | r17 |
+| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | r17 |
+| static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | r17 |
+| clk skew at SS / TT / FF | | 39.9 / 32.5 / 28.7 ps, insertion 217.7 to 257.6 ps at SS | r17 |
+| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | r17 |
+| power on the workload (TT) | | 39.7 mW | r17 |
+| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | r17 |
 
 The SRAMs have typical-only views, so every path through them carries a 10%
-derate and their figures are estimates. The block is flat, so there is no
-hierarchy to time flat.
+derate and their figures are estimates. The IR figure assumes supply bumps
+of 16 um centred on the block's M9 straps, in four rows 25 um apart with
+each rail's bumps about 50 um apart (50 feed points on VDD, 40 on VSS, listed
+in the sign-off configuration's power sources and in doc/integration.rst,
+section 7). The specification's 3% is shared with the top, whose own drop
+adds to the block's. The block is flat, so there is no hierarchy to time
+flat.
 
 ## Test command
 
@@ -60,18 +72,24 @@ make ci
 
 CI runs `.ci/run`, which calls this command. It runs the model's own checks,
 regenerates the bench cases and compares them with the committed ones, runs
-`signoff run signoff/kindula_ddc.toml --only lock,design,bench,mutants`, the
-four-state reset check, the flow through global placement with its failure
-checks, the project's floorplan and scan target check (and its seen-to-fail
-case), and `signoff run --early` on the placed database. It ends with a line
-`N passed, N failed`.
+`signoff run signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants`,
+the four-state reset check, the flow through global placement with its
+failure checks, the project's floorplan and scan target check (and its
+seen-to-fail cases), and `signoff run --early` on the placed database. It
+ends with a line `N passed, N failed`.
+
+`make signoff` rebuilds everything from a clean checkout and runs the
+sign-off command and the project's own checks (scan shift simulation of
+every chain, four-state reset check, clock trees, loop groups, floorplan and
+scan targets, read-back of the hand-off views). It takes about 70 minutes on
+this machine's 15 cores.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs the block off. It also uses OpenROAD-flow-scripts
-(`$FLOW_HOME`, asap7 platform) for synthesis, OpenROAD, Yosys, Verilator,
-Icarus Verilog and Python 3.
+(`$FLOW_HOME`, asap7 platform) for synthesis, OpenROAD and OpenSTA, Yosys,
+Verilator, Icarus Verilog, KLayout and Python 3.
 
 ## Layout of the repository
 
@@ -80,37 +98,60 @@ Icarus Verilog and Python 3.
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | testbench, four-state check, scan shift simulation, macro model |
 | model/ | reference model and the generator of tests/cases |
-| tests/cases/ | generated bench cases and the floorplan check's fault inputs |
+| tests/cases/ | generated bench cases and the fault inputs of the project's checks |
 | constraints/ | SDC of the func and shift modes |
-| flow/ | synthesis settings and the Tcl stages after synthesis |
-| scripts/ | CI and the project's own checks |
+| flow/ | synthesis settings, the Tcl stages after synthesis, hand-off views |
+| scripts/ | CI, `make signoff` and the project's own checks |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
-| doc/ | specification, interface, integration notes, review table |
+| views/ | committed LEF and Liberty views that sign-off compares with a rebuild |
+| doc/ | specification, interface, integration notes, review table, release notes |
 | runs/ | run table and records |
+
+## Checks that do not apply
+
+The sign-off run reports these checks as not applicable, each for the
+reason given.
+
+| check | reason |
+|---|---|
+| frozen | The configuration freezes nothing. The hold ECO is a stage of the flow, and no change has been asked for as an ECO on a frozen design. |
+| antenna | The ASAP7 kit has no antenna rules. |
+| levels | The block is flat and holds no hardened block. |
+| lock | Only where the specification's lock folder is not beside the checkout. In runs r17 and r18 it was, and the check passed. |
 
 ## Open items
 
-signoff/pending is empty: no check of the sign-off command fails. The
-following are known weaknesses, found by the runs or by reasoning.
+signoff/pending has no rows: no check of the sign-off command and no own check fails.The following are known weaknesses, found by the runs, by
+probes of the bench or by reasoning.
 
-- Hold is the thinnest margin (+7.6 ps in r13, +5.3 ps in r14). A top that times the block flat
-  should expect a few picoseconds less.
-- The 2.44% static drop is the block's alone. The specification's 3% is
-  shared with the top's own drop, which adds to it.
-- The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) are
-  written by `make handoff` but have not been read back at a top.
-- The placer puts the ring and settings logic in the middle of the west half,
-  not in the south-east corner that the floorplan plan gives, since no region
-  fences are used.
-- The bench compares each beam's records separately, so the merge's
-  interleaving of the two beams and the span lines of overflow records are
-  not checked by it.
-- The count part of a status clear and an event in the same cycle as a clear
-  are not reached by the bench, because the reference model cannot place
-  dropped counts or the clear's cycle exactly.
+- Hold inside a block may read worse in flat timing at a top. The figure of
+  4 to 6 ps comes from the sign-off command's documentation (`signoff help
+  closing`, asap7 at 20,000 cells and more), which reports it for another
+  design. This project has not measured it, so it is an assumption. The ECO
+  keeps 15 ps in the block for it.
+- The timing models hold the latest clock-to-output of each output only. The
+  earliest change comes up to 138 ps (SS) and 105 ps (FF) sooner, at
+  `m_defect_tdata`. Output hold is covered by the block's own sign-off
+  against the specification's minimum output delay of 0 ps, so the top must
+  not derive output hold from the models. The models carry no OCV derate,
+  and the top applies its own.
+- The views have not been read at a real top.
+- A stage from the clock tree repair on gives results that follow the
+  process's memory layout (run r15): a build in a folder whose name has
+  another length, or with another environment, differs by a few
+  picoseconds. Builds in equal folders repeat byte for byte (runs r17 and r18).
+- The placer puts the ring and settings logic in the middle of the block,
+  and the comparators and packers in the north, not where the floorplan plan
+  put them. The specification (section 7.6) gives the measured slack and
+  wire length that show the positions do not limit timing or routing.
+- The bench checks the merge's order rules cycle by cycle only inside one
+  burst of the `merge` run, and its lock-step check of "beam 0 first" rests
+  on the model's assumption that both beams take equal time from a run's
+  end to its record. A dropped-run count in the same cycle as a status
+  clear is not reached. After a reset, the `crossing` run reads the status
+  about 16 ring cycles after the reset ends, against the specification's
+  bound of 10.
 - A core reset that swallows a captured header leaves gapless streams a line
   apart until the captured stream idles for a line period, as the interface
   specification states in section 8.1.
-- The synthesized size is 34,560 cells at the largest TAPS of 8, against a
-  planned 48,000.
 - The RTL is frozen at commit 540bba6.
