@@ -12,8 +12,9 @@ comparator of its column. The ports and their rules are defined in the
 Kindula-DDC interface specification, and the design, floorplan and budgets
 in the Kindula-DDC design specification. These notes give what the top
 receives and what it must provide. Every measured figure names the run that
-made it. Run r13 is the signed-off layout, and run r14 rebuilt it from a
-clean checkout.
+made it. Runs r17 and r18 are two clean rebuilds of one commit with
+byte-identical final layouts, and the release run named in the release
+notes repeats them.
 
 1. Hand-off views
 =================
@@ -48,8 +49,17 @@ layout for the SRAMs, so their cells in the GDS are empty and must be
 replaced by the SRAM layout at the top.
 
 The views/ folder holds committed copies of the LEF and of both Liberty
-files, written from the layout of run r13. The sign-off run's rebuilt check
-compares a rebuild against them, and ``make check-views`` reads them back.
+files, written from the layout of run r17. The sign-off run's rebuilt check
+compares a rebuild against them, and ``make check-views`` reads them back:
+the LEF against the final layout and the RTL, both Liberty files in OpenSTA
+and Yosys, and the timing models against flat timing of the netlist and its
+SPEF at SS and FF. The models are un-derated, written with unloaded outputs
+and a 10 ps transition at every input, so the top applies its own derates,
+drivers and loads. They hold the latest clock-to-output of each output
+only, and the earliest change comes up to 138 ps (SS) and 105 ps (FF)
+sooner at ``m_defect_tdata`` (run r17). Output hold is signed off inside the
+block against a minimum output delay of 0 ps, and the top must not derive
+it from the models.
 
 2. Pins
 =======
@@ -57,7 +67,7 @@ compares a rebuild against them, and ``make check-views`` reads them back.
 All data streams and ``clk`` are on the north edge and the core reset, scan
 and ring ports on the south edge. Every signal pin is a 0.024 x 0.192 um
 shape on M5. The pin positions below are the pin centres of the LEF of run
-r13, in micrometres from the die's west edge, with the origin at the die's
+r17, in micrometres from the die's west edge, with the origin at the die's
 south-west corner. The die is 152.172 x 102.870 um.
 
 ==============================  ====  =====  =====  ================  ================
@@ -96,14 +106,14 @@ no top-level signal may be routed across the block.
 The block has two clocks, asynchronous to each other, with 27 ps of setup
 and 8 ps of hold uncertainty and 5% on-chip variation in the block's own
 analysis. Their insertion delays from the clock pin to the register and
-macro clock pins were read on the final layout of run r13 with its extracted
+macro clock pins were read on the final layout of run r17 with its extracted
 parasitics, in the functional mode, by scripts/clock_report.tcl (the script
 of ``make clock-report``). They are given below in ps.
 
 ============  =========  =========  ==============  =======  ==============  =======  =======  =======
 clock         ``func``   ``shift``  SS insertion    SS mean  FF insertion    FF mean  SS skew  FF skew
 ============  =========  =========  ==============  =======  ==============  =======  =======  =======
-``clk``       888.88 ps  10 ns      217.7 to 257.5  243.1    126.6 to 155.2  143.3    39.8     28.6
+``clk``       888.88 ps  10 ns      217.7 to 257.6  243.1    126.5 to 155.2  143.4    39.9     28.7
 ``ring_clk``  10 ns      10 ns      168.1 to 187.9  179.2    94.1 to 115.3   106.0    19.7     21.2
 ============  =========  =========  ==============  =======  ==============  =======  =======  =======
 
@@ -169,8 +179,7 @@ Scan uses 8 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 placement and not inverting. Both clocks run at 10 ns in shift, with
 ``scan_en`` at 1, and ``scan_en`` must be 0 in functional operation. The
 chains below, with their clock, length and number of falling-edge flops, are
-those of run r14's stitching, whose placement is the same as that of run
-r13. Each chain runs from its first flop at ``scan_in[i]`` to its last flop
+those of run r17's stitching, which equals that of runs r13, r14 and r18. Each chain runs from its first flop at ``scan_in[i]`` to its last flop
 at ``scan_out[i]``.
 
 =====  ============  =====  =======  ==============================================
@@ -241,10 +250,10 @@ row    y (um)        VDD strap x (um)        VSS strap x (um)
 =====  ============  ======================  ======================
 
 This gives 10 VDD bumps (50 points) and 8 VSS bumps (40 points). The
-sign-off power figure on the sustained workload at TT is 39.8 mW (run r13),
+sign-off power figure on the sustained workload at TT is 39.7 mW (run r17),
 of which 29.4 mW are the SRAMs, whose power rests on their Liberty views and
 the specification's figures, so the figure is an estimate. Divided by the analysis supply of 0.7 V,
-each rail carries 56.8 mA, or about 5.7 mA per VDD bump and 7.1 mA per VSS
+each rail carries 56.7 mA, or about 5.7 mA per VDD bump and 7.1 mA per VSS
 bump on average. The current of each bump was not read out.
 
 The specification limits the static drop to 3% of the supply on each rail,
@@ -253,10 +262,10 @@ these points comes on top of the block's. The top must keep its own drop to
 each rail within the rest of the limit, as given below.
 
 =====  ==========================  ==========================
-rail   block's drop (run r13)      left for the top
+rail   block's drop (run r17)      left for the top
 =====  ==========================  ==========================
 VDD    2.01% (14.1 mV)             0.99% (6.9 mV at 0.7 V)
-VSS    2.44% (17.1 mV)             0.56% (3.9 mV at 0.7 V)
+VSS    2.43% (17.0 mV)             0.57% (4.0 mV at 0.7 V)
 =====  ==========================  ==========================
 
 A top that feeds the block through fewer or other points than the table
@@ -265,15 +274,15 @@ above invalidates the block's figure, which must then be computed again.
 8. Timing at the top
 ====================
 
-The block's worst hold slack is +7.6 ps at SS and +8.1 ps at FF in run r13,
-and +5.3 ps in run r14. The sign-off command's documentation (``signoff help
+The block's worst hold slack is +21.5 ps at SS and +15.0 ps at FF in run
+r17, in both modes, after the hold ECO repaired every endpoint to 15 ps on
+the extracted layout. The sign-off command's documentation (``signoff help
 closing``, section asap7, at 20,000 cells and more) reports a study in
 which hold inside a block read 4 to 6 ps worse in flat timing at a top than
 in the block alone. This project has not measured that effect, so it is an
 assumption here. On it, the block's hold margin at a top would be between
--0.7 and +1.3 ps for the layout of r14, and between +1.6 and +3.6 ps for
-that of r13, so the top must time the block flat with its netlist and SPEF
-at FF, and repair any hold path that fails there.
++9.0 and +11.0 ps at FF. The top should still time the block flat with its
+netlist and SPEF at FF, and repair any hold path that fails there.
 
 9. What was not checked
 =======================
@@ -282,11 +291,6 @@ The following items have not been checked by any run.
 
 - No view has been read at a real top. The LEF, the timing models and the
   SPEF have not been placed, routed or timed in a top-level design.
-- The timing models have not been compared with flat timing of the netlist
-  and its SPEF at a top.
-- The sign-off runs r13 and r14 judged the block before views/ existed, so
-  their rebuilt check did not apply, and no sign-off run has yet compared a
-  rebuild with the committed views.
 - The flat-timing hold penalty of section 8 is taken from the sign-off
   command's documentation, not measured.
 - The current of each supply bump, and the drop of any top-level grid, were

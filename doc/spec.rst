@@ -293,7 +293,7 @@ south-east, east of the macro row            register ring, crossings, reset
 ===========================================  ==========================================
 
 The flow uses no region fences, so the placer settles where each unit goes,
-and the README picture shows the final layout of run r13. It keeps the beam
+and the README picture shows the final layout of run r17. It keeps the beam
 columns, the aligners under their pins and the buffer channels as planned,
 with two departures. The comparators, packers and record FIFOs stand in the north
 band near the record merge (beam 0's at about x = 56 to 98 um, beam 1's at
