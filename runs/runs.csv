@@ -15,3 +15,4 @@ r15,2bda544,4_2_cts_repair,,,,,,5656.9,37886,repeat study; same 4_1 input gives 
 r16,778485c,5_3_eco,48.2,0.0,15.0,0 grt,0,5688.4,38168,hold ECO trial on the routed database of a working-folder build; hold +7.3 to +15.0 ps at FF; 228 HB cells; first try with extraction in the session gave 892325 router violations
 r17,778485c,6_final,51.1,0.0,15.0,0 grt,0,5687.2,38163,make signoff from a clean checkout beside the lock; views and check from 9152d45; SIGNOFF FAIL on rebuilt only (views of r13); all own checks pass
 r18,778485c,6_final,51.1,0.0,15.0,0 grt,0,5687.2,38163,second clean rebuild beside r17 in a folder of equal name length; final DEF netlist LEF and Liberty byte-identical to r17
+r19,e117cc7,6_final,51.1,0.0,15.0,0 grt,0,5687.2,38163,release 1.0: make signoff SIGNOFF_FLAGS=--release from a clean checkout beside the lock; SIGNOFF PASS 31 passed; all own checks pass; layout byte-identical to r17

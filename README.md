@@ -11,22 +11,23 @@ its own clock. The ASIC carries four instances.
 
 ![Final layout](doc/images/placed.png)
 
-The picture shows the final layout of run r17 (`make
-readme-picture PICTURE_DB=build/flow/6_final.odb`), with every cell coloured
+The picture shows the final layout of release 1.0, drawn from run r17,
+whose final DEF equals that of r19 (`make readme-picture
+PICTURE_DB=build/flow/6_final.odb`). Every cell is coloured
 by the unit whose registers its logic feeds: the five SRAMs on the south
 edge in dark grey, beam 0 in blues in the west, beam 1 in greens in the
 middle and east, the kernel table in orange, the register ring in pink, the
 settings block in brown and the record merge in red along the north-east
 edge. Clock-tree buffers are grey.
 
-**Status: SIGNOFF PASS on the clean rebuild r17.** Run r17 cloned the
-repository into an empty folder beside the specification's locked limits
-and ran `make signoff`, which rebuilt every stage from synthesis to GDS, the
-hold ECO and the hand-off views, and ran the sign-off command and the
-project's own checks. A second sign-off run on its build, with the views it
-had written committed, gave `SIGNOFF PASS kindula_ddc: 30 passed; not
-applicable: frozen, antenna, levels, record` and wrote runs/signoff.csv.
-The hand-off views are listed in doc/integration.rst.
+**Release 1.0: signed off.** The release run r19 cloned commit e117cc7 into
+an empty folder beside the specification's locked limits and ran `make
+signoff SIGNOFF_FLAGS=--release`, which rebuilt every stage from synthesis
+to GDS, the hold ECO and the hand-off views, and ran the sign-off command
+with the release bars and the project's own checks in 67 minutes. It gave
+`SIGNOFF PASS kindula_ddc: 31 passed; not applicable: frozen, antenna,
+levels` and passed every own check. The hand-off views are listed in
+doc/release.rst and doc/integration.rst.
 
 ## Targets and results
 
@@ -34,26 +35,26 @@ Each figure names the run that produced it. The runs are listed in
 runs/runs.csv and described in runs/. Sign-off figures are the `signoff`
 command's, timed one corner a session on extracted parasitics. Runs r17 and
 r18 are two clean rebuilds of one commit that gave byte-identical final
-DEF, netlist and views.
+DEF, netlist and views, and the release run r19 gave the same again.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | r17 |
-| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | func +21.5 ps at SS, +15.0 ps at FF; shift the same | r17 |
-| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | r17 |
-| loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | r17 |
-| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | r17 |
+| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | r19 |
+| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | func +21.5 ps at SS, +15.0 ps at FF; shift the same | r19 |
+| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | r19 |
+| loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | r19 |
+| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | r19 |
 | throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | bench run `workload` |
-| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | r17 |
-| outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | r17 |
-| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | r17 |
-| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | r17 |
-| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | r17 |
-| static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | r17 |
-| clk skew at SS / TT / FF | | 39.9 / 32.5 / 28.7 ps, insertion 217.7 to 257.6 ps at SS | r17 |
-| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | r17 |
-| power on the workload (TT) | | 39.7 mW | r17 |
-| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | r17 |
+| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | r19 |
+| outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | r19 |
+| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | r19 |
+| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | r19 |
+| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | r19 |
+| static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | r19 |
+| clk skew at SS / TT / FF | | 39.9 / 32.5 / 28.7 ps, insertion 217.7 to 257.6 ps at SS | r19 |
+| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | r19 |
+| power on the workload (TT) | | 39.7 mW | r19 |
+| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | r19 |
 
 The SRAMs have typical-only views, so every path through them carries a 10%
 derate and their figures are estimates. The IR figure assumes supply bumps
@@ -117,7 +118,7 @@ reason given.
 | frozen | The configuration freezes nothing. The hold ECO is a stage of the flow, and no change has been asked for as an ECO on a frozen design. |
 | antenna | The ASAP7 kit has no antenna rules. |
 | levels | The block is flat and holds no hardened block. |
-| lock | Only where the specification's lock folder is not beside the checkout. In runs r17 and r18 it was, and the check passed. |
+| lock | Only where the specification's lock folder is not beside the checkout. In the release run r19 it was, and the check passed. |
 
 ## Open items
 
@@ -139,7 +140,8 @@ probes of the bench or by reasoning.
 - A stage from the clock tree repair on gives results that follow the
   process's memory layout (run r15): a build in a folder whose name has
   another length, or with another environment, differs by a few
-  picoseconds. Builds in equal folders repeat byte for byte (runs r17 and r18).
+  picoseconds. Builds in equal folders repeat byte for byte (runs r17, r18
+  and r19).
 - The placer puts the ring and settings logic in the middle of the block,
   and the comparators and packers in the north, not where the floorplan plan
   put them. The specification (section 7.6) gives the measured slack and
