@@ -30,8 +30,9 @@ Every database up to 4_2_cts_repair, the final DEF, the final netlist, the
 LEF and both timing models were byte-identical to those of r17, so the
 rebuilt check compared the committed views with equal files and the record
 check found every figure equal to those that r17 recorded. A second
-sign-off run on the build of r19 with ``--record`` then wrote
-runs/signoff.csv again.
+sign-off run on the build of r19 with ``--record`` (SIGNOFF PASS, 30
+passed) then wrote runs/signoff.csv again, byte-identical to the file that
+r17 had recorded.
 
 Results
 =======
