@@ -251,6 +251,7 @@ proc port_difference {want have} {
 # ------------------------------------------------------------------------------
 set needed {rtl/kindula_ddc.sv}
 if {"abstract" in $groups} { lappend needed $handoff/kindula_ddc.lef $flow_build/6_final.def flow/pins.tcl }
+if {"liberty" in $groups} { lappend needed $flow_build/6_final.def }
 if {"liberty" in $groups}  { foreach corner $corners { lappend needed $handoff/kindula_ddc_$corner.lib } }
 if {"timing" in $groups} {
   lappend needed $handoff/kindula_ddc.v constraints/func.sdc
@@ -489,10 +490,19 @@ foreach corner [expr {"liberty" in $groups ? $corners : {}}] {
     verdict liberty_sta_$corner 0 "OpenSTA could not read kindula_ddc from $path"
     continue
   }
+  # The model lists the supplies as plain inputs. Without the abstract they
+  # are taken from the final layout's supply nets.
+  if {"abstract" ni $groups && ![llength $supplies]} {
+    set channel [open $flow_build/6_final.def]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*- (\S+) .*\+ USE (POWER|GROUND)} $line match name]} { lappend supplies $name }
+      if {[string match "END SPECIALNETS*" $line]} break
+    }
+    close $channel
+  }
   set sta_ports [dict create]
   foreach pin [get_lib_pins kindula_ddc_$corner/kindula_ddc/*] {
     set direction [get_property $pin direction]
-    if {"abstract" ni $groups && $direction ni {input output inout}} { lappend supplies [get_full_name $pin] }
     if {[$pin is_bus] || [get_full_name $pin] in $supplies} continue
     dict set sta_ports [get_full_name $pin] $direction
   }
