@@ -122,7 +122,8 @@ reason given.
 
 ## Open items
 
-signoff/pending has no rows: no check of the sign-off command and no own check fails.The following are known weaknesses, found by the runs, by
+signoff/pending has no rows: no check of the sign-off command and no own
+check fails. The following are known weaknesses, found by the runs, by
 probes of the bench or by reasoning.
 
 - Hold inside a block may read worse in flat timing at a top. The figure of
@@ -140,8 +141,8 @@ probes of the bench or by reasoning.
 - A stage from the clock tree repair on gives results that follow the
   process's memory layout (run r15): a build in a folder whose name has
   another length, or with another environment, differs by a few
-  picoseconds. Builds in equal folders repeat byte for byte (runs r17, r18
-  and r19).
+  picoseconds (r13 against r14: 2.3 ps of hold). Builds in equal folders
+  give byte-identical final layouts and views (runs r17, r18 and r19).
 - The placer puts the ring and settings logic in the middle of the block,
   and the comparators and packers in the north, not where the floorplan plan
   put them. The specification (section 7.6) gives the measured slack and
