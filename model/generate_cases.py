@@ -1301,9 +1301,10 @@ def case_crossing(step=1, ring_points=19, snapshot_points=13):
         "it closes, each followed by a read of old or new settings whole (defaults after a",
         "core reset), a recovery transfer and a line processed with its settings",
         "then the same resets in each clk cycle and ring cycle from a capture step to 12 ring",
-        "cycles after it, each followed by a read at the snapshot bound (defaults after a core",
-        "reset, the applied values after a ring reset) that writes new settings and clears the",
-        "flags, a line of each beam with a header mismatch on one, and a read of its status",
+        "cycles after it, each followed by a read at the first ring edge after the bound of 10",
+        "ring cycles after the resets end (defaults after a core reset, the applied values and a",
+        "line drop made during the reset after a ring reset) that writes new settings and clears",
+        "the flags, a line of each beam with a header mismatch on one, and a read of its status",
     ])
     recovery = (settings(1, 10, 4, 0), settings(1, 12, 5, 0))
     start_run(case, *recovery, kernels=(0, 4))
@@ -1353,6 +1354,23 @@ def case_crossing(step=1, ring_points=19, snapshot_points=13):
         if want is not None and any(q_frame_field(value, key) != v for key, v in want.items()):
             raise km.Unspecified("crossing: snapshot read at cycle %d reads %032x, not the %s values"
                                  % (cmd.cycle, value, source))
+
+    # reads after the resets: a copy from before the reset fails each of
+    # them, and for each kind and ring phase one captures at the bound
+    result = case.result
+    op_of = {id(cmd): op_id for op_id, cmd in result.ring_ops}
+    exact = {}
+    for kind, cmd in case.bound_reads:
+        op_id = op_of[id(cmd)]
+        if not result.stale_differs[op_id]:
+            raise km.Unspecified("crossing: a stale copy passes the read at cycle %d" % cmd.cycle)
+        hits = exact.setdefault(kind, [0] * len(km.RING_PHASES))
+        for i, hit in enumerate(result.bound_exact[op_id]):
+            hits[i] += int(hit)
+    for kind, hits in sorted(exact.items()):
+        if min(hits) == 0:
+            raise km.Unspecified("crossing: no %s read at the snapshot bound in some ring phase" % kind)
+    case.exact = exact
     return case
 
 
@@ -1366,10 +1384,13 @@ def snapshot_sweep(case, step, ring_points, number):
 
     The snapshot loop runs on its own, so the sweep is timed from a capture
     step over the 12 ring cycles of the snapshot age. Each reset is followed
-    by an exchange read as early as the model's snapshot bound allows, which
-    writes new settings of both beams and clears every flag, then a line of
-    each beam, the one of the beam named by the point's parity preceded by a
-    mismatching rendered header, and a read of the status that line left.
+    by an exchange read at the first ring edge after the bound of the first
+    snapshot, which writes new settings of both beams and clears every flag,
+    then a line of each beam, the one of the beam named by the point's parity
+    preceded by a mismatching rendered header, and a read of the status that
+    line left. A ring reset alone leaves the core's values, so a line drop
+    of the other beam is made while it lasts, and only a snapshot taken after
+    the reset holds it.
     """
     points = [("core", o) for o in range(0, SNAPSHOT_SPAN + 1, step)]
     points += [("both", o) for o in range(0, SNAPSHOT_SPAN + 1, step)]
@@ -1382,30 +1403,39 @@ def snapshot_sweep(case, step, ring_points, number):
     applied = None
     fresh = set()
     checked = []
+    case.bound_reads = []
     for j, (kind, offset) in enumerate(points):
         q = first + j * period
         case.step(q, 1, 0, 0)
         reset = q + offset
         case.add(reset, "X", kind, 4)
 
-        # read at the bound: a core reset's defaults hold from F+3, and the
-        # model counts a ring reset as 8 ring cycles
+        # Read at the first ring edge after the bound of section 5.3, 10 ring
+        # cycles after the reset ends at edge F+1 of its clock. A core reset
+        # ends at core edge reset+5, so the command one cycle after the bound
+        # starts at that edge or one ring cycle later. A ring reset ends at
+        # ring edge E+5, so the read is queued behind idle steps to edge E+16.
         queued = 0
-        if kind == "ring":
-            for _ in range(6 if offset > 0 else 5):
-                case.step(reset, 0, 0, 0)
-            at = reset
-            queued = 6
-            want = applied
-            source = "applied"
-        elif kind == "core":
-            at = reset + 4 + 4 + km.SNAPSHOT_AGE
+        event = None
+        if kind == "core":
+            at = reset + 5 + math.ceil(10 * RC)
             want = defaults
             source = "default"
         else:
-            at = reset + math.ceil(8 * RC) + km.SNAPSHOT_AGE + 1
+            for _ in range(16 if offset > 0 else 15):
+                case.step(reset, 0, 0, 0)
+            at = reset
+            queued = 17
             want = defaults
             source = "default"
+        if kind == "ring":
+            # A line drop between ring edge E+1 and edge F, which only a
+            # snapshot taken after the reset can hold
+            event = 1 - j % 2
+            want = dict(applied)
+            want[(event, "line_dropped")] = 1
+            want[(event, "header_mismatch")] = 1
+            source = "applied"
         beams = (settings(1, 20 + j % 17, 3 + j % 5, 16 * (j % 9) - 64),
                  settings(1, 24 + j % 13, 4 + j % 6, 40 - 8 * (j % 11)))
         frame = update_frame(beam0=beams[0], beam1=beams[1], clear=ALL_FLAGS)
@@ -1422,7 +1452,15 @@ def snapshot_sweep(case, step, ring_points, number):
             r, c = offset_line(100, drift, [(200 + 100 * beam, 3, 60), (700, 1, -60)])
             if beam == mismatch:
                 case.rendered(beam, header + 23 * beam - 3, [(1, 0, header_data(number - 1, 4))])
-            case.line(beam, header + 23 * beam, number, 4, r, c)
+            if beam == event:
+                # rendered header waiting, captured header of the line before (rule 5)
+                beats = line_beats(number, r, 4)
+                case.rendered(beam, reset + 10, beats[:1])
+                case.captured(beam, reset + 27, [(1, 0, header_data(number - 1, 4))])
+                case.rendered(beam, header + 23 * beam - 2, beats[1:])
+                case.captured(beam, header + 23 * beam, line_beats(number, c))
+            else:
+                case.line(beam, header + 23 * beam, number, 4, r, c)
         number = (number + 1) % km.LINE_MOD
 
         # status of that line
@@ -1436,6 +1474,7 @@ def snapshot_sweep(case, step, ring_points, number):
             applied.update({(beam, "en"): en, (beam, "thr"): thr, (beam, "k"): km.clamp_shift(k),
                             (beam, "ib"): ib & 0xFFF, (beam, "header_mismatch"): int(beam == mismatch)})
         checked.append((status, "new", applied))
+        case.bound_reads.append((kind, read))
     return fresh, checked
 
 
@@ -1505,10 +1544,14 @@ CASES = [case_workload, case_ring, case_reset_ring, case_reset_both, case_lag_er
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=CASES_DIR, help="folder that receives one folder per run")
-    out = parser.parse_args().out
+    parser.add_argument("--run", action="append", help="write only this run (repeatable)")
+    arguments = parser.parse_args()
+    out = arguments.out
     os.makedirs(out, exist_ok=True)
     total = 0
     for build in CASES:
+        if arguments.run and build.__name__.replace("case_", "") not in arguments.run:
+            continue
         case = build()
         case.emit(out)
         result = case.result

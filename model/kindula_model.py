@@ -30,6 +30,8 @@ TAKE_MIN      = 2
 TAKE_MAX      = math.ceil(TRANSFER_NS / CORE_NS)
 NEAR_MARGIN   = 150
 SNAPSHOT_AGE  = math.ceil(12 * RING_CYCLE) + 20
+SNAPSHOT_NEW  = 10 * RING_CYCLE
+TIME_TOLERANCE = 1e-6
 APPLY_SPREAD  = 8
 FLAG_SPREAD   = 8
 BLINE_SPREAD  = 40
@@ -853,9 +855,11 @@ def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, re
     # ring edges at every phase
     updates = {}
     captures = {}
+    ring_reset_edges = {}
     span_end = 0
     for phase in RING_PHASES:
         spans, caps, upds, resets = ring_schedule(ring_ops, ring_resets, phase)
+        ring_reset_edges[phase] = resets
         for op_id, (start, end) in spans.items():
             span_end = max(span_end, ring_time(end, phase))
         for op_id in [o for o, c in ring_ops if c.op in ("Q", "E", "V")]:
@@ -981,20 +985,16 @@ def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, re
 
     # capture frames
     q_results = {}
-    ring_reset_spans = []
-    for cycle, length in ring_resets:
-        ring_reset_spans.append((cycle, cycle + (length + 4) * RING_CYCLE))
+    bound_exact = {}
+    stale_differs = {}
     for op_id, times in captures.items():
         if any(t is None for t in times):
             q_results[op_id] = (0, 0)
             continue
-        low = min(times) - SNAPSHOT_AGE
+        windows = [snapshot_window(c, core_resets[1:], ring_reset_edges[phase], phase)
+                   for phase, c in zip(RING_PHASES, times)]
+        low = min(w[0] for w in windows)
         high = max(times) + 2
-        # A ring reset may abandon the snapshot in flight, so a capture up to
-        # one snapshot age after its span can return values from before it.
-        for start, stop in ring_reset_spans:
-            if start - SNAPSHOT_AGE <= high and stop + SNAPSHOT_AGE >= min(times):
-                low = min(low, start - SNAPSHOT_AGE)
         value = 0
         mask = FRAME_ALL
         for key, (bit, width) in CAPTURE_FIELDS.items():
@@ -1005,14 +1005,71 @@ def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, re
             else:
                 value |= put(bit, width, v)
         q_results[op_id] = (value, mask)
+        bound_exact[op_id] = [w[1] for w in windows]
+
+        # fields in which every copy from before the reset differs
+        stale = [w[2] for w in windows]
+        if any(s is None for s in stale):
+            stale_differs[op_id] = []
+            continue
+        stale_low = min(s[0] for s in stale)
+        stale_high = max(s[1] for s in stale)
+        differs = []
+        for key, (bit, width) in CAPTURE_FIELDS.items():
+            if not mask >> bit & 1:
+                continue
+            values = {history_value(w.history[key], stale_low, stale_high) for w in worlds}
+            if len(values) == 1 and None not in values \
+                    and put(0, width, values.pop()) != field(value, bit, width):
+                differs.append(key)
+        stale_differs[op_id] = differs
 
     result = Result()
     result.transfers = transfers
     result.worlds = worlds
     result.q_results = q_results
     result.captures = captures
+    result.bound_exact = bound_exact
+    result.stale_differs = stale_differs
     result.ring_end = span_end
     return result
+
+
+def snapshot_window(capture, core_resets, ring_resets, phase):
+    """Earliest core time whose values a capture can return, for one ring phase.
+
+    A reset ends at edge F+1 of its own clock. Until 10 ring cycles after
+    every reset in progress has ended, a capture can still return the copy
+    from before the reset. A capture at a later ring edge returns a snapshot
+    taken after the reset: defaults after a core reset (no port event moves
+    a status field before edge F+4), and values at most 12 ring cycles old
+    after a ring reset. Also returned are whether the capture is the first
+    ring edge after that bound, and the span of a copy from before the reset.
+    """
+    resets = []
+    for e, f in core_resets:
+        resets.append((e, f + 1, f + 4, e - 1))
+    for e, f in ring_resets:
+        end = ring_time(f + 1, phase)
+        resets.append((ring_time(e, phase), end, None, ring_time(e + 1, phase)))
+    started = [r for r in resets if r[0] <= capture]
+    open_resets = [r for r in started if capture <= r[1] + SNAPSHOT_NEW + TIME_TOLERANCE]
+    if open_resets:
+        return min(capture, min(r[0] for r in open_resets)) - SNAPSHOT_AGE, False, None
+    low = capture - SNAPSHOT_AGE
+    for start, end, floor, _ in started:
+        if floor is None:
+            floor = min(end, capture - 12 * RING_CYCLE)
+        low = max(low, floor)
+    if not started:
+        return low, False, None
+    bound = max(r[1] for r in started) + SNAPSHOT_NEW
+    exact = capture - RING_CYCLE - TIME_TOLERANCE <= bound
+    group = [r for r in started if r[1] + SNAPSHOT_NEW > capture - 20 * RING_CYCLE]
+    if not group:
+        return low, exact, None
+    stale = (min(r[0] for r in group) - SNAPSHOT_AGE, min(r[3] for r in group))
+    return low, exact, stale
 
 
 def check_record_rate(lines, result):
