@@ -1161,12 +1161,14 @@ def finish_picked(case, end, variants=((1, 1), (8, 8), (24, 24)), alternatives=F
             if records != keyed[1].get(key):
                 ignore.add(key[:2])
         answers = set()
+        drop_sets = []
         if not variants:
             break
         for result in results:
             for latency in variants:
                 stream, dropped = km.merge_stream(result.lines, result.worlds[0].records, ignore,
                                                   ready, horizon, latency)
+                drop_sets.append(dropped)
                 kept = tuple(r for _, r in stream
                              if r >> 63 or (km.field(r, 62, 1), km.field(r, 53, 9)) not in ignore)
                 cycles = tuple(t for t, r in stream if r >> 63 or
@@ -1199,6 +1201,7 @@ def finish_picked(case, end, variants=((1, 1), (8, 8), (24, 24)), alternatives=F
         result.expect = tuple([r for r in result.expect[beam] if (beam, km.field(r, 53, 9)) not in ignore]
                               for beam in (0, 1))
     result.keyed = keyed
+    result.drop_sets = drop_sets
     case.result = result
     case.end = end
     return result
@@ -1209,7 +1212,8 @@ def case_merge():
         "both beams in lock-step: the first records after reset meet in the merge, then",
         "m_defect_tready low over two lines so that drops are deterministic, a burst with both",
         "overflow records and the alternating FIFOs, dropped counts read and partly cleared,",
-        "and flag probes timed so that a status clear meets a flag event in one cycle",
+        "and flag probes timed so that a status clear meets a flag event and a dropped run",
+        "in one cycle, over beam 1 lines whose runs are dropped one per cycle",
     ])
     case.add(0, "M", 2)
     ready = start_run(case, settings(1, 10, 4, 0), settings(1, 10, 4, 0), kernels=(0, 4))
@@ -1240,17 +1244,31 @@ def case_merge():
     case.write(0, update_frame(clear=km.put(85, 11, 5) | km.put(96, 11, 20)), beams=())
     case.read(0)
 
+    # beam 1 count raised above every later clear by two lines of dropped runs
+    t = case.ring_free + 600
+    case.add(t - 100, "T", 0)
+    for number in (480, 481):
+        r, c = dense_line()
+        t = case.line(1, t, number, 4, r, c)
+    case.add(t + 600, "T", 1)
+
     # flag probes: beam 0 header pair and beam 1 header mismatch in one cycle H,
-    # swept over every cycle in which the clear can be taken
-    period = 45 * 82
-    first = case.ring_free + 100
+    # swept over every cycle in which the clear can be taken. Beam 1 also drops
+    # a run in every cycle around H, and the clear takes 500 from its count.
+    period = 45 * 97
+    first = max(case.ring_free, t + 1200) + 100
     first += (-first) % 45
     for i in range(80):
         w = first + i * period
         threshold = 255 if i % 2 == 0 else 10
-        frame = update_frame(beam0=settings(1, threshold, 4, 0), clear=km.put(59, 1, 1))
+        frame = update_frame(beam0=settings(1, threshold, 4, 0),
+                             clear=km.put(59, 1, 1) | km.put(96, 11, DROP_CLEAR))
         case.write(w, frame, place=False)
         header = w + int(128.5 * RC) + 2 + i
+        case.add(header - 800, "T", 0)
+        r, c = dense_line()
+        case.line(1, header - 713, i, 4, r, c)
+        case.add(header + 400, "T", 1)
         r, c = offset_line(100, 0, [(200, 1, 60), (600, 1, 60)])
         case.line(0, header - 2, 100 + i, 4, r, c)
         number = 300 + 2 * i
@@ -1260,19 +1278,27 @@ def case_merge():
         case.captured(1, header - 9, beats[1:])
         case.rendered(1, header - 1, [(1, 0, header_data(number - 1, 4))])
         case.rendered(1, header, line_beats(number, flat, 4))
-        cmd = case.read(0)
+        cmd = case.read(header + 1150)
         cmd.op = "V"
         cmd.probe = (59, i)
-        case.probes = getattr(case, "probes", []) + [(i, header, 100 + i)]
+        case.probes = getattr(case, "probes", []) + [(i, header, 100 + i, cmd)]
+        if case.ring_free + 45 > w + period:
+            raise km.Unspecified("merge: probe %d overruns its period" % i)
     finish_picked(case, case.ring_free + 200)
 
     # probe checks on the model side
     lines, flags, _ = case.align()
     starts = {(l.beam, l.number): l.start for l in lines}
     mismatch = {t for t, beam, name in flags if (beam, name) == (1, "header_mismatch")}
-    for i, header, number in case.probes:
+    drop_cycles = [{t for t, beam, _ in dropped if beam == 1} for dropped in case.result.drop_sets]
+    for i, header, number, read in case.probes:
         if starts.get((0, number)) != header or header not in mismatch:
             raise km.Unspecified("merge: probe %d header pair or flag not at cycle %d" % (i, header))
+        if not all(t in cycles for t in range(header - 150, header + 150) for cycles in drop_cycles):
+            raise km.Unspecified("merge: probe %d has a cycle without a dropped run near %d" % (i, header))
+        if km.field(read.expect[1], 96, 11) != 0x7FF:
+            raise km.Unspecified("merge: probe %d reads no dropped-run count" % i)
+        case.add(0, "K", i)
         key = [k for k in case.result.keyed[0] if k[:2] == (0, number)][0]
         new = len(case.result.keyed[0][key])
         old = len(case.result.keyed[1][key])
@@ -1285,6 +1311,14 @@ def case_merge():
     if leaving[:20] != list(range(release, release + 20)) or (len(leaving) > 20 and leaving[20] == release + 20):
         raise km.Unspecified("merge: burst is not 20 records in consecutive cycles")
     return case
+
+
+def dense_line():
+    """A run at every even column, each alone, with the bias kept near 0."""
+    return offset_line(100, 0, [(2 * j, 1, 60 if j % 2 == 0 else -60) for j in range(512)])
+
+
+DROP_CLEAR = 500
 
 
 SWEEP_SPAN    = int(18 * RC)

@@ -194,6 +194,7 @@ module kindula_ddc_tb;
   int            probe_old[MAX_PROBES];
   int            probe_flag[MAX_PROBES];
   bit            probe_used[MAX_PROBES];
+  bit            probe_drop[MAX_PROBES];
   int            line_records[2][512];
 
   // ==========================================================================
@@ -312,7 +313,7 @@ module kindula_ddc_tb;
         fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, text));
         continue;
       end
-      if (!(op == "I" || op == "M" || op == "F" || op == "J")) begin
+      if (!(op == "I" || op == "M" || op == "F" || op == "J" || op == "K")) begin
         if (at < last_cycle) begin
           fail($sformatf("%s line %0d: cycle %0d before %0d", path, line_number, at, last_cycle));
         end
@@ -426,6 +427,13 @@ module kindula_ddc_tb;
         probe_line[probe] = value;
         probe_new[probe]  = user;
         probe_old[probe]  = last;
+      end else if (op == "K") begin
+        count = $sscanf(text, "%d %s %d", at, op, probe);
+        if (count != 3 || probe < 0 || probe >= MAX_PROBES) begin
+          fail($sformatf("%s line %0d: bad drop probe '%s'", path, line_number, text));
+          continue;
+        end
+        probe_drop[probe] = 1'b1;
       end else if (op == "I") begin
         count = $sscanf(text, "%d %s %h %d", at, op, beam, value);
         if (count != 4 || beam > 1 || value < 0 || value > 511) begin
@@ -734,17 +742,28 @@ module kindula_ddc_tb;
   // clears the flag. New settings on the line mean a take before the header
   // pair, so the flag must survive. Old settings with the flag kept mean a
   // take at the header pair's own edge, which is the clear meeting an event.
+  // A drop probe also drops a run in that cycle, and its read checks the count.
   task automatic check_probes();
     int records;
     int applied;
     int same_cycle;
+    int same_cycle_drop;
     int probes;
+    int drop_probes;
 
-    same_cycle = 0;
-    probes     = 0;
+    same_cycle      = 0;
+    same_cycle_drop = 0;
+    probes          = 0;
+    drop_probes     = 0;
     for (int id = 0; id < MAX_PROBES; id++) begin
+      if (probe_drop[id] && !probe_used[id]) begin
+        fail($sformatf("drop probe %0d has no probe line", id));
+      end
       if (!probe_used[id]) begin
         continue;
+      end
+      if (probe_drop[id]) begin
+        drop_probes = drop_probes + 1;
       end
       probes  = probes + 1;
       records = line_records[probe_beam[id]][probe_line[id]];
@@ -759,12 +778,21 @@ module kindula_ddc_tb;
                        id, probe_line[id]));
       end else if (applied == 0 && probe_flag[id] == 1) begin
         same_cycle = same_cycle + 1;
+        if (probe_drop[id]) begin
+          same_cycle_drop = same_cycle_drop + 1;
+        end
       end
     end
     if (probes > 0) begin
       $display("COVER clear_same_cycle_event %0d", same_cycle);
       if (same_cycle == 0) begin
         fail($sformatf("no probe of %0d met a status clear in the cycle of a flag event", probes));
+      end
+    end
+    if (drop_probes > 0) begin
+      $display("COVER clear_same_cycle_drop %0d", same_cycle_drop);
+      if (same_cycle_drop == 0) begin
+        fail($sformatf("no drop probe of %0d met a status clear in the cycle of a dropped run", drop_probes));
       end
     end
   endtask
@@ -1013,6 +1041,7 @@ module kindula_ddc_tb;
     before_burst_beam   = -1;
     for (int probe = 0; probe < MAX_PROBES; probe++) begin
       probe_used[probe] = 1'b0;
+      probe_drop[probe] = 1'b0;
       probe_flag[probe] = -1;
     end
 
