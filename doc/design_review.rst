@@ -186,9 +186,8 @@ Kindula-DDC interface specification now gives is listed below.
        clear wins (section 5.5).
      - bench run directed (flags, second part) and merge: dropped counts
        of 16 and 14 read back, a clear of 5 and 20 leaves 11 and 0, and a
-       flag event in the same cycle as a clear is reached and shown by a
-       cover line. A dropped-run count in the same cycle as a clear is not
-       reached.
+       flag event and a dropped run in the same cycle as a clear are
+       reached and shown by cover lines.
 
 3. Results
 ==========

@@ -150,10 +150,15 @@ probes of the bench or by reasoning.
 - The bench checks the merge's order rules cycle by cycle only inside one
   burst of the `merge` run, and its lock-step check of "beam 0 first" rests
   on the model's assumption that both beams take equal time from a run's
-  end to its record. A dropped-run count in the same cycle as a status
-  clear is not reached. After a reset, the `crossing` run reads the status
-  about 16 ring cycles after the reset ends, against the specification's
-  bound of 10.
+  end to its record. The `crossing` run reads the status at the first
+  ring edge after the specification's bound of 10 ring cycles past each
+  reset, and probes showed the design meets it with 3 to 5 ring cycles to
+  spare. After a reset of both domains, no probe could make a stale read
+  fail, so the stale check there rests on the generator's assertion alone.
+  These two bench changes and the `merge` run's cover of a dropped run in
+  the cycle of a status clear came after the release run and were judged
+  by `signoff run --only design,bench,coverage,mutants` and CI, not by a
+  full sign-off run.
 - A core reset that swallows a captured header leaves gapless streams a line
   apart until the captured stream idles for a line period, as the interface
   specification states in section 8.1.
