@@ -157,8 +157,9 @@ probes of the bench or by reasoning.
   fail, so the stale check there rests on the generator's assertion alone.
   These two bench changes and the `merge` run's cover of a dropped run in
   the cycle of a status clear came after the release run and were judged
-  by `signoff run --only design,bench,coverage,mutants` and CI, not by a
-  full sign-off run.
+  by `signoff run --only design,bench,coverage,mutants`, by `--only
+  gatesim` on the netlists of r19 (24 of 24) and by CI, not by a full
+  sign-off run.
 - A core reset that swallows a captured header leaves gapless streams a line
   apart until the captured stream idles for a line period, as the interface
   specification states in section 8.1.
