@@ -38,7 +38,7 @@ check-final: build/flow/6_final.odb
 	FLOW_BUILD=build/flow PROJECT_ROOT=$(CURDIR) CHECK_DB=build/flow/6_final.odb \
 	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
-signoff: final handoff
+signoff: final handoff eco-layout
 	scripts/signoff.sh
 
 # ----------------------------------------------------------------------------
@@ -51,6 +51,7 @@ include flow/flow.mk
 include flow/unit_size.mk
 include flow/backend.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Layout picture of the README

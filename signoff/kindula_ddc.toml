@@ -1,7 +1,7 @@
 # ============================================================================
 # kindula_ddc.toml : sign-off configuration of the flat block
 # ============================================================================
-include  = "signoff/kindula_ddc.limits.toml"
+include  = ["signoff/kindula_ddc.limits.toml", "signoff/kindula_ddc.common.toml"]
 design   = "design.json"
 patience = 3
 
@@ -14,150 +14,6 @@ gds   = "build/flow/6_final.gds"
 # stage with -D layout=NAME.
 [vars]
 layout = "6_final"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name = "fakeram_256x64"
-
-# The kit ships no behavioural model for this macro.
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-# ----------------------------------------------------------------------------
-# Scan, added after synthesis
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
-
-# ----------------------------------------------------------------------------
-# Scan ports in the functional mode
-# ----------------------------------------------------------------------------
-# The scan ports carry nothing in func. The SDC gives them the defect
-# stream's budget so that the stitched paths stay timed.
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.transfer_request*"]
-to     = ["u_settings.u_request_sync.stage1_q*"]
-reason = "four-phase settings request from the ring, two flops on clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_settings.transfer_acknowledge*"]
-to     = ["u_ring.u_acknowledge_sync.stage1_q*"]
-reason = "settings acknowledge from the core, two flops on ring_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_settings.snapshot_request*"]
-to     = ["u_ring.u_snapshot_sync.stage1_q*"]
-reason = "four-phase status snapshot request from the core, two flops on ring_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.snapshot_acknowledge*"]
-to     = ["u_settings.u_snapshot_sync.stage1_q*"]
-reason = "status snapshot acknowledge from the ring, two flops on clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.transfer_frame*"]
-reason = "settings frame held in the ring until acknowledged, taken when the synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_settings.snapshot_data*"]
-to     = ["u_ring.snapshot_copy_q*"]
-reason = "status snapshot held in the core until acknowledged, copied when the synchronized request rises"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "core reset pin, synchronized by two flops on clk"
-
-[[crossing]]
-scheme = "reset"
-from   = ["ring_rst_n"]
-modes  = ["func"]
-reason = "ring reset pin, synchronized by two flops on ring_clk"
-
-# Chain 7 ends on the ring reset synchronizer's second stage. Its port is
-# used only in shift, where both are on ring_clk, while the functional SDC
-# times the scan ports on clk.
-[[crossing]]
-scheme = "other"
-from   = ["u_ring_reset.stage2_q"]
-to     = ["scan_out[7]"]
-modes  = ["func"]
-reason = "scan_out[7] carries chain 7 in shift only; in func it is a test port that nothing outside samples"
-
-# ----------------------------------------------------------------------------
-# Netlist structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["m_defect_tdata[0]", "m_defect_tdata[1]", "m_defect_tdata[2]", "m_defect_tdata[3]",
-          "m_defect_tdata[4]", "m_defect_tdata[5]", "m_defect_tdata[6]", "m_defect_tdata[7]",
-          "m_defect_tdata[8]", "m_defect_tdata[9]"]
-reason = "bits 9:0 of every defect and overflow record are zero by the record format"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-# Supply bumps of 16 um in rows 25 um apart, each centred on an M9 strap of
-# its rail. Along a row the rails alternate 32.4 um apart, and the rows are
-# offset, so each rail's bumps stand about 50 um apart. Each bump feeds its
-# strap at five points under the pad. The macros' power is the
-# specification's.
-[power]
-sources.VDD = [
-  ["M9", 14.96, 4.0], ["M9", 14.96, 8.0], ["M9", 14.96, 12.0], ["M9", 14.96, 16.0], ["M9", 14.96, 20.0],
-  ["M9", 79.76, 4.0], ["M9", 79.76, 8.0], ["M9", 79.76, 12.0], ["M9", 79.76, 16.0], ["M9", 79.76, 20.0],
-  ["M9", 144.56, 4.0], ["M9", 144.56, 8.0], ["M9", 144.56, 12.0], ["M9", 144.56, 16.0], ["M9", 144.56, 20.0],
-  ["M9", 58.16, 29.0], ["M9", 58.16, 33.0], ["M9", 58.16, 37.0], ["M9", 58.16, 41.0], ["M9", 58.16, 45.0],
-  ["M9", 122.96, 29.0], ["M9", 122.96, 33.0], ["M9", 122.96, 37.0], ["M9", 122.96, 41.0], ["M9", 122.96, 45.0],
-  ["M9", 14.96, 54.0], ["M9", 14.96, 58.0], ["M9", 14.96, 62.0], ["M9", 14.96, 66.0], ["M9", 14.96, 70.0],
-  ["M9", 79.76, 54.0], ["M9", 79.76, 58.0], ["M9", 79.76, 62.0], ["M9", 79.76, 66.0], ["M9", 79.76, 70.0],
-  ["M9", 144.56, 54.0], ["M9", 144.56, 58.0], ["M9", 144.56, 62.0], ["M9", 144.56, 66.0], ["M9", 144.56, 70.0],
-  ["M9", 58.16, 79.0], ["M9", 58.16, 83.0], ["M9", 58.16, 87.0], ["M9", 58.16, 91.0], ["M9", 58.16, 95.0],
-  ["M9", 122.96, 79.0], ["M9", 122.96, 83.0], ["M9", 122.96, 87.0], ["M9", 122.96, 91.0], ["M9", 122.96, 95.0],
-]
-sources.VSS = [
-  ["M9", 47.36, 4.0], ["M9", 47.36, 8.0], ["M9", 47.36, 12.0], ["M9", 47.36, 16.0], ["M9", 47.36, 20.0],
-  ["M9", 112.16, 4.0], ["M9", 112.16, 8.0], ["M9", 112.16, 12.0], ["M9", 112.16, 16.0], ["M9", 112.16, 20.0],
-  ["M9", 25.76, 29.0], ["M9", 25.76, 33.0], ["M9", 25.76, 37.0], ["M9", 25.76, 41.0], ["M9", 25.76, 45.0],
-  ["M9", 90.56, 29.0], ["M9", 90.56, 33.0], ["M9", 90.56, 37.0], ["M9", 90.56, 41.0], ["M9", 90.56, 45.0],
-  ["M9", 47.36, 54.0], ["M9", 47.36, 58.0], ["M9", 47.36, 62.0], ["M9", 47.36, 66.0], ["M9", 47.36, 70.0],
-  ["M9", 112.16, 54.0], ["M9", 112.16, 58.0], ["M9", 112.16, 62.0], ["M9", 112.16, 66.0], ["M9", 112.16, 70.0],
-  ["M9", 25.76, 79.0], ["M9", 25.76, 83.0], ["M9", 25.76, 87.0], ["M9", 25.76, 91.0], ["M9", 25.76, 95.0],
-  ["M9", 90.56, 79.0], ["M9", 90.56, 83.0], ["M9", 90.56, 87.0], ["M9", 90.56, 91.0], ["M9", 90.56, 95.0],
-]
 
 # ----------------------------------------------------------------------------
 # Hand-off views and the project's fault cases
