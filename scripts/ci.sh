@@ -37,6 +37,10 @@ step cases_current      scripts/cases_current.sh
 step signoff_function   signoff_step signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants -j 8
 step four_state         make xcheck
 
+# Function of release 1.1, on the patched copy
+step eco_sources        make eco-src
+step eco_function       signoff_step signoff/kindula_ddc_eco.toml --only lock,design,bench -j 8
+
 # Flow through global placement
 step flow_ci            make ci-flow
 step flow_ci_faults     make ci-flow-fails

@@ -35,13 +35,18 @@ own() {
     fi
 }
 
-# Sign-off command
-signoff run signoff/kindula_ddc.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-} | tee build/signoff_logs/signoff.log
-verdict=$(tail -n 1 build/signoff_logs/signoff.log)
-case "$verdict" in
-    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
-    *) failed=$((failed + 1)) ;;
-esac
+# A sign-off run passes with PASS, or OPEN where every miss is listed.
+run_signoff() {
+    local config=$1 log=$2
+    signoff run "$config" -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-} | tee "build/signoff_logs/$log"
+    case "$(tail -n 1 "build/signoff_logs/$log")" in
+        "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+        *) failed=$((failed + 1)) ;;
+    esac
+}
+
+# Release 1.0
+run_signoff signoff/kindula_ddc.toml signoff.log
 
 # Own checks on the final layout
 own scan_shift          make scan-sim-final
@@ -51,6 +56,17 @@ own clock_report_fault  make clock-report-fails
 own loop_groups         make loop-report
 own final_targets       make check-final
 own views               make check-views
+
+# Release 1.1, the ECO on the 1.0 layout
+run_signoff signoff/kindula_ddc_eco.toml signoff_eco.log
+own eco_removed             make eco-removed
+own eco_scan_shift          make eco-scan-sim
+own eco_four_state          make eco-xcheck
+own eco_clock_trees         make eco-clock-report
+own eco_clock_report_fault  make eco-clock-report-fails
+own eco_loop_groups         make eco-loop-report
+own eco_final_targets       make eco-check-final
+own eco_views               make eco-check-views
 
 echo "own checks failed: $failed"
 [ "$failed" -eq 0 ]
