@@ -16,3 +16,4 @@ r16,778485c,5_3_eco,48.2,0.0,15.0,0 grt,0,5688.4,38168,hold ECO trial on the rou
 r17,778485c,6_final,51.1,0.0,15.0,0 grt,0,5687.2,38163,make signoff from a clean checkout beside the lock; views and check from 9152d45; SIGNOFF FAIL on rebuilt only (views of r13); all own checks pass
 r18,778485c,6_final,51.1,0.0,15.0,0 grt,0,5687.2,38163,second clean rebuild beside r17 in a folder of equal name length; final DEF netlist LEF and Liberty byte-identical to r17
 r19,e117cc7,6_final,51.1,0.0,15.0,0 grt,0,5687.2,38163,release 1.0: make signoff SIGNOFF_FLAGS=--release from a clean checkout beside the lock; SIGNOFF PASS 31 passed; all own checks pass; layout byte-identical to r17
+r20,5865f7c,eco 6_final,50.8,0.0,14.0,,0,5700.2,38288,trial of the release 1.1 ECO on a copy of the r19 database in the working folder; 4 changed registers; 297 added 172 removed 0 moved 561 nets rerouted; ECO sign-off 31 passed with record written; all own checks on the ECO layout pass

@@ -57,6 +57,21 @@ except = [
 figure = "cells_moved"
 max    = 0
 
+# trial run r20: 297 added (291 in the new cones, 6 hold buffers)
+[[goal]]
+figure = "cells_added"
+max    = 360
+
+# trial run r20: 172, the gates of the old cones that [frozen] lists
+[[goal]]
+figure = "cells_removed"
+max    = 172
+
+# trial run r20: 561, of which 374 were routed again by the ECO's own stages
+[[goal]]
+figure = "nets_rerouted"
+max    = 700
+
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.010
