@@ -189,7 +189,87 @@ Kindula-DDC interface specification now gives is listed below.
        flag event and a dropped run in the same cycle as a clear are
        reached and shown by cover lines.
 
-3. Results
+3. Findings on release 1.1
+==========================
+
+The plan of release 1.1, an ECO on the released layout that makes the
+threshold test inclusive (Kindula-DDC design specification, section 11),
+was reviewed in the same way, with the released design given beside the
+requirements and the plan. Each finding was checked against the released
+design and the sign-off command's documentation, and the plan was fixed.
+The findings are listed below with the fix taken and the check or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 37 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A bench run of its own for the threshold boundaries would be the
+       thirteenth. Twelve is the most that sign-off takes, so the ECO
+       configuration's design check fails in CI before any boundary case
+       runs.
+     - serious
+     - The boundary cases join the existing ``limits`` run of the patched
+       copy, and the twelve runs stay within the bench budget of 40 s.
+     - bench run limits of the patched copy, one of its 12 runs, in the
+       design and bench checks of the ECO configuration
+   * - E2
+     - Removing the old cones also removes the hold buffers on the flag
+       registers' D pins, and the new cones have no hold padding. A repair
+       after fill finds no free sites and comes after the GDS, netlist,
+       SPEF and timing models are written, and a repair in the extracting
+       session breaks the router (892,325 violations in the first try of
+       the 1.0 hold repair, run r16).
+     - serious
+     - The ECO stages follow the order of the 1.0 hold repair: transplant,
+       place and route, extraction in its own session, hold and slew repair
+       to 15 ps with start cells locked and a reroute, then fill, database,
+       extraction, GDS and views.
+     - stage order of eco/eco.mk, run r20 and its record (6 hold buffers
+       and 12 nets rerouted in the repair)
+   * - E3
+     - The sign-off bar for hold is zero and its record check allows
+       17.8 ps, so an ECO that ends at +2 ps of hold at FF signs off, while
+       hold at a top may read a few picoseconds worse.
+     - serious
+     - The ECO configuration has a goal ``hold_slack_ns`` of at least
+       0.010.
+     - goal hold_slack_ns of the ECO configuration, release run
+       @@RELEASE_RUN@@
+   * - E4
+     - Every residual of a line has the fractional bits (-b_line) mod 16,
+       so with b_line at 0 only 16t and 16t plus or minus 16 occur. A
+       comparator that compares ``residual[13:4]`` with t, and so flags
+       -16t + 1, then passes. At t = 255, +4081 needs b_line below 0 and
+       -4081 above 0.
+     - serious
+     - The run steers b_line to 0, 1 and 15 modulo 16, of both signs, with
+       small pair sums at k = 10 under a pass-through kernel, and the case
+       generator asserts each (beam, lane, sign, offset, t) case.
+     - generator assertion (64 of 64 cases), and faults eco_release_1_0
+       and eco_integer_bits of the ECO configuration, on which the bench
+       must fail
+   * - E5
+     - The router also moves neighbouring nets and clock trunks (the 1.0
+       hold repair rerouted 453 nets for 156 buffers), and the names of the
+       removed hold buffers follow a build that differs between folders. A
+       bound counted from the changed pins fails the goals check, and a
+       listed name that matches nothing fails.
+     - serious
+     - The goals take stated headroom over a trial run of the stages. The
+       transplant prints the instances that it removed, and the flow fails
+       when they differ from the frozen exceptions.
+     - goals of the ECO configuration, set over run r20, and
+       eco/check_removed.py in the transplant stage and in make signoff,
+       seen to fail by fault eco_removed_list
+
+4. Results
 ==========
 
 This document records the findings and the runs that cover them, not their

@@ -297,3 +297,24 @@ The following items have not been checked by any run.
   not computed.
 - The SRAM timing and power rest on typical-only views and the
   specification's power figures, and the GDS holds no SRAM layout.
+
+10. Release 1.1
+===============
+
+Release 1.1 reports a column whose residual magnitude equals 16 t, which
+release 1.0 does not (Kindula-DDC interface specification, section 3.3).
+Such a column can extend or join runs, and a line without one gives the
+records of release 1.0. A beam enabled with t = 0 reports every column of
+each line, as one record with a run length of 1,024.
+
+The ECO keeps outline, pins, obstructions, clock tree, placement, power grid
+and scan chains. The LEF is that of release 1.0, and the pins, port
+budgets, resets, scan chains, ring frame and supply points of sections 2 to
+7 hold for release 1.1, while the figures measured in those sections are
+those of release 1.0. The top must read the netlist, SPEF, timing models
+and GDS of release 1.1 again. They are written into build/eco/handoff by
+``make eco-handoff``, and the two timing models are committed in views/1.1/.
+The hold and IR figures of release 1.1 are given in the release notes,
+section 5, and the drop left for the top follows from them as in section 7.
+Hold was repaired to 15 ps as in release 1.0, and the ECO's sign-off
+requires at least 10 ps.

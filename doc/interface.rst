@@ -9,8 +9,9 @@ Kindula-DDC interface specification
 Kindula-DDC compares the captured image of the two beams of one e-beam column
 against the rendered database pattern and reports runs of defective pixels as
 64-bit records. This document states what is seen at the ports and in the
-register ring, fully enough to verify the block from. Sizes, budgets and the
-floorplan are derived in the design specification.
+register ring, fully enough to verify the block from. Releases 1.0 and 1.1
+differ only in the comparator's threshold test (section 3.3). Sizes, budgets
+and the floorplan are derived in the design specification.
 
 1. Ports
 ========
@@ -216,9 +217,21 @@ carries. The residual of column i is
 
     e[i] = 16 c[i] - 16 m[i] - b_line(n)
 
-and column i is flagged when abs(e[i]) > 16 t. A run is a maximal group of
-consecutive flagged columns of one line. Runs never cross a line end. Each
-run of an enabled line gives one defect record. A disabled line gives none.
+and column i is flagged when abs(e[i]) passes the threshold test of the
+release, given below.
+
+=======  ===================  ================================
+release  column i is flagged  at t = 0
+=======  ===================  ================================
+1.0      abs(e[i]) > 16 t     every column whose e[i] is not 0
+1.1      abs(e[i]) >= 16 t    every column
+=======  ===================  ================================
+
+A run is a maximal group of consecutive flagged columns of one line. Runs
+never cross a line end. Each run of an enabled line gives one defect record.
+A disabled line gives none. At t = 0 release 1.1 makes each enabled line one
+run of 1,024 pixels, which the run length field of section 4.1 holds (1 to
+1,024).
 
 4. Defect records
 =================

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : release notes of Kindula-DDC 1.0
+.. release.rst : release notes of Kindula-DDC 1.0 and 1.1
 .. ============================================================================
 
 ==============================
@@ -13,7 +13,8 @@ signoff SIGNOFF_FLAGS=--release``, which rebuilt every stage from synthesis
 to GDS and the hand-off views, then ran the sign-off command with the
 release bars and the project's own checks. The sign-off command gave SIGNOFF PASS with 31 checks passed and frozen,
 antenna and levels not applicable, and every own check passed, so release
-1.0 is signed off.
+1.0 is signed off. Release 1.1 (section 5) changes the comparator's
+threshold test by an ECO on this layout.
 
 1. Hand-off views
 =================
@@ -97,3 +98,88 @@ under Open items. The ones that concern the top are these.
   measured here.
 - The IR figure holds only for the supply points of the integration notes,
   section 7.
+
+5. Release 1.1
+==============
+
+5.1 Change
+----------
+
+Release 1.1 flags a column when the magnitude of its residual is at least
+16 t, where release 1.0 flags it only when the magnitude exceeds 16 t. The
+Kindula-DDC interface specification gives both tests in section 3.3.
+Records therefore differ from those of release 1.0 only where a residual's
+magnitude equals 16 t exactly. A beam enabled with t = 0 reports every
+column of each line, as one run of 1,024 pixels. Ports, ring frame, record
+format, latency and settings are unchanged.
+
+Release 1.1 is built from commit @@RELEASE_COMMIT@@ by the release run
+@@RELEASE_RUN@@, the same ``make signoff`` run that rebuilt and signed off
+release 1.0. It is an ECO on the final database of release 1.0, made by the
+stages of the Kindula-DDC design specification, section 11, and signed off
+with its own configuration. That sign-off gave @@ECO_SIGNOFF_RESULT@@, and
+the own checks on the ECO's layout gave @@ECO_OWN_CHECKS_RESULT@@.
+
+5.2 ECO figures
+---------------
+
+The figures of the ECO stages are given below, from the trial run r20 and
+from the release run.
+
+=====================================  ==============  ============================
+figure                                 trial run r20   release run @@RELEASE_RUN@@
+=====================================  ==============  ============================
+changed registers                      4               @@ECO_CHANGED_REGISTERS@@
+cells added by the transplant          291             @@ECO_CELLS_ADDED@@
+gates removed by the transplant        172             @@ECO_CELLS_REMOVED@@
+nets routed again by the transplant    362             @@ECO_NETS_TRANSPLANT@@
+hold buffers added by the repair       6               @@ECO_HOLD_BUFFERS@@
+nets routed again by the repair        12              @@ECO_NETS_REPAIR@@
+=====================================  ==============  ============================
+
+The main sign-off figures of release 1.1 are given below beside those of
+release 1.0.
+
+==============================  ======================  ==========================================
+figure                          release 1.0, run r19    release 1.1, run @@RELEASE_RUN@@
+==============================  ======================  ==========================================
+setup, worst at SS              +51.1 ps, TNS 0         @@ECO_SETUP_WNS@@, TNS @@ECO_SETUP_TNS@@
+hold, worst at FF / SS          +15.0 / +21.5 ps        @@ECO_HOLD_FF@@ / @@ECO_HOLD_SS@@
+loop groups at SS, beam 0 / 1   +90.5 / +74.4 ps        @@ECO_LOOP0_SS@@ / @@ECO_LOOP1_SS@@
+static IR drop, VDD / VSS       2.01% / 2.43%           @@ECO_IR_VDD@@ / @@ECO_IR_VSS@@
+cells placed                    38,163                  @@ECO_CELLS_PLACED@@
+start cells moved               .                       @@ECO_CELLS_MOVED@@ (goal 0)
+SLVT share                      7.6%                    @@ECO_SLVT_SHARE@@
+throughput                      4.000 pixels per cycle  @@ECO_THROUGHPUT@@
+==============================  ======================  ==========================================
+
+5.3 Views
+---------
+
+``make eco-handoff`` writes the views of release 1.1 into build/eco/handoff
+from the ECO's final layout, with the same targets and settings as those of
+release 1.0 (section 1), and ``make handoff`` builds them too. The top must
+read them again as given below.
+
+=========================  ======================================================
+file                       release 1.1
+=========================  ======================================================
+kindula_ddc.lef            equal to that of release 1.0 (views/kindula_ddc.lef),
+                           compared by the ECO's rebuilt check
+kindula_ddc.v              new
+kindula_ddc_SS.spef        new
+kindula_ddc_FF.spef        new
+kindula_ddc_SS.lib         new, committed as views/1.1/kindula_ddc_SS.lib
+kindula_ddc_FF.lib         new, committed as views/1.1/kindula_ddc_FF.lib
+kindula_ddc.gds            new
+kindula_ddc_func.sdc       same constraints, rewritten
+kindula_ddc_shift.sdc      same constraints, rewritten
+=========================  ======================================================
+
+The LEF is unchanged because the ECO keeps outline, pins and obstructions,
+so the top's floorplan and routing stay. In a build of the working folder
+the two SDC files differed from those of release 1.0 only in the register
+that the port delays reference and in the order of two derates. Pins,
+clocks, port budgets, supply points, resets, scan chains and ring frame are
+those of release 1.0, and the open items of section 4 concern release 1.1
+as well.

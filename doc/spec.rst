@@ -18,7 +18,8 @@ What is seen at the ports and in the register ring is defined in the
 Kindula-DDC interface specification. This document gives the design behind
 it, its clocking and floorplan, and the budgets derived from them. Every
 figure here is planned or derived from the ASAP7 views unless a run is named
-with it (section 10).
+with it (section 10). Release 1.1 changes only the comparator's threshold
+test, by an ECO on the layout of release 1.0 (section 11).
 
 1. Design
 =========
@@ -47,7 +48,8 @@ offset loop        bias update once per pixel pair, carried      12-bit bias, bi
 line buffer        ping-pong of two macros, one word per two     two ``fakeram_256x64``
                    cycles, a word being {m3..m0, c3..c0}
 comparator         flags column i when abs(16c - 16m - b_line)
-                   exceeds 16 t
+                   exceeds 16 t (release 1.0) or is at least
+                   16 t (release 1.1, section 11)
 defect packer      merges flagged columns into runs with their   record FIFO, 8 records of line, start
                    peak, counts runs that find the FIFO full     column, length and peak (43 bits),
                                                                  overflow register
@@ -664,3 +666,79 @@ that made them, which runs/ records, and the README summarizes them.
 RTL freeze is declared at commit 540bba6, whose RTL every flow run from r03
 on was built from. From then on an RTL change needs a reason from a report,
 a review or a failing test.
+
+11. Release 1.1
+===============
+
+11.1 Change
+-----------
+
+Release 1.1 flags a column when abs(16c - 16m - b_line) is at least 16 t.
+Release 1.0 flags it only when the magnitude exceeds 16 t, so a residual
+equal to the threshold was not reported. Ports, ring frame, record format,
+latency and settings are unchanged. The Kindula-DDC interface specification
+gives both tests in section 3.3. The logic touched is the threshold test of
+the four comparator lanes, two per beam, whose results are the registers
+``flag_even_q`` and ``flag_odd_q`` of ``u_back0.u_comparator`` and
+``u_back1.u_comparator``.
+
+11.2 ECO
+--------
+
+The change is made as a functional ECO on the routed database of release
+1.0. The RTL and scripts of release 1.0 stay as they are, so make still
+rebuilds that database. The changes to the RTL, the reference model and the
+case generator are patches that make applies to a copy of the sources. The
+stages below work on a copy of the final 1.0 database, in the order of the
+1.0 hold repair.
+
+===  =========================================================================
+no   stage
+===  =========================================================================
+1    synthesis of the patched copy with the 1.0 settings, and a comparison of
+     the two synthesized netlists, register by register, that names the
+     registers whose next state changed
+2    transplant of each changed register's fan-in cone from the new netlist,
+     removal of the old cone's gates that then drive nothing, placement of
+     the new cells with every start cell locked, and routing of the changed
+     nets
+3    extraction in a session of its own
+4    hold and slew repair to 15 ps with start cells locked, and routing of the
+     repaired nets
+5    fill, final database, extraction, GDS and hand-off views
+===  =========================================================================
+
+The removed gates include the hold buffers on the old D pins, and the new
+cones come from an unplaced synthesis without hold padding, which is why
+stage 4 is needed. In the trial run r20 the comparison named exactly the
+four flag registers. The transplant added 291 cells, removed 172 and routed
+362 nets again, and the repair added 6 hold buffers and routed 12 nets again.
+
+11.3 Sign-off
+-------------
+
+Release 1.1 has its own sign-off configuration with the block's locked
+limits. Its frozen start is the final 1.0 database, of which the ports,
+pins, pin order, outline, clock tree, placement and the power layers M8, V8
+and M9 are kept. The removed gates are the only exceptions, listed by name,
+and the transplant fails when the instances that it removed differ from that
+list. The ECO's own goals are that no start cell moves, that hold slack is
+at least 10 ps, because the sign-off bar alone is zero, and that cells
+added, cells removed and nets rerouted stay within stated headroom over run
+r20. Setup, the loop groups, SLVT share, IR drop, DRC and LVS are judged as
+for release 1.0.
+
+The bench keeps its twelve runs, the most that sign-off takes, so the
+boundary cases of the threshold test join the ``limits`` run of the patched
+copy. Every residual of a line has the fractional bits (-b_line) mod 16, so
+magnitudes of 16 t - 1 and 16 t + 1 need lines whose b_line is 1 or 15
+modulo 16, and at t = 255 a b_line of either sign. The run reaches, in both
+lanes and both signs of each beam, magnitudes of 16 t - 1, 16 t and 16 t + 1
+(0 and 1 at t = 0) at t of 0, a middle value and 255, and the case
+generator fails unless all 64 cases occur. Fault cases of the sign-off
+configuration require the run to fail on the 1.0 test and on a test of the
+residual's integer bits alone.
+
+The 1.1 LEF equals that of release 1.0, because outline, pins and
+obstructions do not change. The netlist, SPEF, timing models and GDS of
+release 1.1 are new.
