@@ -708,9 +708,10 @@ no   stage
 5    fill, final database, extraction, GDS and hand-off views
 ===  =========================================================================
 
-The removed gates include the hold buffers on the old D pins, and the new
-cones come from an unplaced synthesis without hold padding, which is why
-stage 4 is needed. In the trial run r20 the comparison named exactly the
+The removed gates would include any hold buffers on the old D pins, and
+the new cones come from an unplaced synthesis without hold padding, which is
+why stage 4 is needed. In release 1.0 the flag registers had about 50 ps of
+hold slack and no hold buffers. In the trial run r20 the comparison named exactly the
 four flag registers. The transplant added 291 cells, removed 172 and routed
 362 nets again, and the repair added 6 hold buffers and routed 12 nets again.
 
@@ -736,8 +737,8 @@ modulo 16, and at t = 255 a b_line of either sign. The run reaches, in both
 lanes and both signs of each beam, magnitudes of 16 t - 1, 16 t and 16 t + 1
 (0 and 1 at t = 0) at t of 0, a middle value and 255, and the case
 generator fails unless all 64 cases occur. Fault cases of the sign-off
-configuration require the run to fail on the 1.0 test and on a test of the
-residual's integer bits alone.
+configuration require the bench to fail on the 1.0 test and on a test of
+the residual's integer bits alone, and the ``limits`` run fails on both.
 
 The 1.1 LEF equals that of release 1.0, because outline, pins and
 obstructions do not change. The netlist, SPEF, timing models and GDS of

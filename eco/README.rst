@@ -76,11 +76,11 @@ that differs. It writes the new cones as Tcl data for the transplant.
 transplant.tcl works on a copy of the final 1.0 database. It removes the
 fillers, creates the new cells under names starting with ``eco11_``, moves
 each changed register's D pin to its new cone and removes the gates of the
-old cone that then drive nothing, hold buffers among them. It prints every
-removed instance into removed.txt, and check_removed.py fails the stage when
-that list differs from the exceptions of the sign-off configuration's
-[frozen] table. New cells start at the mean place of their neighbours and
-are legalized with every start cell locked. A net whose pins changed, or one
+old cone that then drive nothing, with any hold buffers on the old D pins.
+It prints every removed instance into removed.txt, and check_removed.py
+fails the stage when that list differs from the exceptions of the sign-off
+configuration's [frozen] table. New cells start at the mean place of their
+neighbours and are legalized with every start cell locked. A net whose pins changed, or one
 of whose cells moved, loses its wires and is routed again.
 layout_changes.tcl holds these steps for both layout stages.
 
