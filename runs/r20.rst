@@ -79,7 +79,8 @@ hold, worst at FF                +15.0 ps        +14.0 ps
 loop beam 0, SS / FF             +90.5 / +432.5  +90.6 / +432.5
 loop beam 1, SS / FF             +74.4 / +410.4  +74.6 / +410.5
 placed cells                     38,163          38,288
-cells added / removed / moved    \-              297 / 172 / 0
+cells added / removed            \-              297 / 172
+cells resized / moved            \-              0 / 0
 nets rerouted                    \-              561
 IR drop (sign-off)               2.43 %          2.43 %
 SLVT share                       7.6 %           7.7 %
