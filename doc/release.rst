@@ -113,12 +113,16 @@ magnitude equals 16 t exactly. A beam enabled with t = 0 reports every
 column of each line, as one run of 1,024 pixels. Ports, ring frame, record
 format, latency and settings are unchanged.
 
-Release 1.1 is built from commit @@RELEASE_COMMIT@@ by the release run
-@@RELEASE_RUN@@, the same ``make signoff`` run that rebuilt and signed off
-release 1.0. It is an ECO on the final database of release 1.0, made by the
-stages of the Kindula-DDC design specification, section 11, and signed off
-with its own configuration. That sign-off gave @@ECO_SIGNOFF_RESULT@@, and
-the own checks on the ECO's layout gave @@ECO_OWN_CHECKS_RESULT@@.
+Release 1.1 was built from commit bf3029b by the release run r21, the same
+``make signoff`` run that rebuilt release 1.0. It is an ECO on the final
+database of release 1.0, made by the stages of the Kindula-DDC design
+specification, section 11, and judged with its own configuration. That
+sign-off passed 31 checks, with antenna and levels not applicable, and
+failed one, ``rebuilt``: the Liberty built in r21 differed from the
+committed views, which came from the trial run r20. Each of the eight own
+checks on the ECO's layout passed. Release 1.1 is therefore not signed off.
+The ``rebuilt`` item stands in signoff/pending with its cause (section 5.3),
+and the committed 1.1 Liberty is now that of r21.
 
 5.2 ECO figures
 ---------------
@@ -127,30 +131,30 @@ The figures of the ECO stages are given below, from the trial run r20 and
 from the release run.
 
 =====================================  ==============  ============================
-figure                                 trial run r20   release run @@RELEASE_RUN@@
+figure                                 trial run r20   release run r21
 =====================================  ==============  ============================
-changed registers                      4               @@ECO_CHANGED_REGISTERS@@
-cells added by the transplant          291             @@ECO_CELLS_ADDED@@
-gates removed by the transplant        172             @@ECO_CELLS_REMOVED@@
-nets routed again by the transplant    362             @@ECO_NETS_TRANSPLANT@@
-hold buffers added by the repair       6               @@ECO_HOLD_BUFFERS@@
-nets routed again by the repair        12              @@ECO_NETS_REPAIR@@
+changed registers                      4               4
+cells added by the transplant          291             291
+gates removed by the transplant        172             172
+nets routed again by the transplant    362             362
+hold buffers added by the repair       6               5
+nets routed again by the repair        12              10
 =====================================  ==============  ============================
 
 The main sign-off figures of release 1.1 are given below beside those of
 release 1.0.
 
 ==============================  ======================  ==========================================
-figure                          release 1.0, run r19    release 1.1, run @@RELEASE_RUN@@
+figure                          release 1.0, run r19    release 1.1, run r21
 ==============================  ======================  ==========================================
-setup, worst at SS              +51.1 ps, TNS 0         @@ECO_SETUP_WNS@@, TNS @@ECO_SETUP_TNS@@
-hold, worst at FF / SS          +15.0 / +21.5 ps        @@ECO_HOLD_FF@@ / @@ECO_HOLD_SS@@
-loop groups at SS, beam 0 / 1   +90.5 / +74.4 ps        @@ECO_LOOP0_SS@@ / @@ECO_LOOP1_SS@@
-static IR drop, VDD / VSS       2.01% / 2.43%           @@ECO_IR_VDD@@ / @@ECO_IR_VSS@@
-cells placed                    38,163                  @@ECO_CELLS_PLACED@@
-start cells moved               .                       @@ECO_CELLS_MOVED@@ (goal 0)
-SLVT share                      7.6%                    @@ECO_SLVT_SHARE@@
-throughput                      4.000 pixels per cycle  @@ECO_THROUGHPUT@@
+setup, worst at SS              +51.1 ps, TNS 0         +50.6 ps, TNS 0
+hold, worst at FF / SS          +15.0 / +21.5 ps        +14.9 / +21.5 ps
+loop groups at SS, beam 0 / 1   +90.5 / +74.4 ps        +90.6 / +74.9 ps
+static IR drop, VDD / VSS       2.01% / 2.43%           2.01% / 2.43%
+cells placed                    38,163                  38,286
+start cells moved               .                       0 (goal 0)
+SLVT share                      7.6%                    7.7%
+throughput                      4.000 pixels per cycle  4.000 pixels per cycle
 ==============================  ======================  ==========================================
 
 5.3 Views
@@ -183,3 +187,14 @@ that the port delays reference and in the order of two derates. Pins,
 clocks, port budgets, supply points, resets, scan chains and ring frame are
 those of release 1.0, and the open items of section 4 concern release 1.1
 as well.
+
+The Liberty does not repeat between clean rebuilds. From the clock-tree
+repair on, the 1.0 layout follows the process environment (run r15). The
+rebuild of 1.0 in r21 differed from r19 in a few repair buffers, and its
+Liberty from the committed one by up to 4 ps in the constraint arcs of
+``ring_capture`` and ``scan_in[7]``. A second clean run, r22, under the
+same environment as r21, differed again (156 hold buffers in the 1.0 hold
+ECO against 143) and its Liberty by up to 79 ps in port constraint arcs.
+A top must read the Liberty, netlist, SPEF and GDS of one and the same
+build. The committed 1.1 Liberty belongs to the build of r21, and the
+committed 1.0 views stay those of release 1.0 (run r19).

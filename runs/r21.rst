@@ -41,13 +41,18 @@ moved by up to 4 ps, beyond the rebuilt check's 1% or 0.5 ps.
 Every other figure lay within the record's 2% of runs/signoff.csv, and the
 ECO removed the same 172 gates as r20, so its stage check passed.
 
-Fix
-===
+What followed
+=============
 
-The Liberty of both releases was committed from this run (commit 6e0229d),
-and the release was run again as r22 from a clean clone in a folder of the
-same name length with the same environment, which repeats a build byte for
-byte (r15, r17 and r18).
+The Liberty of both releases was first committed from this run (commit
+6e0229d), and the release was run again as r22 from a clean clone in a
+folder of the same name length with the same environment, which had
+repeated a build byte for byte before (r17 and r18). It did not: r22's 1.0
+hold ECO inserted 156 hold buffers where this run inserted 143, and its
+Liberty moved by up to 79 ps in port constraint arcs. No committed Liberty
+can match every clean rebuild, so the ``rebuilt`` item of each
+configuration stands in signoff/pending. The committed 1.0 views went back
+to those of r19, and views/1.1 keeps the Liberty of this run.
 
 Figures
 =======

@@ -20,41 +20,66 @@ middle and east, the kernel table in orange, the register ring in pink, the
 settings block in brown and the record merge in red along the north-east
 edge. Clock-tree buffers are grey.
 
+**Release 1.1: not signed off, one check open.** Release 1.1 flags a
+column when the residual's magnitude is at least 16t, where 1.0 flags it
+when the magnitude exceeds 16t. It is a functional ECO on the routed 1.0
+database: the RTL, model and case generator changes are patches in eco/
+that make applies to a copy of the sources, and the ECO stages transplant
+the new threshold cones of the four flag registers into a copy of the 1.0
+final database. The release run r21 cloned commit bf3029b into an empty
+folder beside the specification's locked limits and ran `make signoff
+SIGNOFF_FLAGS=--release`, which rebuilt and signed off release 1.0, then
+built the ECO and signed it off with its own configuration, in 85 minutes.
+Both configurations passed every check but `rebuilt` (`SIGNOFF FAIL
+kindula_ddc_eco (not signed off): 31 passed; failed: rebuilt; not
+applicable: antenna, levels`), and every own check passed on both layouts.
+The rebuild of 1.0 in r21 was not byte-identical to r19, so its Liberty
+differed from the committed views by up to 4 ps in a few constraint arcs,
+and a second clean run (r22) differed again. The `rebuilt` items of both
+configurations stand in signoff/pending with this cause. The committed 1.1
+Liberty (views/1.1) is that of r21. The views of both releases are listed
+in doc/release.rst.
+
 **Release 1.0: signed off.** The release run r19 cloned commit e117cc7 into
 an empty folder beside the specification's locked limits and ran `make
 signoff SIGNOFF_FLAGS=--release`, which rebuilt every stage from synthesis
 to GDS, the hold ECO and the hand-off views, and ran the sign-off command
 with the release bars and the project's own checks in 67 minutes. It gave
 `SIGNOFF PASS kindula_ddc: 31 passed; not applicable: frozen, antenna,
-levels` and passed every own check. The hand-off views are listed in
-doc/release.rst and doc/integration.rst.
+levels` and passed every own check. Its views stay committed in views/.
+A later rebuild of 1.0 in another environment (r21) passed every check but
+`rebuilt` (setup +50.9 ps, hold +15.0 ps at FF).
 
 ## Targets and results
 
 Each figure names the run that produced it. The runs are listed in
 runs/runs.csv and described in runs/. Sign-off figures are the `signoff`
 command's, timed one corner a session on extracted parasitics. Runs r17 and
-r18 are two clean rebuilds of one commit that gave byte-identical final
-DEF, netlist and views, and the release run r19 gave the same again.
+r18 are two clean rebuilds of one commit that gave byte-identical final DEF,
+netlist and views, and the release run r19 gave the same again. The 1.0
+column holds for release 1.0 as released; the rebuild of 1.0 in r21 read
+within 0.7 ps of it.
 
-| target | specification | measured | run |
+| target | specification | release 1.0, run r19 | release 1.1, run r21 |
 |---|---|---|---|
-| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | r19 |
-| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | func +21.5 ps at SS, +15.0 ps at FF; shift the same | r19 |
-| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | r19 |
-| loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | r19 |
-| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | r19 |
-| throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | bench run `workload` |
-| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | r19 |
-| outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | r19 |
-| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | r19 |
-| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | r19 |
-| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | r19 |
-| static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | r19 |
-| clk skew at SS / TT / FF | | 39.9 / 32.5 / 28.7 ps, insertion 217.7 to 257.6 ps at SS | r19 |
-| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | r19 |
-| power on the workload (TT) | | 39.7 mW | r19 |
-| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | r19 |
+| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | WNS +50.6 ps, TNS 0 |
+| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | +21.5 ps at SS, +15.0 ps at FF | +21.5 ps at SS, +14.9 ps at FF (goal >= 10 ps) |
+| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | setup +121.2 ps, hold +14.9 ps |
+| loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | +90.6 / +432.5 ps |
+| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | +74.9 / +410.6 ps |
+| throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | 4.000, every record bit-exact |
+| threshold test | 1.0 exceeds 16t, 1.1 at least 16t | bench run `limits` | patched `limits` run, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits only |
+| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | 34,419 synthesized, 38,286 placed |
+| ECO | no start cell moved; LEF unchanged | | 296 added, 172 removed, 0 moved, 565 nets rerouted; LEF equal |
+| outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | unchanged (frozen) |
+| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | 7.7% (2,933 of 38,286) |
+| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | unchanged (frozen), held by both checks |
+| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | the same; M8 and M9 frozen |
+| static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) |
+| clk skew at SS | | 39.9 ps, insertion 217.7 to 257.6 ps | 40.0 ps |
+| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | 0 markers judged, LVS clean |
+| power on the workload (TT) | | 39.7 mW | 39.7 mW |
+| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | LEF equal to 1.0's; Liberty not repeatable across rebuilds (open); read back by `make eco-check-views` |
 
 The SRAMs have typical-only views, so every path through them carries a 10%
 derate and their figures are estimates. The IR figure assumes supply bumps
@@ -74,16 +99,21 @@ make ci
 CI runs `.ci/run`, which calls this command. It runs the model's own checks,
 regenerates the bench cases and compares them with the committed ones, runs
 `signoff run signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check, the flow through global placement with its
-failure checks, the project's floorplan and scan target check (and its
-seen-to-fail cases), and `signoff run --early` on the placed database. It
-ends with a line `N passed, N failed`.
+the four-state reset check, the patched copy of release 1.1 (`make eco-src`)
+with `signoff run signoff/kindula_ddc_eco.toml --only lock,design,bench`,
+the flow through global placement with its failure checks, the project's
+floorplan and scan target check (and its seen-to-fail cases), and `signoff
+run --early` on the placed database. It ends with a line `N passed, N
+failed`, and took 13 minutes on a clean clone of bf3029b.
 
-`make signoff` rebuilds everything from a clean checkout and runs the
-sign-off command and the project's own checks (scan shift simulation of
-every chain, four-state reset check, clock trees, loop groups, floorplan and
-scan targets, read-back of the hand-off views). It takes about 70 minutes on
-this machine's 15 cores.
+`make signoff` rebuilds everything from a clean checkout: release 1.0, then
+the ECO of release 1.1 on its final database. It runs the sign-off command
+on each release's configuration, and the project's own checks on each
+layout (scan shift simulation of every chain, four-state reset check, clock
+trees, loop groups, floorplan and scan targets, read-back of the hand-off
+views, and for the ECO the list of removed gates). It took
+85 minutes on this machine's 15 cores in run
+r21.
 
 ## Tools
 
@@ -102,9 +132,10 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | tests/cases/ | generated bench cases and the fault inputs of the project's checks |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | synthesis settings, the Tcl stages after synthesis, hand-off views |
+| eco/ | release 1.1: source patches, the ECO stages and their make rules |
 | scripts/ | CI, `make signoff` and the project's own checks |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
-| views/ | committed LEF and Liberty views that sign-off compares with a rebuild |
+| views/ | committed LEF and Liberty views that sign-off compares with a rebuild (1.1 Liberty in views/1.1) |
 | doc/ | specification, interface, integration notes, review table, release notes |
 | runs/ | run table and records |
 
@@ -115,16 +146,23 @@ reason given.
 
 | check | reason |
 |---|---|
-| frozen | The configuration freezes nothing. The hold ECO is a stage of the flow, and no change has been asked for as an ECO on a frozen design. |
+| frozen | Release 1.0 only: its configuration freezes nothing, and its hold ECO is a stage of the flow. The configuration of release 1.1 freezes the 1.0 layout, and there the check is judged. |
 | antenna | The ASAP7 kit has no antenna rules. |
 | levels | The block is flat and holds no hardened block. |
-| lock | Only where the specification's lock folder is not beside the checkout. In the release run r19 it was, and the check passed. |
+| lock | Only where the specification's lock folder is not beside the checkout. In the release runs r19 and r21 it was, and the check passed for both configurations. |
 
 ## Open items
 
-signoff/pending has no rows: no check of the sign-off command and no own
-check fails. The following are known weaknesses, found by the runs, by
-probes of the bench or by reasoning.
+signoff/pending has two rows, the `rebuilt` check of each release's
+configuration: the committed Liberty does not match the Liberty of every
+clean rebuild, because the layout from the clock-tree repair on follows the
+process environment. In r21 the 1.0 rebuild's Liberty differed from that of
+r19 in 4 SS and 6 FF constraint arcs by up to 4 ps, and in r22 (same
+environment and folder name length as r21, started from commit 6e0229d) the
+1.0 hold ECO inserted 156 hold buffers where r21 inserted 143, and the
+Liberty moved by up to 79 ps in port constraint arcs. Every other check and
+every own check passes. The following are further weaknesses, found by the
+runs, by probes of the bench or by reasoning.
 
 - Hold inside a block may read worse in flat timing at a top. The figure of
   4 to 6 ps comes from the sign-off command's documentation (`signoff help
@@ -143,6 +181,10 @@ probes of the bench or by reasoning.
   another length, or with another environment, differs by a few
   picoseconds (r13 against r14: 2.3 ps of hold). Builds in equal folders
   give byte-identical final layouts and views (runs r17, r18 and r19).
+  Runs r21 and r22 ran under one minimal environment in folders of equal
+  name length and still differed from the clock-tree repair on, so equal
+  folders and environments are not sufficient either. The cause is not
+  found.
 - The placer puts the ring and settings logic in the middle of the block,
   and the comparators and packers in the north, not where the floorplan plan
   put them. The specification (section 7.6) gives the measured slack and
@@ -156,11 +198,31 @@ probes of the bench or by reasoning.
   spare. After a reset of both domains, no probe could make a stale read
   fail, so the stale check there rests on the generator's assertion alone.
   These two bench changes and the `merge` run's cover of a dropped run in
-  the cycle of a status clear came after the release run and were judged
-  by `signoff run --only design,bench,coverage,mutants`, by `--only
-  gatesim` on the netlists of r19 (24 of 24) and by CI, not by a full
-  sign-off run.
+  the cycle of a status clear came after the release run r19. They were
+  first judged by `signoff run --only design,bench,coverage,mutants` and by
+  `--only gatesim` on the netlists of r19, and the release run
+  r21 ran them again through a full sign-off of both releases.
 - A core reset that swallows a captured header leaves gapless streams a line
   apart until the captured stream idles for a line period, as the interface
   specification states in section 8.1.
-- The RTL is frozen at commit 540bba6.
+- The RTL of release 1.0 is frozen at commit 540bba6. Release 1.1 changes
+  it only by eco/patches/01_comparator.patch.
+- The ECO's [frozen] exceptions name the 172 gates that the transplant
+  removed in run r20, and its goals rest on that run. A 1.0 build that
+  differs from r19 (see the repeatability item above) could remove other
+  gates, and the transplant stage then fails by design.
+- In the patched `limits` run, the 1.0 comparison is first caught by the
+  older lines at t = 0 (each becomes one run of 1,024 columns under 1.1),
+  and the bench prints only its first 20 errors, so the log does not show
+  the new boundary lines failing. A scratch run holding only the new lines,
+  not committed, failed on the 1.0 and the integer-bits comparators and
+  passed on 1.1. At t = 0 only the lines with b_line = 0 tell the two
+  releases apart, and the integer-bits fault differs from 1.1 only on the
+  negative side.
+- The ECO's repair stage reports setup with `scan_en` released in the
+  functional SDC, which read -4.14 ps after the hold repair in run r20.
+  Neither sign-off mode times those scan-enable paths at 1.125 GHz, and
+  sign-off read +50.8 ps (func) and +120.5 ps (shift).
+- The layout picture shows release 1.0. Release 1.1 adds 296 cells
+  in the comparators' region and keeps every other cell in place.
+
