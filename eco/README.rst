@@ -82,7 +82,9 @@ fails the stage when that list differs from the exceptions of the sign-off
 configuration's [frozen] table. New cells start at the mean place of their
 neighbours and are legalized with every start cell locked. A net whose pins changed, or one
 of whose cells moved, loses its wires and is routed again.
-layout_changes.tcl holds these steps for both layout stages.
+layout_changes.tcl holds these steps for both layout stages. They repeat
+the steps of the 1.0 hold repair (flow/eco.tcl), which stays as released so
+that make rebuilds the 1.0 database unchanged.
 
 repair.tcl reads the extracted SPEF of the transplant, releases
 ``scan_en`` as the 1.0 repairs do, and repairs slew and hold to 15 ps with
