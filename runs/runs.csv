@@ -18,3 +18,4 @@ r18,778485c,6_final,51.1,0.0,15.0,0 grt,0,5687.2,38163,second clean rebuild besi
 r19,e117cc7,6_final,51.1,0.0,15.0,0 grt,0,5687.2,38163,release 1.0: make signoff SIGNOFF_FLAGS=--release from a clean checkout beside the lock; SIGNOFF PASS 31 passed; all own checks pass; layout byte-identical to r17
 r20,5865f7c,eco 6_final,50.8,0.0,14.0,,0,5700.2,38288,trial of the release 1.1 ECO on a copy of the r19 database in the working folder; 4 changed registers; 297 added 172 removed 0 moved 561 nets rerouted; ECO sign-off 31 passed with record written; all own checks on the ECO layout pass
 r21,bf3029b,6_final + eco 6_final,50.9 / 50.6,0.0,15.0 / 14.9,0 grt,0,5687.1 / 5700.0,38162 / 38286,first release run of 1.1 from a clean checkout under env -i; both configurations failed rebuilt only (Liberty of r19 and r20 differ by up to 4 ps after a 1.0 rebuild in another environment); every other check and all own checks pass; ECO 296 added 172 removed 0 moved 565 rerouted
+r22,6e0229d,6_final + eco 6_final,48.4 / 48.1,0.0,14.9 / 14.6,0 grt,0,5688.0 / 5701.2,38164 / 38291,second release run of 1.1 under the environment of r21 in an equal folder; differs from r21 from the clock-tree repair on (1.0 hold ECO 156 vs 143 buffers); both configurations failed rebuilt only; ECO 299 added 172 removed 0 moved 574 rerouted
