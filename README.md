@@ -160,9 +160,9 @@ process environment. In r21 the 1.0 rebuild's Liberty differed from that of
 r19 in 4 SS and 6 FF constraint arcs by up to 4 ps, and in r22 (same
 environment and folder name length as r21, started from commit 6e0229d) the
 1.0 hold ECO inserted 156 hold buffers where r21 inserted 143, and the
-Liberty moved by up to 79 ps in port constraint arcs. Every other check and
-every own check passes. The following are further weaknesses, found by the
-runs, by probes of the bench or by reasoning.
+Liberty moved against r21's by up to 79 ps in port constraint arcs. Every
+other check and every own check passes. The following are further
+weaknesses, found by the runs, by probes of the bench or by reasoning.
 
 - Hold inside a block may read worse in flat timing at a top. The figure of
   4 to 6 ps comes from the sign-off command's documentation (`signoff help
