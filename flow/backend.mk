@@ -28,8 +28,12 @@ cts: $(FLOW_BUILD)/4_2_cts_repair.odb
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_scan_stitch.odb flow/cts.tcl
 	$(call backend_stage,flow/cts.tcl,,4_1_cts)
 
-$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb flow/cts_repair.tcl constraints/func.sdc
-	$(call backend_stage,flow/cts_repair.tcl,,4_2_cts_repair)
+$(FLOW_BUILD)/4_2_cts_legal.odb: $(FLOW_BUILD)/4_1_cts.odb flow/cts_repair.tcl constraints/func.sdc
+	$(call backend_stage,flow/cts_repair.tcl,,4_2_cts_legal)
+
+# Mirroring reads the legal placement afresh, so that it repeats.
+$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_2_cts_legal.odb flow/cts_mirror.tcl constraints/func.sdc
+	$(call backend_stage,flow/cts_mirror.tcl,,4_2_cts_repair)
 
 # ------------------------------------------------------------------------------
 # Routing

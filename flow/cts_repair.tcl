@@ -36,16 +36,11 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 # ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
+# The cells are mirrored in a session of its own (flow/cts_mirror.tcl). Run
+# here, after the repair's new cells, optimize_mirroring gave one of several
+# results from the same input (run r23); from a database read afresh it
+# repeats.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
-write_db $flow_build/4_2_cts_repair.odb
-
-# The figures are those of the functional mode, with the enable held.
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
-report_clock_skew -setup -corner slow
-report_clock_skew -hold -corner fast
-set report_stage 4_2_cts_repair
-source $::env(PROJECT_ROOT)/flow/report.tcl
+write_db $flow_build/4_2_cts_legal.odb
