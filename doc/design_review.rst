@@ -240,8 +240,8 @@ covers each.
      - serious
      - The ECO configuration has a goal ``hold_slack_ns`` of at least
        0.010.
-     - goal hold_slack_ns of the ECO configuration, release run
-       r21
+     - goal hold_slack_ns of the ECO configuration, release runs
+       r21 and r25 (+14.0 ps at FF in r25)
    * - E4
      - Every residual of a line has the fractional bits (-b_line) mod 16,
        so with b_line at 0 only 16t and 16t plus or minus 16 occur. A

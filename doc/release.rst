@@ -13,8 +13,9 @@ signoff SIGNOFF_FLAGS=--release``, which rebuilt every stage from synthesis
 to GDS and the hand-off views, then ran the sign-off command with the
 release bars and the project's own checks. The sign-off command gave SIGNOFF PASS with 31 checks passed and frozen,
 antenna and levels not applicable, and every own check passed, so release
-1.0 is signed off. Release 1.1 (section 5) changes the comparator's
-threshold test by an ECO on this layout.
+1.0 is signed off. Release 1.1 (section 5), the current release, changes
+the comparator's threshold test by an ECO on this layout, and is signed off
+by the release run r25.
 
 1. Hand-off views
 =================
@@ -113,45 +114,47 @@ magnitude equals 16 t exactly. A beam enabled with t = 0 reports every
 column of each line, as one run of 1,024 pixels. Ports, ring frame, record
 format, latency and settings are unchanged.
 
-Release 1.1 was built from commit bf3029b by the release run r21, the same
-``make signoff`` run that rebuilt release 1.0. It is an ECO on the final
-database of release 1.0, made by the stages of the Kindula-DDC design
-specification, section 11, and judged with its own configuration. That
-sign-off passed 31 checks, with antenna and levels not applicable, and
-failed one, ``rebuilt``: the Liberty built in r21 differed from the
-committed views, which came from the trial run r20. Each of the eight own
-checks on the ECO's layout passed. Release 1.1 is therefore not signed off.
-The ``rebuilt`` item stands in signoff/pending with its cause (section 5.3),
-and the committed 1.1 Liberty is now that of r21.
+Release 1.1 was built from commit 5c3b34d by the release run r25, the same
+``make signoff SIGNOFF_FLAGS=--release`` run that rebuilt release 1.0 from
+a clean checkout beside the specification's locked limits. It is an ECO on
+the final database of release 1.0, made by the stages of the Kindula-DDC
+design specification, section 11, and judged with its own configuration.
+Both configurations gave SIGNOFF PASS (release 1.0: 31 passed, with frozen,
+antenna and levels not applicable; release 1.1: 32 passed, with antenna and
+levels not applicable), and every own check passed on both layouts, so
+release 1.1 is signed off. The 1.0 layout of r25 is byte-identical to that
+of r19, and the ECO's to that of the trial run r20. The earlier release
+runs r21 and r22 failed only the ``rebuilt`` check, because the clock-tree
+repair did not repeat then (section 5.3).
 
 5.2 ECO figures
 ---------------
 
 The figures of the ECO stages are given below, from the trial run r20 and
-from the release run.
+from the release run r25, which built the same ECO layout byte for byte.
 
 =====================================  ==============  ============================
-figure                                 trial run r20   release run r21
+figure                                 trial run r20   release run r25
 =====================================  ==============  ============================
 changed registers                      4               4
 cells added by the transplant          291             291
 gates removed by the transplant        172             172
 nets routed again by the transplant    362             362
-hold buffers added by the repair       6               5
-nets routed again by the repair        12              10
+hold buffers added by the repair       6               6
+nets routed again by the repair        12              12
 =====================================  ==============  ============================
 
 The main sign-off figures of release 1.1 are given below beside those of
 release 1.0.
 
 ==============================  ======================  ==========================================
-figure                          release 1.0, run r19    release 1.1, run r21
+figure                          release 1.0, run r19    release 1.1, run r25
 ==============================  ======================  ==========================================
-setup, worst at SS              +51.1 ps, TNS 0         +50.6 ps, TNS 0
-hold, worst at FF / SS          +15.0 / +21.5 ps        +14.9 / +21.5 ps
-loop groups at SS, beam 0 / 1   +90.5 / +74.4 ps        +90.6 / +74.9 ps
+setup, worst at SS              +51.1 ps, TNS 0         +50.8 ps, TNS 0
+hold, worst at FF / SS          +15.0 / +21.5 ps        +14.0 / +21.2 ps (goal at least +10 ps)
+loop groups at SS, beam 0 / 1   +90.5 / +74.4 ps        +90.6 / +74.6 ps
 static IR drop, VDD / VSS       2.01% / 2.43%           2.01% / 2.43%
-cells placed                    38,163                  38,286
+cells placed                    38,163                  38,288
 start cells moved               .                       0 (goal 0)
 SLVT share                      7.6%                    7.7%
 throughput                      4.000 pixels per cycle  4.000 pixels per cycle
@@ -188,13 +191,12 @@ clocks, port budgets, supply points, resets, scan chains and ring frame are
 those of release 1.0, and the open items of section 4 concern release 1.1
 as well.
 
-The Liberty does not repeat between clean rebuilds. From the clock-tree
-repair on, the 1.0 layout follows the process environment (run r15). The
-rebuild of 1.0 in r21 differed from r19 in a few repair buffers, and its
-Liberty from the committed one by up to 4 ps in the constraint arcs of
-``ring_capture`` and ``scan_in[7]``. A second clean run, r22, under the
-same environment as r21, differed again (156 hold buffers in the 1.0 hold
-ECO against 143) and its Liberty by up to 79 ps in port constraint arcs.
-A top must read the Liberty, netlist, SPEF and GDS of one and the same
-build. The committed 1.1 Liberty belongs to the build of r21, and the
-committed 1.0 views stay those of release 1.0 (run r19).
+Up to run r22 the Liberty did not repeat between clean rebuilds: the
+mirroring step of the clock-tree repair gave one of several placements from
+the same input (run r23), so r21 and r22 differed from r19 and from each
+other, their Liberty by up to 4 and 79 ps. Since commit c604ed3 the
+mirroring runs in a session of its own, and the clean runs r24 and r25
+rebuilt the 1.0 layout of r19 and the ECO layout of r20 byte for byte,
+with views equal to the committed ones: those of release 1.0 from r19 in
+views/, those of release 1.1 from r20 in views/1.1. A top must still read
+the Liberty, netlist, SPEF and GDS of one and the same build.

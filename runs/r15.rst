@@ -63,3 +63,12 @@ repair on by a few picoseconds of slack, within the record check's 2% of
 the period. The clean rebuilds r17 and r18 were therefore made in two
 folders of equal name length, from one shell, and gave the same final
 layout.
+
+Later finding
+=============
+
+Run r23 showed the cause above to be wrong: four runs of the stage under
+one environment, in folders of equal name length, gave two databases. The
+difference lies in ``optimize_mirroring`` run in the session that inserted
+the repair's cells, and the split stage of commit c604ed3 repeats. The
+table above is kept as it was measured.

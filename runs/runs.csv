@@ -19,3 +19,6 @@ r19,e117cc7,6_final,51.1,0.0,15.0,0 grt,0,5687.2,38163,release 1.0: make signoff
 r20,5865f7c,eco 6_final,50.8,0.0,14.0,,0,5700.2,38288,trial of the release 1.1 ECO on a copy of the r19 database in the working folder; 4 changed registers; 297 added 172 removed 0 moved 561 nets rerouted; ECO sign-off 31 passed with record written; all own checks on the ECO layout pass
 r21,bf3029b,6_final + eco 6_final,50.9 / 50.6,0.0,15.0 / 14.9,0 grt,0,5687.1 / 5700.0,38162 / 38286,first release run of 1.1 from a clean checkout under env -i; both configurations failed rebuilt only (Liberty of r19 and r20 differ by up to 4 ps after a 1.0 rebuild in another environment); every other check and all own checks pass; ECO 296 added 172 removed 0 moved 565 rerouted
 r22,6e0229d,6_final + eco 6_final,48.4 / 48.1,0.0,14.9 / 14.6,0 grt,0,5688.0 / 5701.2,38164 / 38291,second release run of 1.1 under the environment of r21 in an equal folder; differs from r21 from the clock-tree repair on (1.0 hold ECO 156 vs 143 buffers); both configurations failed rebuilt only; ECO 299 added 172 removed 0 moved 574 rerouted
+r23,bde8898,4_2_cts_repair,,,,,,5656.9,37886,repeat study on r19's 4_1: the stage as committed gave two databases in four runs under one environment (mirroring 15715 or 15714); the pre-mirroring placement repeated 4 of 4; mirroring from the database read afresh repeated; split stage gave r19's database 3 of 3; ECO on r19's database equal to r20 byte for byte
+r24,c604ed3,6_final + eco 6_final,51.1 / 50.8,0.0,15.0 / 14.0,0 grt,0,5687.2 / 5700.2,38163 / 38288,clean release run of the mirroring fix; 1.0 final DEF and views byte-identical to r19; failed only rebuilt (1.0: stale pending row; ECO: r21 Liberty still committed); ECO layout equal to r20; all own checks pass
+r25,5c3b34d,6_final + eco 6_final,51.1 / 50.8,0.0,15.0 / 14.0,0 grt,0,5687.2 / 5700.2,38163 / 38288,release run of 1.1 from a clean checkout beside the lock: SIGNOFF PASS kindula_ddc 31 passed and kindula_ddc_eco 32 passed; own checks failed 0; 1.0 layout equal to r19 and ECO layout equal to r20; 83 minutes

@@ -20,25 +20,25 @@ middle and east, the kernel table in orange, the register ring in pink, the
 settings block in brown and the record merge in red along the north-east
 edge. Clock-tree buffers are grey.
 
-**Release 1.1: not signed off, one check open.** Release 1.1 flags a
+**Release 1.1: signed off (current release).** Release 1.1 flags a
 column when the residual's magnitude is at least 16t, where 1.0 flags it
 when the magnitude exceeds 16t. It is a functional ECO on the routed 1.0
 database: the RTL, model and case generator changes are patches in eco/
 that make applies to a copy of the sources, and the ECO stages transplant
 the new threshold cones of the four flag registers into a copy of the 1.0
-final database. The release run r21 cloned commit bf3029b into an empty
+final database. The release run r25 cloned commit 5c3b34d into an empty
 folder beside the specification's locked limits and ran `make signoff
 SIGNOFF_FLAGS=--release`, which rebuilt and signed off release 1.0, then
-built the ECO and signed it off with its own configuration, in 85 minutes.
-Both configurations passed every check but `rebuilt` (`SIGNOFF FAIL
-kindula_ddc_eco (not signed off): 31 passed; failed: rebuilt; not
-applicable: antenna, levels`), and every own check passed on both layouts.
-The rebuild of 1.0 in r21 was not byte-identical to r19, so its Liberty
-differed from the committed views by up to 4 ps in a few constraint arcs,
-and a second clean run (r22) differed again. The `rebuilt` items of both
-configurations stand in signoff/pending with this cause. The committed 1.1
-Liberty (views/1.1) is that of r21. The views of both releases are listed
-in doc/release.rst.
+built the ECO and signed it off with its own configuration, in 83
+minutes. It gave `SIGNOFF PASS kindula_ddc: 31 passed; not applicable:
+frozen, antenna, levels` and `SIGNOFF PASS kindula_ddc_eco: 32 passed; not
+applicable: antenna, levels`, and every own check passed on both layouts.
+Its 1.0 layout is byte-identical to r19's and its ECO layout to that of the
+trial r20, so the committed views of both releases (views/ and views/1.1)
+passed the `rebuilt` check. The earlier release runs r21 and r22 had failed
+that check alone, because the clock-tree repair's mirroring step did not
+repeat; run r23 found the step and commit c604ed3 runs it in a session of
+its own. The views of both releases are listed in doc/release.rst.
 
 **Release 1.0: signed off.** The release run r19 cloned commit e117cc7 into
 an empty folder beside the specification's locked limits and ran `make
@@ -46,9 +46,8 @@ signoff SIGNOFF_FLAGS=--release`, which rebuilt every stage from synthesis
 to GDS, the hold ECO and the hand-off views, and ran the sign-off command
 with the release bars and the project's own checks in 67 minutes. It gave
 `SIGNOFF PASS kindula_ddc: 31 passed; not applicable: frozen, antenna,
-levels` and passed every own check. Its views stay committed in views/.
-A later rebuild of 1.0 in another environment (r21) passed every check but
-`rebuilt` (setup +50.9 ps, hold +15.0 ps at FF).
+levels` and passed every own check. Its views stay committed in views/,
+and the release run r25 rebuilt its layout byte for byte.
 
 ## Targets and results
 
@@ -56,30 +55,30 @@ Each figure names the run that produced it. The runs are listed in
 runs/runs.csv and described in runs/. Sign-off figures are the `signoff`
 command's, timed one corner a session on extracted parasitics. Runs r17 and
 r18 are two clean rebuilds of one commit that gave byte-identical final DEF,
-netlist and views, and the release run r19 gave the same again. The 1.0
-column holds for release 1.0 as released; the rebuild of 1.0 in r21 read
-within 0.7 ps of it.
+netlist and views, and the release runs r19, r24 and r25 gave the same 1.0
+layout again. The 1.1 column is that of the release run r25, whose ECO
+layout equals that of the trial r20.
 
-| target | specification | release 1.0, run r19 | release 1.1, run r21 |
+| target | specification | release 1.0, run r19 | release 1.1, run r25 |
 |---|---|---|---|
-| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | WNS +50.6 ps, TNS 0 |
-| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | +21.5 ps at SS, +15.0 ps at FF | +21.5 ps at SS, +14.9 ps at FF (goal >= 10 ps) |
-| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | setup +121.2 ps, hold +14.9 ps |
+| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | WNS +50.8 ps, TNS 0 |
+| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | +21.5 ps at SS, +15.0 ps at FF | +21.2 ps at SS, +14.0 ps at FF (goal >= 10 ps) |
+| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | setup +120.5 ps, hold +14.0 ps |
 | loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | +90.6 / +432.5 ps |
-| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | +74.9 / +410.6 ps |
+| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | +74.6 / +410.5 ps |
 | throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | 4.000, every record bit-exact |
 | threshold test | 1.0 exceeds 16t, 1.1 at least 16t | bench run `limits` | patched `limits` run, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits only |
-| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | 34,419 synthesized, 38,286 placed |
-| ECO | no start cell moved; LEF unchanged | | 296 added, 172 removed, 0 moved, 565 nets rerouted; LEF equal |
+| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | 34,419 synthesized, 38,288 placed |
+| ECO | no start cell moved; LEF unchanged | | 297 added, 172 removed, 0 moved, 561 nets rerouted; LEF equal |
 | outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | unchanged (frozen) |
-| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | 7.7% (2,933 of 38,286) |
+| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | 7.7% (2,933 of 38,288) |
 | pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | unchanged (frozen), held by both checks |
 | routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | the same; M8 and M9 frozen |
 | static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) |
 | clk skew at SS | | 39.9 ps, insertion 217.7 to 257.6 ps | 40.0 ps |
 | DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | 0 markers judged, LVS clean |
 | power on the workload (TT) | | 39.7 mW | 39.7 mW |
-| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | LEF equal to 1.0's; Liberty not repeatable across rebuilds (open); read back by `make eco-check-views` |
+| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | LEF equal to 1.0's, Liberty rebuilt equal, read back by `make eco-check-views` |
 
 The SRAMs have typical-only views, so every path through them carries a 10%
 derate and their figures are estimates. The IR figure assumes supply bumps
@@ -104,16 +103,16 @@ with `signoff run signoff/kindula_ddc_eco.toml --only lock,design,bench`,
 the flow through global placement with its failure checks, the project's
 floorplan and scan target check (and its seen-to-fail cases), and `signoff
 run --early` on the placed database. It ends with a line `N passed, N
-failed`, and took 13 minutes on a clean clone of bf3029b.
+failed`, and gave `10 passed, 0 failed` in 13 minutes on a clean clone of
+5c3b34d with an empty HOME, while the release run r25 shared the machine.
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0, then
 the ECO of release 1.1 on its final database. It runs the sign-off command
 on each release's configuration, and the project's own checks on each
 layout (scan shift simulation of every chain, four-state reset check, clock
 trees, loop groups, floorplan and scan targets, read-back of the hand-off
-views, and for the ECO the list of removed gates). It took
-85 minutes on this machine's 15 cores in run
-r21.
+views, and for the ECO the list of removed gates). It took 83 minutes
+on this machine's 15 cores in run r25.
 
 ## Tools
 
@@ -149,20 +148,12 @@ reason given.
 | frozen | Release 1.0 only: its configuration freezes nothing, and its hold ECO is a stage of the flow. The configuration of release 1.1 freezes the 1.0 layout, and there the check is judged. |
 | antenna | The ASAP7 kit has no antenna rules. |
 | levels | The block is flat and holds no hardened block. |
-| lock | Only where the specification's lock folder is not beside the checkout. In the release runs r19 and r21 it was, and the check passed for both configurations. |
+| lock | Only where the specification's lock folder is not beside the checkout. In the release runs r19 and r25 it was, and the check passed for both configurations. |
 
 ## Open items
 
-signoff/pending has two rows, the `rebuilt` check of each release's
-configuration: the committed Liberty does not match the Liberty of every
-clean rebuild, because the layout from the clock-tree repair on follows the
-process environment. In r21 the 1.0 rebuild's Liberty differed from that of
-r19 in 4 SS and 6 FF constraint arcs by up to 4 ps, and in r22 (same
-environment and folder name length as r21, started from commit 6e0229d) the
-1.0 hold ECO inserted 156 hold buffers where r21 inserted 143, and the
-Liberty moved against r21's by up to 79 ps in port constraint arcs. Every
-other check and every own check passes. The following are further
-weaknesses, found by the runs, by probes of the bench or by reasoning.
+signoff/pending has no rows. The following are the known weaknesses,
+found by the runs, by probes of the bench or by reasoning.
 
 - Hold inside a block may read worse in flat timing at a top. The figure of
   4 to 6 ps comes from the sign-off command's documentation (`signoff help
@@ -176,15 +167,14 @@ weaknesses, found by the runs, by probes of the bench or by reasoning.
   not derive output hold from the models. The models carry no OCV derate,
   and the top applies its own.
 - The views have not been read at a real top.
-- A stage from the clock tree repair on gives results that follow the
-  process's memory layout (run r15): a build in a folder whose name has
-  another length, or with another environment, differs by a few
-  picoseconds (r13 against r14: 2.3 ps of hold). Builds in equal folders
-  give byte-identical final layouts and views (runs r17, r18 and r19).
-  Runs r21 and r22 ran under one minimal environment in folders of equal
-  name length and still differed from the clock-tree repair on, so equal
-  folders and environments are not sufficient either. The cause is not
-  found.
+- Repeatability rests on runs, not on a proof. Run r23 found that
+  `optimize_mirroring`, run in the session that had just inserted the
+  clock-tree repair's cells, gave one of several placements from one input
+  (r15 had blamed the process environment, which r23 showed wrong). Since
+  commit c604ed3 it runs in a session of its own, and three runs of the
+  stage, the clean runs r24 and r25, and the ECO of r23 repeated byte for
+  byte. No other stage was seen to differ from equal input, but the
+  OpenROAD steps were not examined for other orders of this kind.
 - The placer puts the ring and settings logic in the middle of the block,
   and the comparators and packers in the north, not where the floorplan plan
   put them. The specification (section 7.6) gives the measured slack and
@@ -209,8 +199,9 @@ weaknesses, found by the runs, by probes of the bench or by reasoning.
   it only by eco/patches/01_comparator.patch.
 - The ECO's [frozen] exceptions name the 172 gates that the transplant
   removed in run r20, and its goals rest on that run. A 1.0 build that
-  differs from r19 (see the repeatability item above) could remove other
-  gates, and the transplant stage then fails by design.
+  differed from r19 could remove other gates, and the transplant stage then
+  fails by design. The 1.0 builds of r21 and r22, which differed from r19,
+  removed the same 172.
 - In the patched `limits` run, the 1.0 comparison is first caught by the
   older lines at t = 0 (each becomes one run of 1,024 columns under 1.1),
   and the bench prints only its first 20 errors, so the log does not show
@@ -223,6 +214,6 @@ weaknesses, found by the runs, by probes of the bench or by reasoning.
   functional SDC, which read -4.14 ps after the hold repair in run r20.
   Neither sign-off mode times those scan-enable paths at 1.125 GHz, and
   sign-off read +50.8 ps (func) and +120.5 ps (shift).
-- The layout picture shows release 1.0. Release 1.1 adds 296 cells
+- The layout picture shows release 1.0. Release 1.1 adds 297 cells
   in the comparators' region and keeps every other cell in place.
 
