@@ -252,9 +252,10 @@ covers each.
      - The run steers b_line to 0, 1 and 15 modulo 16, of both signs, with
        small pair sums at k = 10 under a pass-through kernel, and the case
        generator asserts each (beam, lane, sign, offset, t) case.
-     - generator assertion (64 of 64 cases), and faults eco_release_1_0
+     - generator assertion (64 of 64 cases), faults eco_release_1_0
        and eco_integer_bits of the ECO configuration, on which the bench
-       must fail
+       must fail, and ``make eco-boundary``, which runs the boundary lines
+       alone on the three comparators (run r26)
    * - E5
      - The router also moves neighbouring nets and clock trunks (the 1.0
        hold repair rerouted 453 nets for 156 buffers), and the names of the

@@ -86,7 +86,7 @@ clean rebuild (run r14) +5.3 ps. Release 1.0 adds the following.
 4. Open items
 =============
 
-signoff/pending has no rows. The known weaknesses are listed in the README
+Nothing is pending: the project has no signoff/pending file. The known weaknesses are listed in the README
 under Open items. The ones that concern the top are these.
 
 - The views have not been read at a real top.

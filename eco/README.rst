@@ -46,6 +46,20 @@ checks all 64 (beam, lane, sign, offset, t) cases against the model's b_line,
 prints ``limits boundary cases 64 of 64 reached``, and exits with an error
 when one is missing. The run grows from 14,910 to 25,244 cycles.
 
+The patched ``limits`` run already fails on the 1.0 comparator at its older
+t = 0 lines, and the bench prints only its first errors, so that run alone
+does not show the boundary lines telling the releases apart.
+``make eco-boundary`` (eco/boundary_check.py) therefore writes a run of the
+boundary lines alone, with the generator's assertion of the 64 cases, and
+runs the bench on it in Verilator with three comparators: the patched RTL
+must pass, and the 1.0 RTL and the patched RTL with
+tests/cases/eco_integer_bits.patch must fail. ``make eco-boundary-fails``
+gives it the patched RTL in place of the 1.0 one, and the check must fail.
+The SRAM model is a run-time copy of the kit's fakeram_256x64 with a plain
+write (the kit's ORs each write into the old word), and the clock gate model
+is eco/boundary_icg.sv. Both targets run in CI; they came after the release
+run r25 and are not part of ``make signoff``. The figures are in run r26.
+
 2. Stages
 =========
 
@@ -133,8 +147,8 @@ eco_removed_list    one more name in removed.txt, which check_removed.py must
                     reject
 ==================  ==========================================================
 
-CI runs ``make eco-src`` and the sign-off groups lock, design and bench of
-this configuration. ``make signoff`` builds and signs off release 1.0, then
+CI runs ``make eco-src``, the sign-off groups lock, design and bench of
+this configuration, and ``make eco-boundary`` with its seen-to-fail target. ``make signoff`` builds and signs off release 1.0, then
 builds the ECO, runs this configuration and the own checks below on the
 ECO's layout.
 
@@ -167,5 +181,7 @@ transplant.tcl             new cones into the 1.0 layout, old gates removed
 layout_changes.tcl         legalizing and rerouting only what changed
 repair.tcl                 hold and slew repair after the transplant
 check_removed.py           removed instances against the [frozen] exceptions
+boundary_check.py          the boundary lines alone on three comparators
+boundary_icg.sv            clock gate model for that check's Verilator bench
 design.json                design of the patched copy for sign-off
 =========================  =====================================================

@@ -30,6 +30,22 @@ $(ECO_SRC)/.patched: $(ECO_PATCHES) $(ECO_SOURCES)
 	touch $@
 
 # ------------------------------------------------------------------------------
+# Boundary lines alone
+# ------------------------------------------------------------------------------
+# The boundary lines of the patched limits run, without its older lines, on
+# the bench with the 1.1, the 1.0 and the integer-bits comparator: the first
+# must pass and the others fail. With the patched RTL standing for 1.0, the
+# check must fail.
+.PHONY: eco-boundary eco-boundary-fails
+
+eco-boundary: $(ECO_SRC)/.patched
+	$(PYTHON) eco/boundary_check.py --src $(ECO_SRC) --out $(ECO_BUILD)/boundary
+
+eco-boundary-fails: $(ECO_SRC)/.patched
+	! $(PYTHON) eco/boundary_check.py --src $(ECO_SRC) --out $(ECO_BUILD)/boundary_fails \
+	  --as-1-0 $(ECO_SRC)/rtl
+
+# ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ------------------------------------------------------------------------------
 # The 1.0 synthesis settings, run on the patched copy in a build folder of

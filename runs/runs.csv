@@ -22,3 +22,4 @@ r22,6e0229d,6_final + eco 6_final,48.4 / 48.1,0.0,14.9 / 14.6,0 grt,0,5688.0 / 5
 r23,bde8898,4_2_cts_repair,,,,,,5656.9,37886,repeat study on r19's 4_1: the stage as committed gave two databases in four runs under one environment (mirroring 15715 or 15714); the pre-mirroring placement repeated 4 of 4; mirroring from the database read afresh repeated; split stage gave r19's database 3 of 3; ECO on r19's database equal to r20 byte for byte
 r24,c604ed3,6_final + eco 6_final,51.1 / 50.8,0.0,15.0 / 14.0,0 grt,0,5687.2 / 5700.2,38163 / 38288,clean release run of the mirroring fix; 1.0 final DEF and views byte-identical to r19; failed only rebuilt (1.0: stale pending row; ECO: r21 Liberty still committed); ECO layout equal to r20; all own checks pass
 r25,5c3b34d,6_final + eco 6_final,51.1 / 50.8,0.0,15.0 / 14.0,0 grt,0,5687.2 / 5700.2,38163 / 38288,release run of 1.1 from a clean checkout beside the lock: SIGNOFF PASS kindula_ddc 31 passed and kindula_ddc_eco 32 passed; own checks failed 0; 1.0 layout equal to r19 and ECO layout equal to r20; 83 minutes
+r26,7b57261+,eco-boundary,,,,,,,,boundary lines of the patched limits run alone (64 of 64 cases) on three comparators: 1.1 BENCH PASS; 1.0 BENCH FAIL (10 of 19 records per beam; lines with b_line 0 lose the runs at exactly 16t); integer bits BENCH FAIL (23 records; 16t-1 flagged); seen to fail with the patched RTL as 1.0

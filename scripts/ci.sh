@@ -40,6 +40,8 @@ step four_state         make xcheck
 # Function of release 1.1, on the patched copy
 step eco_sources        make eco-src
 step eco_function       signoff_step signoff/kindula_ddc_eco.toml --only lock,design,bench -j 8
+step eco_boundary       make eco-boundary
+step eco_boundary_fails make eco-boundary-fails
 
 # Flow through global placement
 step flow_ci            make ci-flow

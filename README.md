@@ -100,6 +100,8 @@ regenerates the bench cases and compares them with the committed ones, runs
 `signoff run signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check, the patched copy of release 1.1 (`make eco-src`)
 with `signoff run signoff/kindula_ddc_eco.toml --only lock,design,bench`,
+the boundary lines alone on three comparators (`make eco-boundary` and its
+seen-to-fail target),
 the flow through global placement with its failure checks, the project's
 floorplan and scan target check (and its seen-to-fail cases), and `signoff
 run --early` on the placed database. It ends with a line `N passed, N
@@ -152,7 +154,7 @@ reason given.
 
 ## Open items
 
-signoff/pending has no rows. The following are the known weaknesses,
+Nothing is pending: the project has no signoff/pending file. The following are the known weaknesses,
 found by the runs, by probes of the bench or by reasoning.
 
 - Hold inside a block may read worse in flat timing at a top. The figure of
@@ -204,12 +206,15 @@ found by the runs, by probes of the bench or by reasoning.
   removed the same 172.
 - In the patched `limits` run, the 1.0 comparison is first caught by the
   older lines at t = 0 (each becomes one run of 1,024 columns under 1.1),
-  and the bench prints only its first 20 errors, so the log does not show
-  the new boundary lines failing. A scratch run holding only the new lines,
-  not committed, failed on the 1.0 and the integer-bits comparators and
-  passed on 1.1. At t = 0 only the lines with b_line = 0 tell the two
-  releases apart, and the integer-bits fault differs from 1.1 only on the
-  negative side.
+  and the bench prints only its first 20 errors, so that run's log does not
+  show the new boundary lines failing. `make eco-boundary` (run r26, in CI
+  since, not in the release run r25) runs the boundary lines alone: they
+  pass on 1.1 and fail on the 1.0 and the integer-bits comparators. Its
+  bench is the project's Verilator build with a mended copy of the kit's
+  SRAM model, not the sign-off command's. At t = 0 only the lines with
+  b_line = 0 tell the two releases apart, and the integer-bits fault
+  differs from 1.1 only at a magnitude of 16t - 1 on the negative side,
+  which lines with b_line 15 modulo 16 reach.
 - The ECO's repair stage reports setup with `scan_en` released in the
   functional SDC, which read -4.14 ps after the hold repair in run r20.
   Neither sign-off mode times those scan-enable paths at 1.125 GHz, and
