@@ -105,8 +105,9 @@ seen-to-fail target),
 the flow through global placement with its failure checks, the project's
 floorplan and scan target check (and its seen-to-fail cases), and `signoff
 run --early` on the placed database. It ends with a line `N passed, N
-failed`, and gave `10 passed, 0 failed` in 13 minutes on a clean clone of
-5c3b34d with an empty HOME, while the release run r25 shared the machine.
+failed`, and gave `12 passed, 0 failed` in 14 minutes on a clean clone of
+27f24a6 with an empty HOME (5c3b34d, before the boundary check: `10 passed,
+0 failed` in 13 minutes, beside the release run r25).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0, then
 the ECO of release 1.1 on its final database. It runs the sign-off command
