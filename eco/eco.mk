@@ -57,8 +57,8 @@ $(ECO_SYNTH)/.done: $(ECO_SRC)/.patched flow/config.mk
 	touch $@
 
 # The ECO's rules are left out of the make that the ECO calls in its own
-# folder with the 1.0 rules.
-ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+# folder with the 1.0 rules, and of the one that builds the 1,250 MHz grade.
+ifeq ($(filter $(ECO_FLOW) build/grade%,$(FLOW_BUILD)),)
 
 # ------------------------------------------------------------------------------
 # Changed registers

@@ -18,7 +18,7 @@ define backend_stage
 	$(call unmatched_constraints,$(FLOW_BUILD)/logs/$(3).log)
 endef
 
-.PHONY: cts route final eco clock-report loop-report clock-report-fails scan-sim-final
+.PHONY: cts route global-route final eco clock-report loop-report clock-report-fails scan-sim-final
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -28,17 +28,19 @@ cts: $(FLOW_BUILD)/4_2_cts_repair.odb
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_scan_stitch.odb flow/cts.tcl
 	$(call backend_stage,flow/cts.tcl,,4_1_cts)
 
-$(FLOW_BUILD)/4_2_cts_legal.odb: $(FLOW_BUILD)/4_1_cts.odb flow/cts_repair.tcl constraints/func.sdc
+$(FLOW_BUILD)/4_2_cts_legal.odb: $(FLOW_BUILD)/4_1_cts.odb flow/cts_repair.tcl $(FUNC_SDC)
 	$(call backend_stage,flow/cts_repair.tcl,,4_2_cts_legal)
 
 # Mirroring reads the legal placement afresh, so that it repeats.
-$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_2_cts_legal.odb flow/cts_mirror.tcl constraints/func.sdc
+$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_2_cts_legal.odb flow/cts_mirror.tcl $(FUNC_SDC)
 	$(call backend_stage,flow/cts_mirror.tcl,,4_2_cts_repair)
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 route: $(FLOW_BUILD)/5_2_route.odb
+
+global-route: $(FLOW_BUILD)/5_1_global_route.odb
 
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_2_cts_repair.odb flow/global_route.tcl
 	$(call backend_stage,flow/global_route.tcl,,5_1_global_route)
@@ -119,7 +121,7 @@ loop-report: $(REPORT_DB)
 # The clock report must fail on a clock-path slew limit that the tree misses.
 clock-report-fails: $(REPORT_DB)
 	@mkdir -p $(FLOW_BUILD)/faults
-	cat constraints/func.sdc tests/cases/clock_slew_limit.tcl > $(FLOW_BUILD)/faults/clock_slew_limit.sdc
+	cat $(FUNC_SDC) tests/cases/clock_slew_limit.tcl > $(FLOW_BUILD)/faults/clock_slew_limit.sdc
 	@if $(REPORT_RUN) MODE=func CORNER=slow MODE_SDC=$(FLOW_BUILD)/faults/clock_slew_limit.sdc \
 	    $(OPENROAD) -exit -no_init -threads $(BACKEND_THREADS) scripts/clock_report.tcl \
 	    > $(FLOW_BUILD)/faults/clock_slew_limit.log 2>&1; then \

@@ -45,9 +45,12 @@ proc read_corner_parasitics {} {
 # ------------------------------------------------------------------------------
 # The parasitics come first, so that the port delays of the SDC count from the
 # mean clock arrival on the built tree.
-# MODE_SDC may name another file for the mode, as the fault cases do.
+# MODE_SDC may name another file for the mode, as the fault cases do. A speed
+# grade names its own file of a mode in FLOW_FUNC_SDC or FLOW_SHIFT_SDC.
 proc mode_sdc {mode} {
   if {[info exists ::env(MODE_SDC)] && $::env(MODE_SDC) ne ""} { return $::env(MODE_SDC) }
+  set grade_sdc FLOW_[string toupper $mode]_SDC
+  if {[info exists ::env($grade_sdc)] && $::env($grade_sdc) ne ""} { return $::env($grade_sdc) }
   return $::env(PROJECT_ROOT)/constraints/$mode.sdc
 }
 

@@ -5,7 +5,7 @@
 set stage_input 3_4_scan_stitch.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set_thread_count 6
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::flow_func_sdc
 set_flow_rc
 set_flow_dont_use
 

@@ -9,7 +9,7 @@ set stage_input 4_2_cts_legal.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set_thread_count 6
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::flow_func_sdc
 set_propagated_clock [all_clocks]
 set_flow_rc
 

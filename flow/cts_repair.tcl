@@ -5,7 +5,7 @@
 set stage_input 4_1_cts.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set_thread_count 6
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::flow_func_sdc
 set_flow_rc
 set_flow_dont_use
 estimate_parasitics -placement
@@ -16,7 +16,7 @@ estimate_parasitics -placement
 # Port budgets count from the mean clock arrival, which exists only now. The
 # enable is released so that the stitched chains get their hold repair.
 set ::clock_tree_built 1
-source $::env(PROJECT_ROOT)/constraints/func.sdc
+source $::flow_func_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -30,7 +30,7 @@ report_worst_slack -min
 # 50 ps more than its register gives at FF.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin [flow_setting CTS_SETUP_MARGIN 10] -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 
 # ------------------------------------------------------------------------------

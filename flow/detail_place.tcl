@@ -4,7 +4,7 @@
 
 set stage_input 3_2_repair.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::flow_func_sdc
 set_flow_rc
 
 detailed_placement

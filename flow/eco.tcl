@@ -25,7 +25,7 @@ foreach corner {slow fast} {
 # The enable is released, as in the earlier repairs, so that shift paths into
 # the scan inputs are repaired too.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::flow_func_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 report_worst_slack -max

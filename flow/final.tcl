@@ -44,7 +44,7 @@ set ::clock_tree_built 1
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_build/6_final.spef
 }
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::flow_func_sdc
 set_propagated_clock [all_clocks]
 set report_stage 6_final
 source $::env(PROJECT_ROOT)/flow/report.tcl

@@ -7,7 +7,7 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 
 read_verilog $flow_build/1_synth.v
 link_design kindula_ddc
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::flow_func_sdc
 
 # ------------------------------------------------------------------------------
 # Outline
@@ -26,18 +26,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   set netlist_area [expr {$netlist_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 # Of the row counts around the ideal height, the one whose outline comes
-# closest to the utilization is taken.
-set core_area   [expr {$netlist_area / $utilization}]
-set ideal_rows  [expr {sqrt($core_area / $aspect) / $row_height}]
-set best_error  1.0
-foreach rows [list [expr {int(floor($ideal_rows))}] [expr {int(ceil($ideal_rows))}]] {
-  set height [expr {$rows * $row_height}]
-  set width  [expr {round($height * $aspect / $site_width) * $site_width}]
-  set error  [expr {abs($netlist_area / ($width * $height) - $utilization)}]
-  if {$error < $best_error} {
-    set best_error  $error
-    set core_height $height
-    set core_width  $width
+# closest to the utilization is taken. A speed grade that takes another
+# grade's slot gives that core instead, as "width height" in FLOORPLAN_CORE.
+if {[info exists ::env(FLOORPLAN_CORE)] && $::env(FLOORPLAN_CORE) ne ""} {
+  lassign $::env(FLOORPLAN_CORE) core_width core_height
+  if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+      abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "floorplan: FLOORPLAN_CORE $::env(FLOORPLAN_CORE) is not a whole number of rows and sites"
+  }
+} else {
+  set core_area   [expr {$netlist_area / $utilization}]
+  set ideal_rows  [expr {sqrt($core_area / $aspect) / $row_height}]
+  set best_error  1.0
+  foreach rows [list [expr {int(floor($ideal_rows))}] [expr {int(ceil($ideal_rows))}]] {
+    set height [expr {$rows * $row_height}]
+    set width  [expr {round($height * $aspect / $site_width) * $site_width}]
+    set error  [expr {abs($netlist_area / ($width * $height) - $utilization)}]
+    if {$error < $best_error} {
+      set best_error  $error
+      set core_height $height
+      set core_width  $width
+    }
   }
 }
 set die_width   [expr {$core_width + 2 * $core_margin}]

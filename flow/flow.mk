@@ -4,6 +4,12 @@
 
 FLOW_BUILD     ?= build/flow
 FLOW_CORES     ?= 8
+# A speed grade gives its own synthesis settings, functional SDC and file of
+# stage settings, which its make exports to the stages.
+FLOW_CONFIG    ?= flow/config.mk
+FUNC_SDC       ?= constraints/func.sdc
+SHIFT_SDC      ?= constraints/shift.sdc
+FLOW_SETTINGS  ?=
 OPENROAD       ?= openroad
 ORFS_WORK      := $(abspath $(FLOW_BUILD))/orfs
 ORFS_RESULTS   := $(ORFS_WORK)/results/asap7/kindula_ddc/base
@@ -14,7 +20,7 @@ FLOW_RTL       := $(wildcard $(if $(RTL_FILES),$(RTL_FILES),$(shell python3 -c '
 # design configuration, so the list is given on the command line.
 FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 
-ORFS_MAKE       = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS_MAKE       = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
                   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_CORES) \
                   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
 
@@ -47,7 +53,7 @@ $(FLOW_BUILD)/synth_dont_use.txt: FORCE
 	@mkdir -p $(FLOW_BUILD)
 	@echo '$(FLOW_DONT_USE)' | cmp -s - $@ || echo '$(FLOW_DONT_USE)' > $@
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) flow/config.mk $(FLOW_BUILD)/synth_dont_use.txt
+$(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) flow/config.mk $(FLOW_CONFIG) $(FLOW_BUILD)/synth_dont_use.txt
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	rm -rf $(ORFS_WORK)
 	$(ORFS_MAKE) synth > $(FLOW_BUILD)/logs/1_synth.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
@@ -59,7 +65,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) flow/config.mk $(FLOW_BUILD)/synth_dont_use
 # ------------------------------------------------------------------------------
 floorplan: $(FLOW_BUILD)/2_6_scan.odb
 
-$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl $(FLOW_SETTINGS)
 	$(call run_stage,2_1_floorplan,floorplan)
 
 $(FLOW_BUILD)/2_2_pins.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/pins.tcl
@@ -82,7 +88,7 @@ $(FLOW_BUILD)/2_6_scan.odb: $(FLOW_BUILD)/2_5_pdn.odb flow/scan.tcl
 # ------------------------------------------------------------------------------
 place: $(FLOW_BUILD)/3_3_detail_place.odb
 
-$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_6_scan.odb flow/global_place.tcl constraints/func.sdc
+$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_6_scan.odb flow/global_place.tcl $(FUNC_SDC)
 	$(call run_stage,3_1_global_place,global_place)
 
 $(FLOW_BUILD)/3_2_repair.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/repair.tcl
@@ -102,7 +108,7 @@ congestion: $(FLOW_BUILD)/3_3_detail_place.odb
 # CI runs the flow through global placement, then the constraint, supply and
 # floorplan checks.
 ci-flow: $(FLOW_BUILD)/3_1_global_place.odb
-	FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) CHECK_STAGE=3_1_global_place.odb CHECK_SDC=constraints/func.sdc \
+	FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) CHECK_STAGE=3_1_global_place.odb CHECK_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/ci_checks.tcl > $(FLOW_BUILD)/logs/ci_checks.log 2>&1 \
 	  || { grep "^ci:" $(FLOW_BUILD)/logs/ci_checks.log; tail -n 5 $(FLOW_BUILD)/logs/ci_checks.log; exit 1; }
 	$(call unmatched_constraints,$(FLOW_BUILD)/logs/ci_checks.log)
@@ -118,7 +124,7 @@ CI_SDC_FAULTS := sdc_unconstrained sdc_unmatched
 ci-flow-fails: $(FLOW_BUILD)/3_1_global_place.odb
 	@mkdir -p $(FLOW_BUILD)/faults
 	@for fault in $(CI_SDC_FAULTS); do \
-	  cat constraints/func.sdc tests/cases/$$fault.tcl > $(FLOW_BUILD)/faults/$$fault.sdc; \
+	  cat $(FUNC_SDC) tests/cases/$$fault.tcl > $(FLOW_BUILD)/faults/$$fault.sdc; \
 	  if FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) CHECK_STAGE=3_1_global_place.odb CHECK_SDC=$(FLOW_BUILD)/faults/$$fault.sdc \
 	     $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/ci_checks.tcl > $(FLOW_BUILD)/faults/$$fault.log 2>&1 \
 	     && ! grep -qE "$(UNMATCHED)" $(FLOW_BUILD)/faults/$$fault.log; then \
@@ -129,7 +135,7 @@ ci-flow-fails: $(FLOW_BUILD)/3_1_global_place.odb
 	@CHECK_DB=$(FLOW_BUILD)/3_1_global_place.odb CHECK_FAULT=supply_open FAULT_DB=$(FLOW_BUILD)/faults/supply_open.odb \
 	  $(OPENROAD) -exit -no_init tests/cases/floorplan_faults.tcl > $(FLOW_BUILD)/faults/supply_open.log 2>&1 \
 	  || { echo "fault supply_open could not be made"; exit 1; }
-	@if FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) CHECK_STAGE=faults/supply_open.odb CHECK_SDC=constraints/func.sdc \
+	@if FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) CHECK_STAGE=faults/supply_open.odb CHECK_SDC=$(FUNC_SDC) \
 	   $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/ci_checks.tcl >> $(FLOW_BUILD)/faults/supply_open.log 2>&1; then \
 	  echo "ci checks passed the fault supply_open"; exit 1; \
 	fi

@@ -6,7 +6,7 @@ set stage_input 4_2_cts_repair.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set_thread_count 6
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::flow_func_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_flow_rc
@@ -30,7 +30,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin [flow_setting GRT_SETUP_MARGIN 5] -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 # Gate cloning and hold buffers load nets that were repaired before them. The

@@ -33,14 +33,17 @@ sdc: $(HANDOFF)/kindula_ddc_func.sdc $(HANDOFF)/kindula_ddc_shift.sdc
 $(HANDOFF)/kindula_ddc.lef: $(FLOW_BUILD)/6_final.odb flow/views.tcl
 	$(call view_session,VIEW=lef CORNER=slow,view_lef)
 
-$(HANDOFF)/kindula_ddc_SS.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner.tcl constraints/func.sdc
+$(HANDOFF)/kindula_ddc_SS.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner.tcl $(FUNC_SDC)
 	$(call view_session,VIEW=lib CORNER=slow,view_lib_SS)
 
-$(HANDOFF)/kindula_ddc_FF.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner.tcl constraints/func.sdc
+$(HANDOFF)/kindula_ddc_FF.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner.tcl $(FUNC_SDC)
 	$(call view_session,VIEW=lib CORNER=fast,view_lib_FF)
 
 $(HANDOFF)/kindula_ddc_%.sdc: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner.tcl constraints/%.sdc
 	$(call view_session,VIEW=sdc MODE=$* CORNER=slow,view_sdc_$*)
+
+$(HANDOFF)/kindula_ddc_func.sdc: $(FUNC_SDC)
+$(HANDOFF)/kindula_ddc_shift.sdc: $(SHIFT_SDC)
 
 $(HANDOFF)/kindula_ddc.v: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(HANDOFF)
@@ -63,7 +66,7 @@ $(HANDOFF)/kindula_ddc.gds: $(FLOW_BUILD)/6_final.gds
 # The LEF against the RTL's ports and the pin plan, the Liberty in OpenSTA and
 # Yosys, the Liberty's boundary timing against flat timing, and the SDC on
 # the netlist.
-VIEWS_CHECK   := build/views_check
+VIEWS_CHECK   ?= build/views_check
 
 check-views: handoff
 	HANDOFF=$(HANDOFF) VIEWS_CHECK=$(VIEWS_CHECK) VIEW_THREADS=$(VIEW_THREADS) \

@@ -4,6 +4,13 @@
 
 set platform    $::env(FLOW_HOME)/platforms/asap7
 set flow_build  $::env(FLOW_BUILD)
+# A speed grade gives its own settings in the environment. Unset, each takes
+# the value of the 1,125 MHz grade.
+proc flow_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+set flow_func_sdc [flow_setting FLOW_FUNC_SDC $::env(PROJECT_ROOT)/constraints/func.sdc]
 set_thread_count 8
 source $platform/liberty_suppressions.tcl
 
@@ -70,5 +77,5 @@ proc set_flow_rc {} {
 # Cells the repairs may not use
 # ------------------------------------------------------------------------------
 proc set_flow_dont_use {} {
-  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}]
+  set_dont_use [get_lib_cells [flow_setting REPAIR_DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}]]
 }

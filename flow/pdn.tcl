@@ -23,9 +23,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.000
+# A speed grade may strengthen the straps below M8 with its own width,
+# spacing, pitch and offset of a layer.
+foreach {layer strap} [list \
+    M5 [flow_setting PDN_M5_STRAP {0.120 0.072 5.4 0.300}] \
+    M6 [flow_setting PDN_M6_STRAP {0.288 0.096 5.4 0.513}] \
+    M7 [flow_setting PDN_M7_STRAP {0.544 4.856 10.8 1.000}]] {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 9.200 -pitch 21.6 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 9.200 -pitch 21.6 -offset 2.000
 

@@ -4,7 +4,7 @@
 
 set stage_input 3_1_global_place.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::flow_func_sdc
 set_flow_rc
 set_flow_dont_use
 
@@ -27,7 +27,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # Setup
 # ------------------------------------------------------------------------------
 # Clocks are still ideal here. Hold waits for the tree.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin [flow_setting PLACE_SETUP_MARGIN 5] -repair_tns 100 -skip_last_gasp
 global_connect
 
 report_worst_slack -max

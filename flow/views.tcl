@@ -50,7 +50,7 @@ if {$view eq "lef"} {
 # in OpenROAD, hence the filter. Each arc holds one input slew, taken as
 # the views check's 10 ps at every input.
 } elseif {$view eq "lib"} {
-  set channel [open $::env(PROJECT_ROOT)/constraints/func.sdc]
+  set channel [open [mode_sdc func]]
   set text [read $channel]
   close $channel
   set lines [lmap line [split $text "\n"] {

@@ -40,9 +40,25 @@ close $source
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set aspect    [expr {[um [$core dx]] / [um [$core dy]]}]
 set start_utilization [expr {100.0 * $netlist_area / $core_area}]
-verdict outline [expr {abs($aspect - 1.5) < 0.01}] [format "core %.3f x %.3f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
-verdict utilization [expr {$netlist_cells > 0 && abs($start_utilization - 54.0) <= 0.5}] \
-  [format "synthesized netlist %.1f um2 in %d cells, %.2f%% of the core" $netlist_area $netlist_cells $start_utilization]
+# A speed grade that takes another grade's slot has that core and die at fixed
+# coordinates (CHECK_CORE and CHECK_DIE, "x0 y0 x1 y1" in um), and a ceiling
+# on its synthesized utilization (CHECK_UTILIZATION_MAX, in %) instead of the
+# 54% that sizes the outline.
+if {[info exists ::env(CHECK_CORE)]} {
+  set core_um [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.3f [um $value]}]
+  set die_um  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [um $value]}]
+  set want_core [lmap value $::env(CHECK_CORE) {format %.3f $value}]
+  set want_die  [lmap value $::env(CHECK_DIE) {format %.3f $value}]
+  verdict outline [expr {$core_um eq $want_core && $die_um eq $want_die && abs($aspect - 1.5) < 0.01}] \
+    "core $core_um, die $die_um um (fixed: core $want_core, die $want_die)"
+  verdict utilization [expr {$netlist_cells > 0 && $start_utilization <= $::env(CHECK_UTILIZATION_MAX)}] \
+    [format "synthesized netlist %.1f um2 in %d cells, %.2f%% of the core (at most %s%%)" \
+      $netlist_area $netlist_cells $start_utilization $::env(CHECK_UTILIZATION_MAX)]
+} else {
+  verdict outline [expr {abs($aspect - 1.5) < 0.01}] [format "core %.3f x %.3f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+  verdict utilization [expr {$netlist_cells > 0 && abs($start_utilization - 54.0) <= 0.5}] \
+    [format "synthesized netlist %.1f um2 in %d cells, %.2f%% of the core" $netlist_area $netlist_cells $start_utilization]
+}
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
