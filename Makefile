@@ -4,8 +4,9 @@
 
 SIGNOFF_CONFIG := signoff/kindula_ddc.toml
 PYTHON         ?= python3
+FLOW_BUILD     ?= build/flow
 
-.PHONY: all cases model-check xcheck bench ci signoff check-final clean readme-picture
+.PHONY: all cases model-check xcheck bench ci signoff release-layouts check-final clean readme-picture
 
 all: place
 
@@ -34,12 +35,42 @@ bench:
 # Full sign-off, from the routed layout and its views
 # ----------------------------------------------------------------------------
 # The floorplan, Vt, pin and layer targets held on the final layout.
-check-final: build/flow/6_final.odb
-	FLOW_BUILD=build/flow PROJECT_ROOT=$(CURDIR) CHECK_DB=build/flow/6_final.odb \
+check-final: $(FLOW_BUILD)/6_final.odb
+	FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) CHECK_DB=$(FLOW_BUILD)/6_final.odb \
 	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
-signoff: final handoff eco-layout
+# The layouts of the 1,125 MHz grade (1.0, then the 1.1 ECO) are built beside
+# that of the 1,250 MHz grade. Each stage has its own thread count, so the
+# results do not depend on what runs beside it.
+signoff:
+	$(MAKE) --no-print-directory -j 2 release-layouts
 	scripts/signoff.sh
+
+release-layouts: final handoff eco-layout grade-layout
+
+# ----------------------------------------------------------------------------
+# Released layouts
+# ----------------------------------------------------------------------------
+# The final DEF and netlists of 1.0 and 1.1 against the digests of the
+# release runs r19 and r25.
+.PHONY: check-digests check-digests-fails
+
+check-digests:
+	$(PYTHON) scripts/check_digests.py
+
+# The check must fail on a scratch copy where the 1.1 netlist differs in one
+# instance name.
+DIGEST_FAULT := build/digest_fault
+
+check-digests-fails:
+	rm -rf $(DIGEST_FAULT)
+	mkdir -p $(DIGEST_FAULT)/build/flow $(DIGEST_FAULT)/build/eco/flow
+	ln -s $(CURDIR)/build/flow/6_final.def $(CURDIR)/build/flow/6_final.v $(DIGEST_FAULT)/build/flow/
+	ln -s $(CURDIR)/build/eco/flow/6_final.def $(DIGEST_FAULT)/build/eco/flow/
+	sed '0,/ _[0-9]*_ (/s// _changed_ (/' build/eco/flow/6_final.v > $(DIGEST_FAULT)/build/eco/flow/6_final.v
+	! cmp -s build/eco/flow/6_final.v $(DIGEST_FAULT)/build/eco/flow/6_final.v
+	! $(PYTHON) scripts/check_digests.py --root $(DIGEST_FAULT) > $(DIGEST_FAULT)/check.log
+	grep "^FAIL build/eco/flow/6_final.v" $(DIGEST_FAULT)/check.log
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -52,6 +83,7 @@ include flow/unit_size.mk
 include flow/backend.mk
 include flow/handoff.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # ----------------------------------------------------------------------------
 # Layout picture of the README
