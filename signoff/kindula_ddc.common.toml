@@ -1,17 +1,7 @@
 # ============================================================================
-# kindula_ddc.common.toml : modes, crossings and supplies of both releases
+# kindula_ddc.common.toml : macros, scan, crossings and supplies of every
+# release and speed grade
 # ============================================================================
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -31,17 +21,6 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
-
-# ----------------------------------------------------------------------------
-# Scan ports in the functional mode
-# ----------------------------------------------------------------------------
-# The scan ports carry nothing in func. The SDC gives them the defect
-# stream's budget so that the stitched paths stay timed.
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

@@ -1,7 +1,8 @@
 # ============================================================================
 # kindula_ddc_eco.toml : sign-off configuration of release 1.1, the ECO
 # ============================================================================
-include  = ["signoff/kindula_ddc.limits.toml", "signoff/kindula_ddc.common.toml"]
+include  = ["signoff/kindula_ddc.limits.toml", "signoff/kindula_ddc.common.toml",
+            "signoff/kindula_ddc.modes.toml"]
 design   = "eco/design.json"
 patience = 3
 
