@@ -94,7 +94,10 @@ def main():
                         help="expect a wrong residual peak")
     parser.add_argument("--case", action="append", default=[],
                         help="run folder whose files are checked against the model")
+    parser.add_argument("--core-period-ns", type=float, default=km.CORE_NS,
+                        help="clk period that the runs of --case were written for")
     args = parser.parse_args()
+    km.set_core_period(args.core_period_ns)
 
     checks = figures()
     if args.broken:

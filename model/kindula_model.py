@@ -21,16 +21,12 @@ COUNT_MAX   = 2047
 
 CORE_NS     = 0.88888
 RING_NS     = 10.0
-RING_CYCLE  = RING_NS / CORE_NS
 TRANSFER_NS = 60.0
 
 # Timing allowances in core cycles. The model places events to the core cycle
 # where the specification fixes them and uses these windows where it does not.
 TAKE_MIN      = 2
-TAKE_MAX      = math.ceil(TRANSFER_NS / CORE_NS)
 NEAR_MARGIN   = 150
-SNAPSHOT_AGE  = math.ceil(12 * RING_CYCLE) + 20
-SNAPSHOT_NEW  = 10 * RING_CYCLE
 TIME_TOLERANCE = 1e-6
 APPLY_SPREAD  = 8
 FLAG_SPREAD   = 8
@@ -41,6 +37,19 @@ RING_PHASES   = (0.0, 0.125, 0.25, 0.375, 0.5, 0.625, 0.75, 0.875, 0.999)
 
 FLAG_NAMES = ("fifo_overflow", "line_dropped", "header_mismatch", "framing")
 DEFAULT_SETTINGS = (0, 0, 3, 0)
+
+
+def set_core_period(core_ns):
+    """Core clock period in ns, and the allowances that follow from it."""
+    global CORE_NS, RING_CYCLE, TAKE_MAX, SNAPSHOT_AGE, SNAPSHOT_NEW
+    CORE_NS = core_ns
+    RING_CYCLE = RING_NS / CORE_NS
+    TAKE_MAX = math.ceil(TRANSFER_NS / CORE_NS)
+    SNAPSHOT_AGE = math.ceil(12 * RING_CYCLE) + 20
+    SNAPSHOT_NEW = 10 * RING_CYCLE
+
+
+set_core_period(CORE_NS)
 
 
 class Unspecified(Exception):
