@@ -49,5 +49,12 @@ step flow_ci_faults     make ci-flow-fails
 step floorplan_faults   make check-floorplan-fails
 step signoff_early      signoff_step signoff/kindula_ddc.toml --early build/flow/3_1_global_place.odb -j 8
 
+# The 1,250 MHz grade: function at its period, flow through global placement
+step grade_sources      make grade-src
+step grade_function     signoff_step signoff/kindula_ddc_1250.toml --only lock,design,bench -j 8
+step grade_flow_ci      make grade-ci-flow
+step grade_floorplan_fault make grade-utilization-fails
+step grade_early        signoff_step signoff/kindula_ddc_1250.toml --early build/grade/flow/3_1_global_place.odb -j 8
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -38,35 +38,61 @@ own() {
 # A sign-off run passes with PASS, or OPEN where every miss is listed.
 run_signoff() {
     local config=$1 log=$2
-    signoff run "$config" -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-} | tee "build/signoff_logs/$log"
+    signoff run "$config" -j "${SIGNOFF_CORES:-6}" ${SIGNOFF_FLAGS:-} | tee "build/signoff_logs/$log"
     case "$(tail -n 1 "build/signoff_logs/$log")" in
         "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
         *) failed=$((failed + 1)) ;;
     esac
 }
 
-# Release 1.0
-run_signoff signoff/kindula_ddc.toml signoff.log
+# Each configuration's checks run as one part, the grade beside the two
+# releases of the 1,125 MHz grade, each with its own log and count.
+release_1125() {
+    # Release 1.0
+    run_signoff signoff/kindula_ddc.toml signoff.log
+    own scan_shift          make scan-sim-final
+    own four_state          make xcheck
+    own clock_trees         make clock-report
+    own clock_report_fault  make clock-report-fails
+    own loop_groups         make loop-report
+    own final_targets       make check-final
+    own views               make check-views
 
-# Own checks on the final layout
-own scan_shift          make scan-sim-final
-own four_state          make xcheck
-own clock_trees         make clock-report
-own clock_report_fault  make clock-report-fails
-own loop_groups         make loop-report
-own final_targets       make check-final
-own views               make check-views
+    # Release 1.1, the ECO on the 1.0 layout
+    run_signoff signoff/kindula_ddc_eco.toml signoff_eco.log
+    own eco_removed             make eco-removed
+    own eco_scan_shift          make eco-scan-sim
+    own eco_four_state          make eco-xcheck
+    own eco_clock_trees         make eco-clock-report
+    own eco_clock_report_fault  make eco-clock-report-fails
+    own eco_loop_groups         make eco-loop-report
+    own eco_final_targets       make eco-check-final
+    own eco_views               make eco-check-views
 
-# Release 1.1, the ECO on the 1.0 layout
-run_signoff signoff/kindula_ddc_eco.toml signoff_eco.log
-own eco_removed             make eco-removed
-own eco_scan_shift          make eco-scan-sim
-own eco_four_state          make eco-xcheck
-own eco_clock_trees         make eco-clock-report
-own eco_clock_report_fault  make eco-clock-report-fails
-own eco_loop_groups         make eco-loop-report
-own eco_final_targets       make eco-check-final
-own eco_views               make eco-check-views
+    # The released layouts of 1.0 and 1.1, byte for byte
+    own release_digests         make check-digests
+    own release_digests_fault   make check-digests-fails
+}
+
+grade_1250() {
+    run_signoff signoff/kindula_ddc_1250.toml signoff_1250.log
+    own grade_scan_shift            make grade-scan-sim-final
+    own grade_four_state            make grade-xcheck
+    own grade_clock_trees           make grade-clock-report
+    own grade_clock_report_fault    make grade-clock-report-fails
+    own grade_loop_groups           make grade-loop-report
+    own grade_final_targets         make grade-check-final
+    own grade_utilization_fault     make grade-utilization-fails
+    own grade_views                 make grade-check-views
+}
+
+( grade_1250 > build/signoff_logs/grade_1250.out 2>&1; echo "$failed" > build/signoff_logs/grade_1250.failed ) &
+grade_part=$!
+release_1125
+wait "$grade_part"
+cat build/signoff_logs/grade_1250.out
+grade_failed=$(cat build/signoff_logs/grade_1250.failed 2>/dev/null || echo 1)
+failed=$((failed + grade_failed))
 
 echo "own checks failed: $failed"
 [ "$failed" -eq 0 ]
