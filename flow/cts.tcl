@@ -132,6 +132,28 @@ foreach entry $sram_clock_pins {
 }
 
 # ------------------------------------------------------------------------------
+# Registers on one leaf
+# ------------------------------------------------------------------------------
+# A speed grade may list register groups whose members must share a leaf,
+# such as the bias registers of an offset loop, where the tree's spread
+# between leaves falls on every path of the loop. Each group joins the leaf
+# net that already clocks most of it.
+foreach pattern [flow_setting CTS_SHARED_LEAF {}] {
+  set clock_pins [lmap cell [get_cells $pattern] {[sta::sta_to_db_inst $cell] findITerm CLK}]
+  set counts [dict create]
+  foreach pin $clock_pins { dict incr counts [[$pin getNet] getName] }
+  set shared [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]] 0]
+  set moved 0
+  foreach pin $clock_pins {
+    if {[[$pin getNet] getName] eq $shared} continue
+    $pin disconnect
+    $pin connect [$block findNet $shared]
+    incr moved
+  }
+  puts "cts: [llength $clock_pins] registers of $pattern on leaf net $shared, $moved moved from [expr {[dict size $counts] - 1}] other leaves"
+}
+
+# ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
 detailed_placement

@@ -31,7 +31,11 @@ report_worst_slack -min
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [flow_setting CTS_SETUP_MARGIN 10] -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+# A speed grade may keep hold buffers off paths with less than its setup
+# margin, which it gives here.
+set hold_options {}
+if {[flow_setting HOLD_SETUP_MARGIN {}] ne ""} { lappend hold_options -setup_margin [flow_setting HOLD_SETUP_MARGIN {}] }
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20 {*}$hold_options
 
 # ------------------------------------------------------------------------------
 # Legalization

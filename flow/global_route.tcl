@@ -31,7 +31,9 @@ report_worst_slack -min
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [flow_setting GRT_SETUP_MARGIN 5] -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set hold_options {}
+if {[flow_setting HOLD_SETUP_MARGIN {}] ne ""} { lappend hold_options -setup_margin [flow_setting HOLD_SETUP_MARGIN {}] }
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20 {*}$hold_options
 
 # Gate cloning and hold buffers load nets that were repaired before them. The
 # scan_en tree then lay 10% over the slew limit once extracted, so the margin
