@@ -4,7 +4,7 @@ r17 and r18 : two clean rebuilds of one commit
 
 Runs r17 and r18 cloned commit 778485c (the hold ECO of r16) into two empty
 folders of equal name length beside the specification's locked limits,
-each with its build folder under /var/cache, and ran ``make signoff`` in
+each with its build folder on the machine's cache disk, and ran ``make signoff`` in
 both at once from one shell, at the pinned thread counts (8 for synthesis
 and placement, 6 for the later stages). During detailed routing both
 checkouts were moved forward to commit 9152d45, which changed only the

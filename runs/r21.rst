@@ -2,9 +2,9 @@
 r21 : first release run of 1.1, failed on the committed Liberty
 ====================================================================
 
-Commit bf3029b was cloned into /work/rebuild-d beside the specification's
-locked limits, with its build folder in /var/cache/kindula-rb-d, and ``make
-signoff SIGNOFF_FLAGS=--release`` ran under a minimal environment (``env
+Commit bf3029b was cloned into an empty release folder beside the
+specification's locked limits, with an empty build folder of its own, and
+``make signoff SIGNOFF_FLAGS=--release`` ran under a minimal environment (``env
 -i`` with PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE, HOME and TMPDIR). It
 rebuilt release 1.0, built the ECO of release 1.1 on the 1.0 final
 database, and signed off both, in 85 minutes.

@@ -3,8 +3,8 @@ r22 : second release run of 1.1, a rebuild that did not repeat r21
 ====================================================================
 
 Commit 6e0229d, which then held the Liberty of both releases from run r21,
-was cloned into /work/rebuild-e beside the specification's locked limits,
-with its build folder in /var/cache/kindula-rb-e, and ``make signoff
+was cloned into an empty release folder beside the specification's locked
+limits, with an empty build folder of its own, and ``make signoff
 SIGNOFF_FLAGS=--release`` ran under the same minimal environment as r21 in
 a folder of the same name length.
 

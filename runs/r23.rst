@@ -33,8 +33,7 @@ Experiments
 ===========
 
 All ran from r19's 4_1_cts.odb with the scripts of commit bde8898 at six
-threads, from one shell, in folders /var/cache/det/NAME of equal name
-length.
+threads, from one shell, in scratch build folders of equal name length.
 
 1. The stage as committed, four times side by side: one run gave e777b985
    (15715 mirrored), three gave b62c60ee (15714), the database of r21. One
@@ -79,7 +78,7 @@ Release 1.1 views
 =================
 
 The ECO stages then ran with ``make eco-handoff`` in a clean clone of
-commit c604ed3 (/work/eco-b), on a copy of r19's 1.0 build, under the
+commit c604ed3 (an ECO trial folder), on a copy of r19's 1.0 build, under the
 minimal environment of r21, in 22 minutes. They removed the same 172
 gates, and the ECO's final DEF and both 1.1 Liberty files were
 byte-identical to those of the trial r20, which had run in the working

@@ -3,9 +3,9 @@ r24 : clean release run of the mirroring fix, before the new views
 ====================================================================
 
 Commit c604ed3, the first with the clock-tree repair's mirroring in a
-session of its own (run r23), was cloned into /work/rebuild-f beside the
-specification's locked limits, with its build folder in
-/var/cache/kindula-rb-f, and ``make signoff SIGNOFF_FLAGS=--release`` ran
+session of its own (run r23), was cloned into an empty release folder
+beside the specification's locked limits, with an empty build folder of
+its own, and ``make signoff SIGNOFF_FLAGS=--release`` ran
 under the minimal environment of r21. The commit still held the two rows
 of signoff/pending and r21's Liberty in views/1.1. The run took 83 minutes,
 and for its last 40 it shared the machine with run r25.

@@ -2,8 +2,8 @@
 r25 : release run of 1.1, SIGNOFF PASS for both releases
 ====================================================================
 
-Commit 5c3b34d was cloned into /work/rebuild-g beside the specification's
-locked limits, with its build folder in /var/cache/kindula-rb-g, and
+Commit 5c3b34d was cloned into an empty release folder beside the
+specification's locked limits, with an empty build folder of its own, and
 ``make signoff SIGNOFF_FLAGS=--release`` ran under the minimal environment
 of r21 (``env -i`` with PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE, an empty
 HOME and TMPDIR). It rebuilt release 1.0 from synthesis to GDS and views,
