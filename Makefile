@@ -88,9 +88,10 @@ include grade/grade.mk
 # ----------------------------------------------------------------------------
 # Layout picture of the README
 # ----------------------------------------------------------------------------
-PICTURE_DB ?= build/flow/3_3_detail_place.odb
+PICTURE_DB  ?= build/flow/3_3_detail_place.odb
+PICTURE_PNG ?= doc/images/placed.png
 
 readme-picture:
 	@mkdir -p build/picture
 	LAYOUT_DB=$(PICTURE_DB) LAYOUT_LIST=build/picture/cells.txt openroad -exit -no_init scripts/layout_picture.tcl > build/picture/list.log 2>&1
-	klayout -zz -r scripts/layout_picture.py -rd cells=build/picture/cells.txt -rd picture=doc/images/placed.png
+	klayout -zz -r scripts/layout_picture.py -rd cells=build/picture/cells.txt -rd picture=$(PICTURE_PNG)

@@ -154,6 +154,26 @@ foreach pattern [flow_setting CTS_SHARED_LEAF {}] {
 }
 
 # ------------------------------------------------------------------------------
+# Registers on a buffer of their own
+# ------------------------------------------------------------------------------
+# A speed grade may list registers that get a clock buffer of their own
+# beside them, driven from their leaf net, such as a lone register by a pin
+# whose long wire would slow its leaf.
+foreach pattern [flow_setting CTS_OWN_BUFFER {}] {
+  foreach cell [get_cells $pattern] {
+    set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set sink [[$iterm getInst] getName]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins [get_pins $sink/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_own_[regsub -all {[^A-Za-z0-9]} $sink _] \
+      -net_name clknet_own_[regsub -all {[^A-Za-z0-9]} $sink _]
+    puts "cts: $sink/CLK on its own buffer from [$net getName]"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
 detailed_placement

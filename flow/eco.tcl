@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
 # had left some port and scan paths at 5 to 8 ps. The margin of 15 ps keeps
 # every mode at 10 ps or more with room for the final extraction.
 global_route -start_incremental
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+repair_timing -hold -hold_margin [flow_setting ECO_HOLD_MARGIN 15] -max_buffer_percent 5
 
 # Cells already placed stay where they are, so that only the new buffers move.
 set locked {}

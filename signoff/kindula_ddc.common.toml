@@ -72,16 +72,6 @@ from   = ["ring_rst_n"]
 modes  = ["func"]
 reason = "ring reset pin, synchronized by two flops on ring_clk"
 
-# Chain 7 ends on the ring reset synchronizer's second stage. Its port is
-# used only in shift, where both are on ring_clk, while the functional SDC
-# times the scan ports on clk.
-[[crossing]]
-scheme = "other"
-from   = ["u_ring_reset.stage2_q"]
-to     = ["scan_out[7]"]
-modes  = ["func"]
-reason = "scan_out[7] carries chain 7 in shift only; in func it is a test port that nothing outside samples"
-
 # ----------------------------------------------------------------------------
 # Netlist structure
 # ----------------------------------------------------------------------------

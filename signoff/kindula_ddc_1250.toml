@@ -9,14 +9,15 @@ design   = "grade/design.json"
 patience = 3
 
 [files]
-synth = "build/grade/flow/1_synth.v"
-odb   = "build/grade/flow/$layout.odb"
-gds   = "build/grade/flow/6_final.gds"
+synth = "build/$folder/flow/1_synth.v"
+odb   = "build/$folder/flow/$layout.odb"
+gds   = "build/$folder/flow/6_final.gds"
 
 # The routed database under judgement; a working run may name an earlier
-# stage with -D layout=NAME.
+# stage with -D layout=NAME, and a trial build folder with -D folder=NAME.
 [vars]
 layout = "6_final"
+folder = "grade"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -37,6 +38,17 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.360]
 output_ns = [0.0, 0.360]
+
+# Chain 7 holds the ring_clk registers and ends on whichever of them the
+# stitching by placement puts last (u_ring.shift_q[112] in run r27). Its
+# port is used only in shift, where both are on ring_clk, while the
+# functional SDC times the scan ports on clk.
+[[crossing]]
+scheme = "other"
+from   = ["u_ring*"]
+to     = ["scan_out[7]"]
+modes  = ["func"]
+reason = "scan_out[7] carries chain 7 in shift only; in func it is a test port that nothing outside samples"
 
 # ----------------------------------------------------------------------------
 # Goals of the grade
