@@ -8,6 +8,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
+rm -f build/signoff_logs/*.failed build/signoff_logs/*.out
 failed=0
 
 # An own check that fails while signoff/pending lists it by name (a key
@@ -38,17 +39,17 @@ own() {
 # A sign-off run passes with PASS, or OPEN where every miss is listed.
 run_signoff() {
     local config=$1 log=$2
-    signoff run "$config" -j "${SIGNOFF_CORES:-6}" ${SIGNOFF_FLAGS:-} | tee "build/signoff_logs/$log"
+    signoff run "$config" -j "${SIGNOFF_CORES:-5}" ${SIGNOFF_FLAGS:-} | tee "build/signoff_logs/$log"
     case "$(tail -n 1 "build/signoff_logs/$log")" in
         "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
         *) failed=$((failed + 1)) ;;
     esac
 }
 
-# Each configuration's checks run as one part, the grade beside the two
-# releases of the 1,125 MHz grade, each with its own log and count.
-release_1125() {
-    # Release 1.0
+# Each configuration's checks run as one part, beside the others, with its
+# own log and count. The parts read the layouts and write only their own
+# folders.
+release_1_0() {
     run_signoff signoff/kindula_ddc.toml signoff.log
     own scan_shift          make scan-sim-final
     own four_state          make xcheck
@@ -57,8 +58,10 @@ release_1125() {
     own loop_groups         make loop-report
     own final_targets       make check-final
     own views               make check-views
+}
 
-    # Release 1.1, the ECO on the 1.0 layout
+# Release 1.1, the ECO on the 1.0 layout, and the digests of both releases
+release_1_1() {
     run_signoff signoff/kindula_ddc_eco.toml signoff_eco.log
     own eco_removed             make eco-removed
     own eco_scan_shift          make eco-scan-sim
@@ -68,12 +71,11 @@ release_1125() {
     own eco_loop_groups         make eco-loop-report
     own eco_final_targets       make eco-check-final
     own eco_views               make eco-check-views
-
-    # The released layouts of 1.0 and 1.1, byte for byte
     own release_digests         make check-digests
     own release_digests_fault   make check-digests-fails
 }
 
+# The 1,250 MHz grade
 grade_1250() {
     run_signoff signoff/kindula_ddc_1250.toml signoff_1250.log
     own grade_scan_shift            make grade-scan-sim-final
@@ -86,13 +88,16 @@ grade_1250() {
     own grade_views                 make grade-check-views
 }
 
-( grade_1250 > build/signoff_logs/grade_1250.out 2>&1; echo "$failed" > build/signoff_logs/grade_1250.failed ) &
-grade_part=$!
-release_1125
-wait "$grade_part"
-cat build/signoff_logs/grade_1250.out
-grade_failed=$(cat build/signoff_logs/grade_1250.failed 2>/dev/null || echo 1)
-failed=$((failed + grade_failed))
+parts="release_1_0 release_1_1 grade_1250"
+for part in $parts; do
+    ( $part > "build/signoff_logs/$part.out" 2>&1; echo "$failed" > "build/signoff_logs/$part.failed" ) &
+done
+wait
+for part in $parts; do
+    echo "== $part"
+    cat "build/signoff_logs/$part.out"
+    failed=$((failed + $(cat "build/signoff_logs/$part.failed" 2>/dev/null || echo 1)))
+done
 
 echo "own checks failed: $failed"
 [ "$failed" -eq 0 ]
