@@ -270,7 +270,110 @@ covers each.
        eco/check_removed.py in the transplant stage and in make signoff,
        seen to fail by fault eco_removed_list
 
-4. Results
+4. Findings on the 1,250 MHz grade
+==================================
+
+The plan of release 1.2, a 1,250 MHz grade with the function of release 1.1
+in the slot of the 1,125 MHz grade (Kindula-DDC design specification,
+section 12), was reviewed in the same way, with the released design and the
+grade's limits given beside the requirements and the plan. Finding G6 was
+first seen when the committed cases were run at 0.800 ns before the review,
+and is listed with the others. Each finding was checked against the
+released design and the sign-off command's documentation, and the plan and
+the grade's limits were fixed before the grade's design work began. The
+findings are listed below with the fix taken and the check or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 37 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The floorplan of release 1.0 sizes the outline from the synthesized
+       netlist at 54%. A grade netlist of 7,889 um2, only 12 um2 above the
+       7,877 um2 of release 1.0, gets 366 rows and a die of 15,734 um2,
+       which exceeds the 15,660 um2 goal and changes the LEF. If the outline
+       is held instead, one register inside each of the 32 multipliers
+       (512 flops, 149 um2) brings the netlist to 55.1% of the core, and
+       the check of 54.0 +/- 0.5% fails.
+     - serious
+     - The grade places the core and die of release 1.0 at fixed
+       coordinates and does not derive them from its netlist. Its own
+       floorplan check holds the synthesized utilization at 56% of that
+       core at most, and the fixed core and die exactly.
+     - the grade's floorplan check in CI and in ``make signoff``, fault
+       grade_utilization of the grade configuration and ``make
+       grade-utilization-fails``
+   * - G2
+     - The grade draws about 12% more current at 1.25 GHz, so the VSS drop
+       of 2.43% grows to about 2.7%. The integration notes leave the top
+       0.57% on VSS, and with the top's own current 12% higher the two
+       drops add to about 3.4%, above the 3% limit, while the block alone
+       passes.
+     - serious
+     - The grade's limits hold the block at 2.5% per rail. Most of the
+       drop lies in the south over the SRAM row, and the grade widens the
+       M6 straps from 0.288 to 0.416 um and halves the M7 strap pitch from
+       10.8 to 5.4 um over the core. M8, M9 and the supply pins are
+       unchanged.
+     - IR limit of 2.5% in the grade's locked limits, ir check of the
+       grade's sign-off (2.32% on VSS in run r29, against 2.73% with the
+       1.0 grid in run r27)
+   * - G3
+     - The captured budget of 445 ps is 356 ps of the deskew block's share
+       and 89 ps of wire across the die. Scaling only the share to 800 ps
+       gives 320 + 89 = 409 ps. The 400 ps that was first planned scales
+       the wire as well, and leaves a top path 9 ps short while the block
+       signs off.
+     - serious
+     - The captured streams have 410 ps of input delay in the grade's
+       limits and SDC.
+     - grade SDC and limits (410 ps), sdc and constrained checks of the
+       grade configuration
+   * - G4
+     - No existing check shows that releases 1.0 and 1.1 still rebuild
+       unchanged. The LEF's obstructions are one rectangle per layer,
+       Liberty may differ by 1% or 0.5 ps, the frozen check compares with
+       the 1.0 database of the same run, and runs r21 and r22 removed the
+       same 172 gates as r19 although their layouts differed. A change for
+       the grade in a shared script that moves internal cells of 1.0 passes
+       them all.
+     - serious
+     - ``make signoff`` compares SHA-256 digests of the final DEF and final
+       netlists of releases 1.0 and 1.1 with digests committed from the
+       release runs r19 and r25. The grade's constraints and settings live
+       in files that the 1.0 and ECO build rules never read, and the shared
+       scripts keep the 1.0 value of every setting that is not given.
+     - ``make check-digests`` in ``make signoff``, with its fault ``make
+       check-digests-fails``, digests of r19 and r25 in
+       views/release_digests.sha256
+   * - G5
+     - Sign-off reads the ``cells`` setting of 70,000 as the planned size
+       and allows 1.5 times it in logic cells, so a netlist of 105,000
+       cells passes.
+     - minor
+     - The grade's limits add a goal ``synth_cells`` of at most 70,000.
+     - goal synth_cells in the grade's locked limits, goals check
+   * - G6
+     - The bench cases place ring operations, snapshots and crossings in
+       core cycles for the ratio of 10 ns to 0.88888 ns. At 0.800 ns the
+       committed cases fail 5 of the 12 runs, and a generator with its core
+       period set to 0.800 ns fails its own timing plans for reset_ring,
+       reset_core, merge and crossing.
+     - serious
+     - The model and the case generator take the core period as an input,
+       plan those runs from it, and still write the 1,125 MHz cases byte
+       for byte. The grade's bench runs on cases generated at 0.800 ns.
+     - generator option ``--core-period-ns``, CI's cases_current comparison
+       at 0.88888 ns, the grade's bench at 0.800 ns (12 runs), coverage and
+       mutants on the grade's RTL
+
+5. Results
 ==========
 
 This document records the findings and the runs that cover them, not their

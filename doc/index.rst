@@ -7,7 +7,9 @@ Kindula-DDC documentation
 =========================
 
 Kindula-DDC is the dual-beam die-to-database comparator block of the
-inspector's image ASIC, hardened flat in ASAP7 at 1.125 GHz.
+inspector's image ASIC, hardened flat in ASAP7 at 1.125 GHz. Release 1.2
+adds a 1,250 MHz grade with the function of release 1.1, which takes the
+same slot at the top.
 
 .. toctree::
    :maxdepth: 2
@@ -16,3 +18,4 @@ inspector's image ASIC, hardened flat in ASAP7 at 1.125 GHz.
    interface
    integration
    design_review
+   release

@@ -14,7 +14,8 @@ in the Kindula-DDC design specification. These notes give what the top
 receives and what it must provide. Every measured figure names the run that
 made it. Runs r17 and r18 are two clean rebuilds of one commit with
 byte-identical final layouts, and the release run named in the release
-notes repeats them.
+notes repeats them. Release 1.2 adds a 1,250 MHz grade that takes the same
+slot (section 11).
 
 1. Hand-off views
 =================
@@ -318,3 +319,101 @@ The hold and IR figures of release 1.1 are given in the release notes,
 section 5, and the drop left for the top follows from them as in section 7.
 Hold was repaired to 15 ps as in release 1.0, and the ECO's sign-off
 requires at least 10 ps.
+
+11. The 1,250 MHz grade
+=======================
+
+11.1 Views
+----------
+
+Release 1.2 adds a 1,250 MHz grade of the block for an ASIC whose core
+clock runs at 1.25 GHz. It has the function of release 1.1 and takes the
+same slot at the top, with the outline, pins, obstructions and supply pins
+of release 1.0. Its layout is a new implementation, so the top must read
+its own netlist, SPEF, timing models and GDS. ``make grade-handoff`` writes
+them into build/grade/handoff with the targets and settings of section 1,
+and ``make signoff`` builds them too. The views of the grade are given
+below.
+
+==========================  ====================================================
+file                        1,250 MHz grade
+==========================  ====================================================
+kindula_ddc.lef             equal to that of release 1.0 (views/kindula_ddc.lef),
+                            compared by the grade's rebuilt check
+kindula_ddc.v               new
+kindula_ddc_SS.spef         new
+kindula_ddc_FF.spef         new
+kindula_ddc_SS.lib          new, committed as views/1250/kindula_ddc_SS.lib
+kindula_ddc_FF.lib          new, committed as views/1250/kindula_ddc_FF.lib
+kindula_ddc.gds             new
+kindula_ddc_func.sdc        new, with the clock and budgets of section 11.2
+kindula_ddc_shift.sdc       same constraints as release 1.0, rewritten
+==========================  ====================================================
+
+Both grades name their top cell ``kindula_ddc``, so a top reads the views of
+one grade only, and all of them from one build. The pins, pin order, supply
+pins and supply points of sections 2 and 7, the resets of section 4 and the
+ring of section 6 hold for the grade. Its scan chains are the 8 chains of
+section 5 with the same ports and clocks, stitched from the grade's own
+placement, so the flops named in that section hold for release 1.0 only.
+
+11.2 Clocks and port budgets
+----------------------------
+
+The grade's core clock is 800 ps in ``func``. ``ring_clk`` and scan shift
+stay at 10 ns, and the uncertainties and on-chip variation are those of
+section 3. The port budgets are given below, counted from the mean clock
+arrival at the block's registers, with the drivers and loads of section 3.
+
+=======================================  ==================  ==================
+ports                                    ``func``            ``shift``
+=======================================  ==================  ==================
+``s_rend0_*``, ``s_rend1_*``, in, out    320 ps on clk       4.0 ns on clk
+``s_capt0_*``, ``s_capt1_*``             410 ps on clk       4.0 ns on clk
+``m_defect_*``, in, out                  360 ps on clk       4.0 ns on clk
+``scan_in[6:0]``, ``scan_out[6:0]``      360 ps on clk       4.0 ns on clk
+``scan_in[7]``, ``scan_out[7]``          360 ps on clk       4.0 ns on ring_clk
+``ring_si``, ``ring_so``, steps          4.0 ns on ring_clk  4.0 ns on ring_clk
+``scan_en``                              held at 0           held at 1
+``rst_n``                                within 800 ps       within 10 ns
+``ring_rst_n``                           within 10 ns        within 10 ns
+=======================================  ==================  ==================
+
+The rendered and defect budgets keep the neighbours' share of the cycle, and
+the captured budget keeps the 89 ps of wire across the die whole, as the
+Kindula-DDC design specification derives in section 12.2. The clock figures
+of the grade's final layout, read as in section 3, are given below in ps.
+
+============  ==============  =======  ==============  =======  =======  =======  ======
+clock         SS insertion    SS mean  FF insertion    FF mean  SS skew  FF skew  run
+============  ==============  =======  ==============  =======  =======  =======  ======
+``clk``       219.1 to 264.7  247.3    126.9 to 155.5  146.0    45.6     28.6     r29
+``ring_clk``  175.6 to 191.8  183.1    99.7 to 117.3   109.4    16.2     17.6     r29
+============  ==============  =======  ==============  =======  =======  =======  ======
+
+11.3 Power and timing at the top
+--------------------------------
+
+The grade's limits hold its static IR drop at 2.5% on each rail, with 3.4 mW
+for each 256x64 macro and 1.7 mW for the kernel table, so that the top keeps
+at least 0.5% of the 3% in the slot. The drop is computed with the supply
+points of section 7, which the grade's sign-off shares with release 1.0.
+The block's drop and what it leaves for the top are given below.
+
+=====  ==========================  ==========================  ======
+rail   block's drop                left for the top            run
+=====  ==========================  ==========================  ======
+VDD    1.73% (12.1 mV)             1.27% (8.9 mV)              r29
+VSS    2.32% (16.3 mV)             0.68% (4.7 mV)              r29
+=====  ==========================  ==========================  ======
+
+The sign-off power on the sustained workload at TT at 1.25 GHz is 44.5 mW
+(run r29), beside 39.7 mW for the 1,125 MHz grade. Like that figure it
+rests on the SRAMs' Liberty views and the specification's macro powers, so
+it is an estimate.
+
+Hold was repaired to 20 ps on the extracted layout, 5 ps more than in
+release 1.0, and the grade's sign-off requires at least 10 ps. Its worst
+hold slack is +27.7 ps at SS and +16.0 ps at FF (run r29). The assumption of section 8, that hold may read 4 to 6 ps
+worse in flat timing at a top, and the items of section 9 that were not
+checked, apply to the grade as well.

@@ -10,8 +10,10 @@ Kindula-DDC compares the captured image of the two beams of one e-beam column
 against the rendered database pattern and reports runs of defective pixels as
 64-bit records. This document states what is seen at the ports and in the
 register ring, fully enough to verify the block from. Releases 1.0 and 1.1
-differ only in the comparator's threshold test (section 3.3). Sizes, budgets
-and the floorplan are derived in the design specification.
+differ only in the comparator's threshold test (section 3.3). Release 1.2
+adds a 1,250 MHz grade with the ports and function of release 1.1 (section
+1.3). Sizes, budgets and the floorplan are derived in the design
+specification.
 
 1. Ports
 ========
@@ -79,6 +81,28 @@ The captured streams have no TREADY. A captured beat is taken at every rising
 edge at which its TVALID is 1 and the core is out of reset (section 8). A
 rendered beat transfers at an edge at which both TVALID and TREADY are 1.
 Either stream may leave idle cycles between any two beats.
+
+1.3 Speed grades
+----------------
+
+The block is built in two speed grades with the same ports, ring frame,
+record format and settings. Releases 1.0 and 1.1 form the 1,125 MHz grade.
+The 1,250 MHz grade, added by release 1.2, has the threshold test of
+release 1.1. The clocks and throughput of each grade are given below.
+
+=========  =====================  ============  ==========  ==============  ============
+grade      ``clk`` in ``func``    ``ring_clk``  scan shift  threshold test  throughput
+=========  =====================  ============  ==========  ==============  ============
+1,125 MHz  888.88 ps (1.125 GHz)  10 ns         10 ns       1.0 or 1.1      4.5 Gpixel/s
+1,250 MHz  800 ps (1.25 GHz)      10 ns         10 ns       1.1             5.0 Gpixel/s
+=========  =====================  ============  ==========  ==============  ============
+
+In both grades each beam takes one pixel pair per core cycle, so the block
+sustains four pixels per ``clk`` cycle. Every rule of this document holds
+for both grades. Counts in ``clk`` cycles are cycles of the grade's own core
+clock, and the bounds given in ring cycles or in nanoseconds (sections 5.3
+and 5.4) are the same in both. The port budgets of each grade are derived in
+the Kindula-DDC design specification, sections 9.5 and 12.2.
 
 2. Pairing
 ==========

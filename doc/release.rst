@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : release notes of Kindula-DDC 1.0 and 1.1
+.. release.rst : release notes of Kindula-DDC 1.0, 1.1 and 1.2
 .. ============================================================================
 
 ==============================
@@ -13,9 +13,11 @@ signoff SIGNOFF_FLAGS=--release``, which rebuilt every stage from synthesis
 to GDS and the hand-off views, then ran the sign-off command with the
 release bars and the project's own checks. The sign-off command gave SIGNOFF PASS with 31 checks passed and frozen,
 antenna and levels not applicable, and every own check passed, so release
-1.0 is signed off. Release 1.1 (section 5), the current release, changes
-the comparator's threshold test by an ECO on this layout, and is signed off
-by the release run r25.
+1.0 is signed off. Release 1.1 (section 5) changes the comparator's
+threshold test by an ECO on this layout, and is signed off by the release
+run r25. Release 1.2 (section 6) adds a 1,250 MHz grade with the function
+of release 1.1, built anew in the same slot, while releases 1.0 and 1.1
+stay as released and form the 1,125 MHz grade.
 
 1. Hand-off views
 =================
@@ -200,3 +202,102 @@ rebuilt the 1.0 layout of r19 and the ECO layout of r20 byte for byte,
 with views equal to the committed ones: those of release 1.0 from r19 in
 views/, those of release 1.1 from r20 in views/1.1. A top must still read
 the Liberty, netlist, SPEF and GDS of one and the same build.
+
+6. Release 1.2: the 1,250 MHz grade
+===================================
+
+6.1 Change
+----------
+
+Release 1.2 adds a second speed grade of the block, ``kindula_ddc_1250``,
+closed at 800 ps (1.25 GHz) at SS with OCV and with hold met at FF. It has
+the function of release 1.1, with its ports, ring frame, record format,
+latency and settings, and sustains 5.0 Gpixel/s. It takes the slot of the
+1,125 MHz grade at the top, with the core and die of release 1.0 at fixed
+coordinates, the same pins, macro row and M8 and M9 mesh, so its LEF equals
+that of release 1.0. It is a new implementation from synthesis on, built
+from the sources of release 1.1 by the stages of release 1.0 with settings
+of its own, as the Kindula-DDC design specification gives in section 12.
+Its port budgets and what the top must provide are given in the Kindula-DDC
+integration notes, section 11.
+
+Releases 1.0 and 1.1 stay as released. The grade's constraints and settings
+are kept in files that their build rules never read, and ``make signoff``
+compares their final DEF and final netlists with the digests of the release
+runs r19 and r25.
+
+6.2 Views
+---------
+
+``make grade-handoff`` writes the views of the grade into
+build/grade/handoff from its final layout, with the targets and settings of
+section 1, and ``make signoff`` builds them too. The top must read them as
+given below.
+
+=========================  ======================================================
+file                       release 1.2, the 1,250 MHz grade
+=========================  ======================================================
+kindula_ddc.lef            equal to that of release 1.0 (views/kindula_ddc.lef),
+                           compared by the grade's rebuilt check
+kindula_ddc.v              new
+kindula_ddc_SS.spef        new
+kindula_ddc_FF.spef        new
+kindula_ddc_SS.lib         new, committed as views/1250/kindula_ddc_SS.lib
+kindula_ddc_FF.lib         new, committed as views/1250/kindula_ddc_FF.lib
+kindula_ddc.gds            new
+kindula_ddc_func.sdc       new, at 800 ps with the grade's port budgets
+kindula_ddc_shift.sdc      same constraints, rewritten
+=========================  ======================================================
+
+The netlist, SPEF and GDS are not committed. ``make grade-check-views``
+reads the grade's views back with the check of release 1.0.
+
+6.3 Sign-off
+------------
+
+The grade is judged by its own sign-off configuration, which includes the
+grade's locked limits and names its design at 0.800 ns, its synthesized and
+final netlists, its final database and its GDS. Its goals require at least
+10 ps of hold slack, at most 70,000 synthesized cells, a die of at most
+15,660 um2 and the bench's throughput. Its rebuilt LEF must equal
+views/kindula_ddc.lef and its Liberty files those in views/1250/. Fault
+cases require the bench at 0.800 ns to fail on the 1.0 threshold test and on
+a test of the residual's integer bits alone, and the grade's floorplan check
+to fail on a netlist above 56% of the fixed core.
+
+``make signoff`` builds the layouts of releases 1.0 and 1.1 beside that of
+the grade, runs the three sign-off configurations, and runs the own checks
+on each layout, which for the grade are the scan shift simulation of every
+chain, the four-state reset check, the clock trees and their seen-to-fail
+case, the loop groups at SS and FF, the floorplan and scan targets with the
+utilization fault, and the read-back of the views. CI adds the grade's
+lock, design and bench checks at 0.800 ns, its flow through global
+placement with its constraint and floorplan checks, the utilization fault
+and the early sign-off of its placed database.
+
+The trial run r29 gave every check of the grade's configuration a pass
+but ``rebuilt`` and ``record``, before its views and figures were
+committed.
+
+6.4 Figures
+-----------
+
+The main sign-off figures of the grade are given below beside those of
+release 1.1.
+
+==============================  ======================  ==========================
+figure                          release 1.1, run r25    release 1.2, run r29
+==============================  ======================  ==========================
+core clock                      888.88 ps               800 ps
+setup, worst at SS              +50.8 ps, TNS 0         +18.2 ps, TNS 0
+hold, worst at FF / SS          +14.0 / +21.2 ps        +16.0 / +27.7 ps
+loop groups at SS, beam 0 / 1   +90.6 / +74.6 ps        +30.5 / +40.2 ps
+static IR drop, VDD / VSS       2.01% / 2.43%           1.73% / 2.32%
+power on the workload at TT     39.7 mW                 44.5 mW
+cells synthesized / placed      34,419 / 38,288         34,419 / 41,211
+SLVT share                      7.7%                    8.1%
+throughput                      4.000 pixels per cycle  4.000 pixels per cycle
+==============================  ======================  ==========================
+
+The power and IR figures rest on the SRAMs' typical views, so they are
+estimates.

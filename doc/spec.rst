@@ -19,7 +19,9 @@ Kindula-DDC interface specification. This document gives the design behind
 it, its clocking and floorplan, and the budgets derived from them. Every
 figure here is planned or derived from the ASAP7 views unless a run is named
 with it (section 10). Release 1.1 changes only the comparator's threshold
-test, by an ECO on the layout of release 1.0 (section 11).
+test, by an ECO on the layout of release 1.0 (section 11). Release 1.2 adds
+a 1,250 MHz grade with the function of release 1.1, built anew in the same
+slot (section 12).
 
 1. Design
 =========
@@ -743,3 +745,244 @@ the residual's integer bits alone, and the ``limits`` run fails on both.
 The 1.1 LEF equals that of release 1.0, because outline, pins and
 obstructions do not change. The netlist, SPEF, timing models and GDS of
 release 1.1 are new.
+
+12. Release 1.2: the 1,250 MHz grade
+====================================
+
+12.1 Grade
+----------
+
+Release 1.2 adds a second speed grade of the block, ``kindula_ddc_1250``,
+for an inspector column whose image ASIC runs at 1.25 GHz. It has the
+function of release 1.1, and the ports, ring frame, record format, latency
+in core cycles and settings of releases 1.0 and 1.1. It takes the slot of
+the 1,125 MHz grade at the top, with the core of 147.852 x 98.550 um and the
+die of 152.172 x 102.870 um (15,654 um2) at the same fixed coordinates, the
+pins of section 7.4 as placed in release 1.0, the macro row of section 7.3
+and the M8 and M9 mesh of section 7.5. Its LEF therefore equals the
+committed LEF of release 1.0. The grade is a new implementation from
+synthesis on, closed at 800 ps at SS with OCV and with hold met at FF. Two
+beams at one pixel pair per cycle each give 5.0 Gpixel/s. The 1,125 MHz
+grade stays as released, and ``make signoff`` rebuilds releases 1.0 and 1.1
+beside the grade and compares their layouts with the released ones (section
+12.4).
+
+The outline is not derived from the grade's netlist, as section 7.1 derives
+it for release 1.0. Derived at 54%, a netlist only 12 um2 larger than that
+of release 1.0 would take one more row, giving a die of 15,734 um2 and a new
+LEF. The grade's starting utilization is therefore whatever its synthesized
+netlist gives in the fixed core, and its floorplan check holds that figure
+within the ceiling of section 12.3. The fixed core holds 14,571 um2, of
+which the netlist of release 1.0 fills 54.06%, so a ceiling of 56% leaves
+about 280 um2 for cells that the grade adds.
+
+12.2 Clocks and port budgets
+----------------------------
+
+The core clock is 800 ps in ``func``, with the uncertainties and derates of
+section 2. ``ring_clk`` stays at 10 ns, and the ``shift`` mode is that of the
+1,125 MHz grade, with both clocks at 10 ns and every port held to 4.0 ns.
+Clock names, modes, path groups and port prefixes are unchanged.
+
+The neighbours keep the share of the cycle that they have in the 1,125 MHz
+grade, 40% for the rendered streams and 45% for the defect stream. The
+445 ps of the captured streams in that grade is the deskew block's 356 ps,
+also 40% of the cycle, plus 89 ps of wire across the die. Only the share
+scales with the clock, so the captured budget is 320 + 89 = 409 ps, taken
+as 410 ps. The budgets of the functional mode are given below. As in
+section 9.5 they count from the mean clock arrival, and the inside column
+is the period less the outside budget and the 27 ps of setup uncertainty,
+before the 5% derate.
+
+==========================================  =============  ==================
+ports                                       outside        inside
+==========================================  =============  ==================
+``s_rend0_*``, ``s_rend1_*``, in and out    320 ps         about 453 ps
+``s_capt0_*``, ``s_capt1_*``                410 ps         about 363 ps
+``m_defect_*``, in and out                  360 ps         about 413 ps
+``scan_in``, ``scan_out``                   360 ps         about 413 ps
+``ring_*``, in and out                      4.0 ns         about 5.97 ns
+every port in ``shift``                     4.0 ns         about 5.97 ns
+==========================================  =============  ==================
+
+The outputs ``s_rend0_tready`` and ``s_rend1_tready`` take the rendered
+streams' budget, and the input ``m_defect_tready`` that of the defect
+stream. The scan ports carry nothing in ``func`` and take the defect
+stream's budget there, so that the stitched paths stay timed. The crossings
+between the ring and the settings are bounded at one core period, now
+800 ps, for the same reason as at 888.88 ps. The data waits in held
+registers while the request or acknowledge passes a two-flop synchronizer,
+and one core period lies well inside the two synchronizer edges that the
+other side takes to see it. The path from ``rst_n`` to its synchronizer is
+bounded at 800 ps in the same way.
+
+12.3 Limits
+-----------
+
+The grade has limits of its own, which its sign-off configuration includes.
+The limits that differ from those of the 1,125 MHz grade, and those that the
+grade adds, are given below with the utilization ceiling of its floorplan
+check. The Vt mix, the pin edges, the throughput goal and the port drivers
+and loads are those of the 1,125 MHz grade.
+
+=====================================  =====================  =====================
+limit                                  1,125 MHz grade        1,250 MHz grade
+=====================================  =====================  =====================
+core clock in ``func``                 888.88 ps              800 ps
+static IR drop per rail                at most 3%             at most 2.5%
+power of each 256x64 macro for IR      3.0 mW                 3.4 mW
+power of the kernel table for IR       1.5 mW                 1.7 mW
+signal layers                          M1 to M7               M1 to M7
+synthesized cells                      1.5 times the planned  at most 70,000
+                                       70,000 (size check)
+die area                               at most 15,660 um2     at most 15,660 um2
+synthesized utilization of the core    54.0 +/- 0.5%          at most 56%
+=====================================  =====================  =====================
+
+The macro powers are those of section 5 scaled by the clock ratio of
+1.25 to 1.125 and rounded up. The block keeps at most 2.5% of the 3% on each
+rail, so that the top keeps at least 0.5% in the slot, as it kept 0.57% on
+VSS beside release 1.0. At the grid of release 1.0 the grade's current,
+about 12% higher, would raise the VSS drop from 2.43% to about 2.7%, so the
+grade strengthens the straps below M8 (section 12.6). Sign-off reads the
+``cells`` setting as a planned size and allows 1.5 times it, so the grade's
+limits add a goal of their own on the synthesized cells. The grade's
+floorplan check holds the fixed core and die and the utilization ceiling,
+and every other floorplan and scan target as for release 1.0.
+
+12.4 Sources and settings
+-------------------------
+
+The grade starts from the patched sources of release 1.1 (section 11.2).
+``make grade-src`` copies the RTL, model and testbench of the patched copy
+into the grade's build folder, applies the grade's own patches from
+grade/patches in name order, and runs the case generator at 0.800 ns. The
+grade has no patch of its own, so its RTL equals that of release 1.1.
+
+The grade's settings live in files that the build rules of release 1.0 and
+of the ECO never read. They are listed below.
+
+===================================  ================================================
+file                                 settings
+===================================  ================================================
+grade/flow.env                       fixed core, floorplan check, repair, power
+                                     grid and clock tree of the layout stages
+grade/config.mk                      synthesis settings of release 1.0 with the
+                                     grade's SDC and an 800 ps clock for ABC
+constraints/grade_1250/func.sdc      functional constraints at 800 ps
+===================================  ================================================
+
+The flow scripts shared with release 1.0 take these values from the grade's
+make rules and the environment, and keep the value of the 1,125 MHz grade
+where none is given, so releases 1.0 and 1.1 read no new value. The sign-off checks of a rebuilt
+release cannot show that it still repeats, because the LEF's obstructions
+are one rectangle per layer, Liberty may differ by 1%, and the frozen check
+of release 1.1 compares with the 1.0 database of the same run. ``make
+signoff`` therefore compares the final DEF and final netlists of releases
+1.0 and 1.1 with SHA-256 digests committed from the release runs r19 and
+r25, and fails when one differs.
+
+12.5 Bench
+----------
+
+The locked testbench runs unchanged on the grade. It takes the core period
+from the design file, but the cases place ring operations, snapshots and
+crossings in core cycles, for one ratio of the ring period to the core
+period. The cases written for 0.88888 ns therefore do not hold at
+0.800 ns, and with the period alone changed the generator's own timing
+plans for the runs ``reset_ring``, ``reset_core``, ``merge`` and
+``crossing`` no longer hold either (design review, finding G6). The
+reference model and the case generator therefore take the core period as an
+input (``--core-period-ns``, 0.88888 ns when it is not given). The ring
+commands and the transfer and snapshot windows are placed from it, and those
+four runs and the ``ring`` run are planned from it. At 0.88888 ns the
+generator writes the committed cases of release 1.0 and the cases of the
+patched copy byte for byte, and CI compares the former with the committed
+ones.
+
+The grade's twelve runs are generated at 0.800 ns from the function of
+release 1.1, in the grade's build folder. The generator keeps every
+assertion that it makes at 0.88888 ns, the 64 boundary cases of the
+``limits`` run among them. The bench runs them on the grade's RTL, coverage
+and mutants run on that RTL, and gatesim on its synthesized and final
+netlists. Two fault cases of the grade's configuration require the bench to
+fail at 0.800 ns on the 1.0 threshold test and on a test of the residual's
+integer bits alone.
+
+12.6 Closure
+------------
+
+The figures of the 1,125 MHz grade predicted the work. At 888.88 ps the
+worst setup paths were the FIR multipliers (``window_q`` and
+``active_taps_q`` to ``product_q``, +77 ps placed and +51 ps routed) and the
+offset loops (+105 and +113 ps placed, +90 and +74 ps routed), and an
+800 ps clock takes 89 ps from each. In the loop, the clock-to-Q of the bias
+register into a fanout of 6 (93 ps) and a buffer into a fanout of 14
+(63 ps) take a fifth of the cycle before the logic starts, and most of the
+loop's gates are already SLVT.
+
+The grade keeps the RTL of release 1.1. The means taken are settings of the
+flow, listed below in the order in which they were taken, each with the
+value of the 1,125 MHz grade and its reason.
+
+===  ==============================  ================  ====================================
+no   means                           1,125 MHz grade   reason
+===  ==============================  ================  ====================================
+1    scan flops may be sized up by   kept as inserted  the worst placed paths at 800 ps
+     the repair                                        start at an ``SDFHx1`` into a fanout
+                                                       of 6 to 12, with 87 to 125 ps from
+                                                       clock to QN
+2    setup margins of 30, 20 and     5, 10 and 5 ps    each stage repairs to a margin that
+     10 ps at placement, clock tree                    the later stages can spend, since
+     and global route                                  the 1,125 MHz grade lost 26 ps from
+                                                       placement to routing
+3    the bias registers of each      no such group     on separate leaves the tree's spread
+     loop share one clock leaf                         of about 40 ps fell on the loop
+                                                       (beam 0 loop +24.2 ps after the tree
+                                                       in run r27)
+4    hold buffers kept off paths     no such bound     one hold buffer in front of the
+     within 10 ps of setup                             FIR's tap fanout cost 88 ps
+===  ==============================  ================  ====================================
+
+Hold is repaired to 15 ps as in release 1.0, and the grade's sign-off
+configuration has a goal of at least 10 ps of hold slack, because the
+sign-off bar alone is zero. The SLVT share must stay within the bar of
+section 9.6.
+
+The power grid keeps M1, M2, M5, M8, M9 and the supply pins of section 7.5.
+The drop that section 12.3 derives for the grid of release 1.0 lies mostly
+in the south, over the SRAM row, so the straps of M6 and M7 are
+strengthened as given below.
+
+=====  ==============================  ==============================
+layer  1,125 MHz grade                 1,250 MHz grade
+=====  ==============================  ==============================
+M6     0.288 um wide, 5.4 um pitch     0.416 um wide, 5.4 um pitch
+M7     0.544 um wide, 10.8 um pitch    0.544 um wide, 5.4 um pitch
+=====  ==============================  ==============================
+
+12.7 Measured figures
+---------------------
+
+The figures of the grade are given below beside those of release 1.1, each
+with the run that made it. The power and the IR drop rest on the SRAMs'
+typical views and the macro powers of section 12.3, so they are estimates.
+
+=====================================  ========================  ======================  ======
+figure                                 release 1.1, run r25      1,250 MHz grade         run
+=====================================  ========================  ======================  ======
+setup WNS at SS, ``func``              +50.8 ps                  +18.2 ps                r29
+hold at SS, worst mode                 +21.2 ps                  +27.7 ps                r29
+hold at FF, worst mode                 +14.0 ps                  +16.0 ps                r29
+``loop_beam0`` at SS / FF              +90.6 / +432.5 ps         +30.5 / +358.3 ps       r29
+``loop_beam1`` at SS / FF              +74.6 / +410.5 ps         +40.2 / +350.3 ps       r29
+static IR drop, VDD                    2.01%                     1.73%                   r29
+static IR drop, VSS                    2.43%                     2.32%                   r29
+power on the workload at TT            39.7 mW                   44.5 mW                 r29
+SLVT share of placed cells             7.7% (2,933 of 38,288)    8.1% (3,331 of 41,211)  r29
+leakage power at TT                    0.733 mW (SLVT 0.041)     0.746 mW (SLVT 0.053)   r29
+cells, synthesized                     34,419                    34,419                  r29
+cells, placed                          38,288                    41,211                  r29
+synthesized utilization of the core    54.06% (release 1.0)      53.95%                  r29
+throughput, pixels per cycle           4.000                     4.000                   r29
+=====================================  ========================  ======================  ======

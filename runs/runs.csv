@@ -23,3 +23,6 @@ r23,bde8898,4_2_cts_repair,,,,,,5656.9,37886,repeat study on r19's 4_1: the stag
 r24,c604ed3,6_final + eco 6_final,51.1 / 50.8,0.0,15.0 / 14.0,0 grt,0,5687.2 / 5700.2,38163 / 38288,clean release run of the mirroring fix; 1.0 final DEF and views byte-identical to r19; failed only rebuilt (1.0: stale pending row; ECO: r21 Liberty still committed); ECO layout equal to r20; all own checks pass
 r25,5c3b34d,6_final + eco 6_final,51.1 / 50.8,0.0,15.0 / 14.0,0 grt,0,5687.2 / 5700.2,38163 / 38288,release run of 1.1 from a clean checkout beside the lock: SIGNOFF PASS kindula_ddc 31 passed and kindula_ddc_eco 32 passed; own checks failed 0; 1.0 layout equal to r19 and ECO layout equal to r20; 83 minutes
 r26,7b57261+,eco-boundary,,,,,,,,boundary lines of the patched limits run alone (64 of 64 cases) on three comparators: 1.1 BENCH PASS; 1.0 BENCH FAIL (10 of 19 records per beam; lines with b_line 0 lose the runs at exactly 16t); integer bits BENCH FAIL (23 records; 16t-1 flagged); seen to fail with the patched RTL as 1.0
+r27,3ff4e93..39facbe,grade trials to 6_final,+20.0 / +20.6 (C / D),0.0,+14.2 / +9.7 (C / D),0 grt,0,5767.9 (C),,1250 MHz grade at 800 ps: A (1.0 settings) placed -0.5; B (scan flops sizable; margins 30/20/10) placed +25.4 and tree +12.1 with 40 ps leaf spread in both loops; C (one leaf a loop; hold buffers off paths within 10 ps) tree +18.3 and global route +3.0 and sign-off +20.0 but IR VSS 2.73% with the 1.0 grid and ring reset clock slew 74.5 ps; D (M7 5.4 um pitch; M6 0.416 um) IR 1.73/2.32% but hold +9.7 ps at FF and the slew 107.8 ps
+r28,d75e70b,1.0 and eco 6_final,,,,,,,,releases 1.0 and 1.1 rebuilt from a clean clone with the grade's shared scripts (make eco-layout; make check-digests): final DEF and netlists of both equal the digests of r19 and r25 (4 of 4)
+r29,39facbe,grade 6_final,+18.2,0.0,+16.0 / +27.7,0 grt,0,6000.4,41211,grade trial E (own clock buffer for the ring reset register; ECO hold margin 20 ps): SIGNOFF PASS kindula_ddc_1250 30 passed with --record; IR 1.73/2.32%; loops +30.5/+40.2 at SS; power 44.5 mW at TT; LEF equal to 1.0's; Liberty committed as views/1250; own checks pass

@@ -13,6 +13,20 @@ kindula_ddc,setup_slack_ns,0.051076
 kindula_ddc,synth_cells,34560
 kindula_ddc,timed_endpoints,26094
 kindula_ddc,wire_length_um,156320
+kindula_ddc_1250,bench_pixels_per_cycle,4
+kindula_ddc_1250,cell_area_um2,6000.37
+kindula_ddc_1250,core_area_um2,14570.8
+kindula_ddc_1250,die_area_um2,15653.9
+kindula_ddc_1250,excepted_endpoints,1060
+kindula_ddc_1250,exceptions,18
+kindula_ddc_1250,hold_slack_ns,0.015983
+kindula_ddc_1250,max_delays_ns,11.688
+kindula_ddc_1250,period_ns,0.8
+kindula_ddc_1250,power_mw,44.475
+kindula_ddc_1250,setup_slack_ns,0.018182
+kindula_ddc_1250,synth_cells,34419
+kindula_ddc_1250,timed_endpoints,26094
+kindula_ddc_1250,wire_length_um,160765
 kindula_ddc_eco,bench_pixels_per_cycle,4
 kindula_ddc_eco,cell_area_um2,5700.23
 kindula_ddc_eco,core_area_um2,14570.8

@@ -66,15 +66,15 @@ min    = 0.010
 # committed 1.0 LEF. Its timing models are its own.
 [[rebuilt]]
 committed = "views/kindula_ddc.lef"
-built     = "build/grade/handoff/kindula_ddc.lef"
+built     = "build/$folder/handoff/kindula_ddc.lef"
 
 [[rebuilt]]
 committed = "views/1250/kindula_ddc_SS.lib"
-built     = "build/grade/handoff/kindula_ddc_SS.lib"
+built     = "build/$folder/handoff/kindula_ddc_SS.lib"
 
 [[rebuilt]]
 committed = "views/1250/kindula_ddc_FF.lib"
-built     = "build/grade/handoff/kindula_ddc_FF.lib"
+built     = "build/$folder/handoff/kindula_ddc_FF.lib"
 
 # ----------------------------------------------------------------------------
 # Fault cases of the grade

@@ -7,7 +7,8 @@ beam with the rendered database pattern, models edge brightening with an
 each line against the bias it reached, and reports runs of defective pixels
 as 64-bit AXI4-Stream records. It is one flat ASAP7 block with five SRAM
 macros, closed at 1.125 GHz at SS with OCV, with a 100 MHz register ring on
-its own clock. The ASIC carries four instances.
+its own clock. The ASIC carries four instances. A second speed grade of the
+same block, closed at 1.25 GHz, takes the same slot at the top.
 
 ![Final layout](doc/images/placed.png)
 
@@ -20,7 +21,25 @@ middle and east, the kernel table in orange, the register ring in pink, the
 settings block in brown and the record merge in red along the north-east
 edge. Clock-tree buffers are grey.
 
-**Release 1.1: signed off (current release).** Release 1.1 flags a
+**Release 1.2: the 1,250 MHz grade (kindula_ddc_1250).** Release 1.2
+adds a second speed grade with the function of release 1.1, closed at
+800 ps at SS with OCV and hold met at FF, for 5.0 Gpixel/s. It takes the
+slot of the 1,125 MHz grade: the core and die of release 1.0 at fixed
+coordinates, the same pins, macro row and M8/M9 grid, and a LEF equal to
+the committed 1.0 LEF. It is a new implementation from synthesis on, built
+by the 1.0 stages with settings of its own (grade/README.rst). Releases 1.0
+and 1.1 stay as released, and `make signoff` compares their final DEF and
+netlists with the digests of r19 and r25. The trial run r29 gave
+`SIGNOFF PASS kindula_ddc_1250: 30 passed; not applicable: frozen,
+antenna, levels, record` (record, since that run wrote the grade's rows) and
+passed every own check on the grade's layout.
+
+![Final layout of the 1,250 MHz grade](doc/images/placed_1250.png)
+
+The second picture shows the grade's final layout from run r29, coloured as
+the first. Its units lie much as in release 1.0.
+
+**Release 1.1: signed off.** Release 1.1 flags a
 column when the residual's magnitude is at least 16t, where 1.0 flags it
 when the magnitude exceeds 16t. It is a functional ECO on the routed 1.0
 database: the RTL, model and case generator changes are patches in eco/
@@ -59,26 +78,26 @@ netlist and views, and the release runs r19, r24 and r25 gave the same 1.0
 layout again. The 1.1 column is that of the release run r25, whose ECO
 layout equals that of the trial r20.
 
-| target | specification | release 1.0, run r19 | release 1.1, run r25 |
-|---|---|---|---|
-| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | WNS +50.8 ps, TNS 0 |
-| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | +21.5 ps at SS, +15.0 ps at FF | +21.2 ps at SS, +14.0 ps at FF (goal >= 10 ps) |
-| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | setup +120.5 ps, hold +14.0 ps |
-| loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | +90.6 / +432.5 ps |
-| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | +74.6 / +410.5 ps |
-| throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | 4.000, every record bit-exact |
-| threshold test | 1.0 exceeds 16t, 1.1 at least 16t | bench run `limits` | patched `limits` run, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits only |
-| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | 34,419 synthesized, 38,288 placed |
-| ECO | no start cell moved; LEF unchanged | | 297 added, 172 removed, 0 moved, 561 nets rerouted; LEF equal |
-| outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | unchanged (frozen) |
-| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | 7.7% (2,933 of 38,288) |
-| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | unchanged (frozen), held by both checks |
-| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | the same; M8 and M9 frozen |
-| static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) |
-| clk skew at SS | | 39.9 ps, insertion 217.7 to 257.6 ps | 40.0 ps |
-| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | 0 markers judged, LVS clean |
-| power on the workload (TT) | | 39.7 mW | 39.7 mW |
-| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | LEF equal to 1.0's, Liberty rebuilt equal, read back by `make eco-check-views` |
+| target | specification | release 1.0, run r19 | release 1.1, run r25 | release 1.2 (1,250 MHz), run r29 |
+|---|---|---|---|---|
+| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | WNS +50.8 ps, TNS 0 | 800 ps: WNS +18.2 ps, TNS 0 |
+| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | +21.5 ps at SS, +15.0 ps at FF | +21.2 ps at SS, +14.0 ps at FF (goal >= 10 ps) | +27.7 ps at SS, +16.0 ps at FF (goal >= 10 ps) |
+| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | setup +120.5 ps, hold +14.0 ps | setup +137.1 ps, hold +16.0 ps |
+| loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | +90.6 / +432.5 ps | +30.5 / +358.3 ps |
+| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | +74.6 / +410.5 ps | +40.2 / +350.3 ps |
+| throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | 4.000, every record bit-exact | 4.000 at 800 ps (5.0 Gpixel/s), every record bit-exact |
+| threshold test | 1.0 exceeds 16t, 1.1 at least 16t | bench run `limits` | patched `limits` run, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits only | that of 1.1: the patched `limits` run at 0.800 ns, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits |
+| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | 34,419 synthesized, 38,288 placed | 34,419 synthesized, 41,211 placed (at most 70,000 synthesized) |
+| ECO | no start cell moved; LEF unchanged | | 297 added, 172 removed, 0 moved, 561 nets rerouted; LEF equal | new implementation; LEF equal to 1.0's |
+| outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | unchanged (frozen) | core and die of 1.0 at fixed coordinates, 53.95% synthesized (at most 56%) |
+| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | 7.7% (2,933 of 38,288) | 8.1% (3,331 of 41,211); leakage 0.746 mW at TT against 0.733 mW |
+| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | unchanged (frozen), held by both checks | unchanged, held by both checks |
+| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | the same; M8 and M9 frozen | the same, M8 and M9 as in 1.0 |
+| static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | at most 2.5% per rail: VDD 1.73% (12.1 mV), VSS 2.32% (16.3 mV) |
+| clk skew at SS | | 39.9 ps, insertion 217.7 to 257.6 ps | 40.0 ps | 45.6 ps, insertion 219.1 to 264.7 ps |
+| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | 0 markers judged, LVS clean | 0 markers judged, LVS clean |
+| power on the workload (TT) | | 39.7 mW | 39.7 mW | 44.5 mW at 1.25 GHz |
+| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | LEF equal to 1.0's, Liberty rebuilt equal, read back by `make eco-check-views` | LEF equal to 1.0's, Liberty in views/1250 rebuilt equal, read back by `make grade-check-views` |
 
 The SRAMs have typical-only views, so every path through them carries a 10%
 derate and their figures are estimates. The IR figure assumes supply bumps
@@ -104,18 +123,24 @@ the boundary lines alone on three comparators (`make eco-boundary` and its
 seen-to-fail target),
 the flow through global placement with its failure checks, the project's
 floorplan and scan target check (and its seen-to-fail cases), and `signoff
-run --early` on the placed database. It ends with a line `N passed, N
-failed`, and gave `12 passed, 0 failed` in 14 minutes on a clean clone of
-27f24a6 with an empty HOME (5c3b34d, before the boundary check: `10 passed,
-0 failed` in 13 minutes, beside the release run r25).
+run --early` on the placed database. For the 1,250 MHz grade it makes the
+grade's sources and cases at 0.800 ns (`make grade-src`), runs `signoff run
+signoff/kindula_ddc_1250.toml --only lock,design,bench`, the grade's flow
+through global placement with its constraint and floorplan checks, the
+fault of its 56% ceiling, and `signoff run --early` on its placed database.
+It ends with a line `N passed, N failed`, and gave `17 passed, 0 failed` in
+23.5 minutes on a clean clone of 39facbe with an empty HOME, on a machine
+that was running two flows beside it.
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0, then
-the ECO of release 1.1 on its final database. It runs the sign-off command
-on each release's configuration, and the project's own checks on each
-layout (scan shift simulation of every chain, four-state reset check, clock
-trees, loop groups, floorplan and scan targets, read-back of the hand-off
-views, and for the ECO the list of removed gates). It took 83 minutes
-on this machine's 15 cores in run r25.
+the ECO of release 1.1 on its final database, and beside them the 1,250 MHz
+grade. It then runs the sign-off command on the three configurations and
+the project's own checks on each layout, as three parts side by side (scan
+shift simulation of every chain, four-state reset check, clock trees, loop
+groups, floorplan and scan targets, read-back of the hand-off views, for
+the ECO the list of removed gates, for the grade the fault of its
+utilization ceiling, and the digests of the 1.0 and 1.1 layouts against
+r19 and r25).
 
 ## Tools
 
@@ -132,12 +157,13 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | tb/ | testbench, four-state check, scan shift simulation, macro model |
 | model/ | reference model and the generator of tests/cases |
 | tests/cases/ | generated bench cases and the fault inputs of the project's checks |
-| constraints/ | SDC of the func and shift modes |
+| constraints/ | SDC of the func and shift modes (the grade's func SDC in constraints/grade_1250) |
 | flow/ | synthesis settings, the Tcl stages after synthesis, hand-off views |
 | eco/ | release 1.1: source patches, the ECO stages and their make rules |
+| grade/ | release 1.2, the 1,250 MHz grade: its settings, synthesis setup, design file and make rules |
 | scripts/ | CI, `make signoff` and the project's own checks |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
-| views/ | committed LEF and Liberty views that sign-off compares with a rebuild (1.1 Liberty in views/1.1) |
+| views/ | committed LEF and Liberty views that sign-off compares with a rebuild (1.1 Liberty in views/1.1, the grade's in views/1250), and the digests of the released 1.0 and 1.1 layouts |
 | doc/ | specification, interface, integration notes, review table, release notes |
 | runs/ | run table and records |
 
@@ -220,6 +246,25 @@ found by the runs, by probes of the bench or by reasoning.
   functional SDC, which read -4.14 ps after the hold repair in run r20.
   Neither sign-off mode times those scan-enable paths at 1.125 GHz, and
   sign-off read +50.8 ps (func) and +120.5 ps (shift).
-- The layout picture shows release 1.0. Release 1.1 adds 297 cells
+- The first layout picture shows release 1.0. Release 1.1 adds 297 cells
   in the comparators' region and keeps every other cell in place.
+- The 1,250 MHz grade closes with less room than the 1,125 MHz grade:
+  setup +18.2 ps at SS, the loops +30.5 and +40.2 ps, hold +16.0 ps at FF
+  (run r29). Its worst setup paths end in the FIR adder tree and the
+  multipliers. The loops were not shortened in RTL and the multipliers got
+  no register inside, since the cell-level means closed the grade (run
+  r27), so the grade has no patch of its own and no margin from RTL.
+- The grade's clock-tree settings name registers of this netlist: the bias
+  registers of each loop share a leaf, and the ring reset synchronizer's
+  first stage gets a clock buffer of its own. A netlist that renamed them
+  would lose both, and its sign-off would show it.
+- The grade's crossing entry for chain 7 names every register under
+  `u_ring` as a possible chain end, because the chain is stitched by
+  placement and its last register differs from that of release 1.0.
+- At 0.800 ns two ring cycles are exactly 25 core cycles, so each bench run
+  of the grade tries one phase of the ring clock against the core clock.
+  The model covers every phase, the bench does not.
+- The grade's IR drop rests on the same supply bumps as release 1.0 and on
+  the macro powers of its limits, so the top's share (1.27% on VDD and
+  0.68% on VSS of the 3%) holds only with those bumps.
 
