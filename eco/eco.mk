@@ -137,6 +137,8 @@ handoff: eco-handoff
 # Own checks on the ECO's layout
 # ------------------------------------------------------------------------------
 # The chains are those of 1.0: the ECO swaps no flop and stitches nothing.
+# The stitched list is read, not the copy that the 1.0 shift simulation
+# makes, since make signoff runs the two side by side.
 # The four-state check and the scan shift simulation run from the patched
 # copy, whose scripts build in build/eco/src/build.
 .PHONY: eco-removed eco-scan-sim eco-xcheck eco-clock-report eco-clock-report-fails eco-loop-report eco-check-final eco-check-views
@@ -145,7 +147,7 @@ eco-removed: $(ECO_FLOW)/5_1_transplant.odb
 	$(PYTHON) eco/check_removed.py --config signoff/kindula_ddc_eco.toml --removed $(ECO_FLOW)/removed.txt
 
 eco-scan-sim: $(ECO_FLOW)/6_final.odb
-	SCAN_DB=$(abspath $(ECO_FLOW)/6_final.odb) SCAN_CHAINS=$(abspath $(FLOW_BUILD)/6_final.chains) $(ECO_SRC)/tb/scan/run.sh
+	SCAN_DB=$(abspath $(ECO_FLOW)/6_final.odb) SCAN_CHAINS=$(abspath $(SCAN_OUT_DB:.odb=.chains)) $(ECO_SRC)/tb/scan/run.sh
 
 eco-xcheck: $(ECO_SRC)/.patched
 	$(ECO_SRC)/tb/four_state/run.sh
