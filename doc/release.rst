@@ -277,7 +277,13 @@ and the early sign-off of its placed database.
 
 The trial run r29 gave every check of the grade's configuration a pass
 but ``rebuilt`` and ``record``, before its views and figures were
-committed.
+committed. The release run r31 cloned commit 4e3f501 beside the
+specification's locked limits and ran ``make signoff
+SIGNOFF_FLAGS=--release``. It gave ``SIGNOFF PASS kindula_ddc_1250: 31
+passed; not applicable: frozen, antenna, levels`` with SIGNOFF PASS for
+releases 1.0 and 1.1 beside it, and every own check passed on the three
+layouts. The grade's layout and views equalled those of r29, and the
+layouts of 1.0 and 1.1 those of r19 and r25, byte for byte.
 
 6.4 Figures
 -----------
@@ -286,7 +292,7 @@ The main sign-off figures of the grade are given below beside those of
 release 1.1.
 
 ==============================  ======================  ==========================
-figure                          release 1.1, run r25    release 1.2, run r29
+figure                          release 1.1, run r25    release 1.2, r29 and r31
 ==============================  ======================  ==========================
 core clock                      888.88 ps               800 ps
 setup, worst at SS              +50.8 ps, TNS 0         +18.2 ps, TNS 0

@@ -26,3 +26,5 @@ r26,7b57261+,eco-boundary,,,,,,,,boundary lines of the patched limits run alone 
 r27,3ff4e93..39facbe,grade trials to 6_final,+20.0 / +20.6 (C / D),0.0,+14.2 / +9.7 (C / D),0 grt,0,5767.9 (C),,1250 MHz grade at 800 ps: A (1.0 settings) placed -0.5; B (scan flops sizable; margins 30/20/10) placed +25.4 and tree +12.1 with 40 ps leaf spread in both loops; C (one leaf a loop; hold buffers off paths within 10 ps) tree +18.3 and global route +3.0 and sign-off +20.0 but IR VSS 2.73% with the 1.0 grid and ring reset clock slew 74.5 ps; D (M7 5.4 um pitch; M6 0.416 um) IR 1.73/2.32% but hold +9.7 ps at FF and the slew 107.8 ps
 r28,d75e70b,1.0 and eco 6_final,,,,,,,,releases 1.0 and 1.1 rebuilt from a clean clone with the grade's shared scripts (make eco-layout; make check-digests): final DEF and netlists of both equal the digests of r19 and r25 (4 of 4)
 r29,39facbe,grade 6_final,+18.2,0.0,+16.0 / +27.7,0 grt,0,6000.4,41211,grade trial E (own clock buffer for the ring reset register; ECO hold margin 20 ps): SIGNOFF PASS kindula_ddc_1250 30 passed with --record; IR 1.73/2.32%; loops +30.5/+40.2 at SS; power 44.5 mW at TT; LEF equal to 1.0's; Liberty committed as views/1250; own checks pass
+r30,e0dbeeb,6_final + eco 6_final + grade 6_final,51.1 / 50.8 / 18.2,0.0,15.0 / 14.0 / 16.0,0 grt,0,5687.2 / 5700.2 / 6000.4,38163 / 38288 / 41211,first release run of 1.2: SIGNOFF PASS for kindula_ddc (31) and kindula_ddc_eco (32) and kindula_ddc_1250 (31); own checks failed 1 (eco_scan_shift read 6_final.chains before the 1.0 part copied it; SCAN PASS by hand with the stitched list); digests 4 of 4; grade equal to r29; 76 minutes
+r31,4e3f501,6_final + eco 6_final + grade 6_final,51.1 / 50.8 / 18.2,0.0,15.0 / 14.0 / 16.0,0 grt,0,5687.2 / 5700.2 / 6000.4,38163 / 38288 / 41211,release run of 1.2 from a clean checkout beside the lock: SIGNOFF PASS kindula_ddc 31 passed; kindula_ddc_eco 32 passed; kindula_ddc_1250 31 passed; own checks failed 0 (25); digests of 1.0 and 1.1 equal r19 and r25; grade layout and views equal to r29; 78 minutes

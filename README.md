@@ -21,7 +21,8 @@ middle and east, the kernel table in orange, the register ring in pink, the
 settings block in brown and the record merge in red along the north-east
 edge. Clock-tree buffers are grey.
 
-**Release 1.2: the 1,250 MHz grade (kindula_ddc_1250).** Release 1.2
+**Release 1.2: the 1,250 MHz grade (kindula_ddc_1250), signed off
+(current release).** Release 1.2
 adds a second speed grade with the function of release 1.1, closed at
 800 ps at SS with OCV and hold met at FF, for 5.0 Gpixel/s. It takes the
 slot of the 1,125 MHz grade: the core and die of release 1.0 at fixed
@@ -29,10 +30,19 @@ coordinates, the same pins, macro row and M8/M9 grid, and a LEF equal to
 the committed 1.0 LEF. It is a new implementation from synthesis on, built
 by the 1.0 stages with settings of its own (grade/README.rst). Releases 1.0
 and 1.1 stay as released, and `make signoff` compares their final DEF and
-netlists with the digests of r19 and r25. The trial run r29 gave
-`SIGNOFF PASS kindula_ddc_1250: 30 passed; not applicable: frozen,
-antenna, levels, record` (record, since that run wrote the grade's rows) and
-passed every own check on the grade's layout.
+netlists with the digests of r19 and r25. The release run r31 cloned
+commit 4e3f501 into an empty folder beside the specification's locked
+limits and ran `make signoff SIGNOFF_FLAGS=--release`, which built the
+three layouts and signed off the three configurations in 78 minutes. It gave
+`SIGNOFF PASS kindula_ddc: 31 passed`, `SIGNOFF PASS kindula_ddc_eco: 32
+passed` and `SIGNOFF PASS kindula_ddc_1250: 31 passed` (not applicable:
+frozen, antenna and levels, or antenna and levels for the ECO), and every
+own check passed on each layout. The layouts of 1.0 and 1.1 equalled r19
+and r25 byte for byte, and the grade's layout and views equalled those of
+the trial r29, whose figures the grade's column gives. The first release
+run r30 had signed off all three configurations too, but lost one own
+check, the ECO's shift simulation, to an ordering race between the parts
+of `make signoff` (runs/r30.rst).
 
 ![Final layout of the 1,250 MHz grade](doc/images/placed_1250.png)
 
@@ -78,7 +88,7 @@ netlist and views, and the release runs r19, r24 and r25 gave the same 1.0
 layout again. The 1.1 column is that of the release run r25, whose ECO
 layout equals that of the trial r20.
 
-| target | specification | release 1.0, run r19 | release 1.1, run r25 | release 1.2 (1,250 MHz), run r29 |
+| target | specification | release 1.0, run r19 | release 1.1, run r25 | release 1.2 (1,250 MHz), runs r29 and r31 |
 |---|---|---|---|---|
 | core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | WNS +50.8 ps, TNS 0 | 800 ps: WNS +18.2 ps, TNS 0 |
 | hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | +21.5 ps at SS, +15.0 ps at FF | +21.2 ps at SS, +14.0 ps at FF (goal >= 10 ps) | +27.7 ps at SS, +16.0 ps at FF (goal >= 10 ps) |
@@ -129,8 +139,8 @@ signoff/kindula_ddc_1250.toml --only lock,design,bench`, the grade's flow
 through global placement with its constraint and floorplan checks, the
 fault of its 56% ceiling, and `signoff run --early` on its placed database.
 It ends with a line `N passed, N failed`, and gave `17 passed, 0 failed` in
-23.5 minutes on a clean clone of 39facbe with an empty HOME, on a machine
-that was running two flows beside it.
+25 minutes on a clean clone of 4e3f501 with an empty HOME, run at low
+priority beside the release run r31 (39facbe: the same in 23.5 minutes).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0, then
 the ECO of release 1.1 on its final database, and beside them the 1,250 MHz
@@ -140,7 +150,7 @@ shift simulation of every chain, four-state reset check, clock trees, loop
 groups, floorplan and scan targets, read-back of the hand-off views, for
 the ECO the list of removed gates, for the grade the fault of its
 utilization ceiling, and the digests of the 1.0 and 1.1 layouts against
-r19 and r25).
+r19 and r25). It took 78 minutes on this machine's 15 cores in run r31.
 
 ## Tools
 
@@ -174,10 +184,10 @@ reason given.
 
 | check | reason |
 |---|---|
-| frozen | Release 1.0 only: its configuration freezes nothing, and its hold ECO is a stage of the flow. The configuration of release 1.1 freezes the 1.0 layout, and there the check is judged. |
+| frozen | Release 1.0 and the 1,250 MHz grade: their configurations freeze nothing, and their hold ECO is a stage of the flow. The configuration of release 1.1 freezes the 1.0 layout, and there the check is judged. |
 | antenna | The ASAP7 kit has no antenna rules. |
 | levels | The block is flat and holds no hardened block. |
-| lock | Only where the specification's lock folder is not beside the checkout. In the release runs r19 and r25 it was, and the check passed for both configurations. |
+| lock | Only where the specification's lock folder is not beside the checkout. In the release runs r19, r25 and r31 it was, and the check passed for every configuration. |
 
 ## Open items
 
