@@ -51,26 +51,31 @@ release-layouts: final handoff eco-layout grade-layout
 # ----------------------------------------------------------------------------
 # Released layouts
 # ----------------------------------------------------------------------------
-# The final DEF and netlists of 1.0 and 1.1 against the digests of the
-# release runs r19 and r25.
+# The final DEF and netlists of 1.0, 1.1 and the grade against the digests of
+# the release runs r19, r25 and r31.
 .PHONY: check-digests check-digests-fails
 
 check-digests:
 	$(PYTHON) scripts/check_digests.py
 
-# The check must fail on a scratch copy where the 1.1 netlist differs in one
-# instance name.
+# The check must fail on a scratch copy where the 1.1 and grade netlists each
+# differ in one instance name.
 DIGEST_FAULT := build/digest_fault
 
 check-digests-fails:
 	rm -rf $(DIGEST_FAULT)
-	mkdir -p $(DIGEST_FAULT)/build/flow $(DIGEST_FAULT)/build/eco/flow
+	mkdir -p $(DIGEST_FAULT)/build/flow $(DIGEST_FAULT)/build/eco/flow $(DIGEST_FAULT)/build/grade/flow
 	ln -s $(CURDIR)/build/flow/6_final.def $(CURDIR)/build/flow/6_final.v $(DIGEST_FAULT)/build/flow/
 	ln -s $(CURDIR)/build/eco/flow/6_final.def $(DIGEST_FAULT)/build/eco/flow/
-	sed '0,/ _[0-9]*_ (/s// _changed_ (/' build/eco/flow/6_final.v > $(DIGEST_FAULT)/build/eco/flow/6_final.v
-	! cmp -s build/eco/flow/6_final.v $(DIGEST_FAULT)/build/eco/flow/6_final.v
+	ln -s $(CURDIR)/build/grade/flow/6_final.def $(DIGEST_FAULT)/build/grade/flow/
+	for layout in eco grade; do \
+	  sed '0,/ _[0-9]*_ (/s// _changed_ (/' build/$$layout/flow/6_final.v > $(DIGEST_FAULT)/build/$$layout/flow/6_final.v; \
+	  ! cmp -s build/$$layout/flow/6_final.v $(DIGEST_FAULT)/build/$$layout/flow/6_final.v || exit 1; \
+	done
 	! $(PYTHON) scripts/check_digests.py --root $(DIGEST_FAULT) > $(DIGEST_FAULT)/check.log
 	grep "^FAIL build/eco/flow/6_final.v" $(DIGEST_FAULT)/check.log
+	grep "^FAIL build/grade/flow/6_final.v" $(DIGEST_FAULT)/check.log
+	grep -c "^PASS" $(DIGEST_FAULT)/check.log | grep -qx 4
 
 # ----------------------------------------------------------------------------
 # Landing checks
