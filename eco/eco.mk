@@ -126,7 +126,7 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
 
 eco-handoff: $(ECO_HANDOFF)/.done
 
-$(ECO_HANDOFF)/.done: $(ECO_FLOW)/6_final.gds flow/views.tcl flow/corner.tcl constraints/func.sdc constraints/shift.sdc
+$(ECO_HANDOFF)/.done: $(ECO_FLOW)/6_final.gds flow/views.tcl flow/corner.tcl flow/timing_model.tcl flow/boundary.tcl constraints/func.sdc constraints/shift.sdc
 	rm -rf $(ECO_HANDOFF)
 	$(ECO_MAKE) -o $(ECO_FLOW)/6_final.gds lef lib netlist spef sdc $(ECO_HANDOFF)/kindula_ddc.gds
 	touch $@

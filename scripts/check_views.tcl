@@ -18,33 +18,23 @@ set corners [expr {[info exists ::env(VIEWS_CORNERS)] ? $::env(VIEWS_CORNERS) : 
 set kinds   [expr {[info exists ::env(VIEWS_KINDS)] ? $::env(VIEWS_KINDS) : {setup hold output_max output_min}}]
 set platform    $::env(FLOW_HOME)/platforms/asap7
 
-# Boundary timing by the Liberty must equal flat timing within the larger of
-# 3 ps and 2% of the flat figure. Both sides see a 10 ps slew at every input.
+source flow/boundary.tcl
+
+# A model may be pessimistic by the larger of 3 ps and 2% of the flat figure
+# where its arc was written, and optimistic by 0.5 ps nowhere.
 set tolerance_ps  3.0
 set tolerance_pct 2.0
-set input_slew_ps 10.0
+set optimism_ps   0.5
 
-proc read_corner_libraries {corner_tag} {
-  upvar #0 platform platform
-  foreach vt {L SL} {
-    foreach file [list AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz \
-                       OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
-                       SEQ_${vt}VT_${corner_tag}_nldm_220123.lib] {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
-    }
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner_tag}_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-  read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
-}
+proc read_corner_libraries {corner_tag} { boundary::read_libraries $corner_tag }
 
 # ==============================================================================
 # Timing session: one side, one corner
 # ==============================================================================
-# Inputs give setup and hold as worst slack from the port, outputs the
-# latest and earliest arrival. Each line also carries the figure that the
-# tolerance scales with: the setup or hold time seen at the port, or the
-# clock-to-output delay.
+# Each line holds a condition (clock and data transition ends and load), a
+# port, its edge and kind, the figure compared (slack of the worst setup or
+# hold path from the port, latest or earliest arrival at it) and the figure
+# that the tolerance scales with (the check arc's value, or the arrival).
 if {$part eq "timing"} {
   set side   $::env(VIEWS_SIDE)
   set corner $::env(VIEWS_CORNER)
@@ -54,47 +44,69 @@ if {$part eq "timing"} {
     link_design kindula_ddc
     read_spef $handoff/kindula_ddc_$corner.spef
     report_parasitic_annotation
+    boundary::read_sdc $::env(VIEWS_SDC)
   } else {
-    read_liberty $handoff/kindula_ddc_$corner.lib
+    read_liberty -max $handoff/kindula_ddc_$corner.lib
+    read_liberty -min $handoff/kindula_ddc_${corner}_early.lib
     read_verilog $scratch/boundary_wrapper.v
     link_design boundary_wrapper
+    boundary::read_sdc $::env(VIEWS_SDC)
+
+    # The top's derates reach the model's delay arcs as any cell's. Its check
+    # arcs take none.
+    unset_timing_derate
+    foreach {side_name factor} $boundary::top_derate {
+      set_timing_derate -$side_name $factor -cell_delay
+      set_timing_derate -$side_name $factor -net_delay
+    }
   }
-  read_sdc $scratch/compare.sdc
-  set_propagated_clock [all_clocks]
-  set_input_transition $input_slew_ps [all_inputs]
 
-  # The Liberty is an un-derated model, and the top applies its own OCV
-  # derates to it, so both sides are compared with every derate removed.
-  unset_timing_derate
-
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  set clock_ports [boundary::clock_ports]
+  proc path_delay {end} {
+    set points [get_property $end points]
+    return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
   }
   set output [open $scratch/timing_${side}_$corner.txt w]
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports} continue
-    set input [expr {[get_property $port direction] eq "input"}]
-    foreach {delay kind} [expr {$input ? {max setup min hold} : {max output_max min output_min}}] {
-      set ends [expr {$input ? [find_timing_paths -from $port -path_delay $delay -sort_by_slack] : [find_timing_paths -to $port -path_delay $delay -sort_by_slack]}]
-      if {![llength $ends]} {
-        puts $output [list $name $kind none 0 0 -]
-        continue
+  # OpenSTA keeps the port load that it saw when the SPEF was read, so the
+  # flat side reads it again after each new load.
+  foreach load $boundary::check_loads {
+    set_load $load [all_outputs]
+    if {$side eq "flat"} { read_spef $handoff/kindula_ddc_$corner.spef }
+    foreach clock_end {low high} {
+      foreach data_end {low high} {
+        boundary::set_slews $clock_end $data_end
+        set condition [list $clock_end $data_end $load]
+        foreach port [get_ports *] {
+          set name [get_full_name $port]
+          if {$name in $clock_ports} continue
+          set input [expr {[get_property $port direction] eq "input"}]
+
+          # Inputs do not depend on the load
+          if {$input && $load != [lindex $boundary::check_loads 0]} continue
+          foreach edge {rise fall} {
+            foreach {delay kind} [expr {$input ? {max setup min hold} : {max output_max min output_min}}] {
+              set ends [expr {$input ?
+                [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] :
+                [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]}]
+              if {![llength $ends]} {
+                puts $output [list $condition $name $edge $kind none 0 0]
+                continue
+              }
+              set end [lindex $ends 0]
+              if {$input} {
+                set latency [sta::time_sta_ui [$end target_clk_delay]]
+                set margin  [sta::time_sta_ui [$end margin]]
+                set value   [sta::time_sta_ui [$end slack]]
+                set figure  [expr {$kind eq "setup" ? [path_delay $end] - $latency + $margin : $latency + $margin - [path_delay $end]}]
+              } else {
+                set value  [get_property [lindex [get_property $end points] end] arrival]
+                set figure $value
+              }
+              puts $output [list $condition $name $edge $kind check [format %.3f $value] [format %.3f $figure]]
+            }
+          }
+        }
       }
-      set end     [lindex $ends 0]
-      set type    [expr {[$end is_path_delay] ? "path_delay" : "check"}]
-      set slack   [sta::time_sta_ui [$end slack]]
-      set arrival [sta::time_sta_ui [$end data_arrival_time]]
-      set start   [get_property [lindex [get_property $end points] 0] arrival]
-      set point   [get_full_name [get_property $end [expr {$input ? "endpoint" : "startpoint"}]]]
-      switch $type/$kind {
-        path_delay/setup - path_delay/hold { set value $slack; set figure 0.0 }
-        check/setup   { set value $slack;   set figure [expr {[sta::time_sta_ui [[$end target_clk] period]] - $slack - $start}] }
-        check/hold  { set value $slack;   set figure [expr {$start - $slack}] }
-        default { set value $arrival; set figure $arrival }
-      }
-      puts $output [list $name $kind $type [format %.2f $value] [format %.2f $figure] $point]
     }
   }
   close $output
@@ -252,10 +264,12 @@ proc port_difference {want have} {
 set needed {rtl/kindula_ddc.sv}
 if {"abstract" in $groups} { lappend needed $handoff/kindula_ddc.lef $flow_build/6_final.def flow/pins.tcl }
 if {"liberty" in $groups} { lappend needed $flow_build/6_final.def }
-if {"liberty" in $groups}  { foreach corner $corners { lappend needed $handoff/kindula_ddc_$corner.lib } }
+if {"liberty" in $groups}  { foreach corner $corners { lappend needed $handoff/kindula_ddc_$corner.lib $handoff/kindula_ddc_${corner}_early.lib } }
 if {"timing" in $groups} {
-  lappend needed $handoff/kindula_ddc.v constraints/func.sdc
-  foreach corner $corners { lappend needed $handoff/kindula_ddc_$corner.lib $handoff/kindula_ddc_$corner.spef }
+  lappend needed $handoff/kindula_ddc.v [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+  foreach corner $corners {
+    lappend needed $handoff/kindula_ddc_$corner.lib $handoff/kindula_ddc_${corner}_early.lib $handoff/kindula_ddc_$corner.spef
+  }
 }
 if {"sdc" in $groups} { lappend needed $handoff/kindula_ddc.v $handoff/kindula_ddc_func.sdc $handoff/kindula_ddc_shift.sdc }
 if {[llength $groups] == 4} { lappend needed $handoff/kindula_ddc.gds }
@@ -484,7 +498,8 @@ if {"abstract" in $groups} {
 # ==============================================================================
 # (b) Liberty in OpenSTA and Yosys
 # ==============================================================================
-foreach corner [expr {"liberty" in $groups ? $corners : {}}] {
+set models [concat {*}[lmap corner $corners {list $corner ${corner}_early}]]
+foreach corner [expr {"liberty" in $groups ? $models : {}}] {
   set path $handoff/kindula_ddc_$corner.lib
   if {[catch {read_liberty $path} message] || [catch {get_lib_cells kindula_ddc_$corner/kindula_ddc} cell] || ![llength $cell]} {
     verdict liberty_sta_$corner 0 "OpenSTA could not read kindula_ddc from $path"
@@ -526,25 +541,16 @@ foreach corner [expr {"liberty" in $groups ? $corners : {}}] {
 }
 
 # ==============================================================================
-# (c) Boundary timing: Liberty against the flat netlist
+# (c) Boundary timing: the model pair against the flat netlist
 # ==============================================================================
-# Both sides read the functional SDC without its driving cells, as the
-# Liberty was written, and without its path groups, whose cells the wrapper
-# lacks. The Liberty was written with unloaded outputs and the same 10 ps
-# input slew, so the SDC's port load counts once on each side. The SDC is
-# read before the clocks are propagated, so that each port delay counts
-# from the clock port, which both sides share. The wrapper has the block's
-# ports and one instance of the Liberty cell, so a top's derates reach the
-# model as they would at the top.
-set lines {}
-foreach line [split [read_file constraints/func.sdc] "\n"] {
-  if {[regexp {^\s*(set_driving_cell|group_path)\s} $line]} {
-    if {[string index $line end] eq "\\"} { error "check_views: a continued set_driving_cell or group_path in constraints/func.sdc" }
-    continue
-  }
-  lappend lines $line
-}
-write_file $scratch/compare.sdc [join $lines "\n"]
+# Both sides read the boundary constraints: the clocks, case analysis and
+# derates of the functional SDC, with a zero delay at every port on each
+# clock. The flat side keeps the block's derates. The wrapper has the block's
+# ports around one instance of the model, read as the late model for max and
+# the early one for min analysis, and takes the derates that a top applies.
+# Each port is compared at both ends of each transition range and at three
+# loads, rise and fall apart.
+set sdc_path [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 set declarations {}
 set connections {}
@@ -570,17 +576,22 @@ proc run_session {log args} {
 proc read_figures {path} {
   set figures [dict create]
   foreach line [split [string trim [read_file $path]] "\n"] {
-    lassign $line name kind type value figure point
-    dict set figures "$name $kind" [list $type $value $figure $point]
+    lassign $line condition name edge kind type value figure
+    dict set figures [list $condition $name $edge $kind] [list $type $value $figure]
   }
   return $figures
+}
+
+# Where each kind of arc was written: {clock end, data end}, "any" for either
+proc written {kind} {
+  return [dict get {setup {low high} hold {high low} output_max {high any} output_min {low any}} $kind]
 }
 
 foreach corner [expr {"timing" in $groups ? $corners : {}}] {
   set ran 1
   foreach side {flat wrapper} {
     file delete $scratch/timing_${side}_$corner.txt
-    if {![run_session $scratch/timing_${side}_$corner.log VIEWS_PART timing VIEWS_SIDE $side VIEWS_CORNER $corner] ||
+    if {![run_session $scratch/timing_${side}_$corner.log VIEWS_PART timing VIEWS_SIDE $side VIEWS_CORNER $corner VIEWS_SDC $sdc_path] ||
         ![file exists $scratch/timing_${side}_$corner.txt]} {
       verdict timing_$corner 0 "the $side session failed: [lindex [split [string trim [read_file $scratch/timing_${side}_$corner.log]] \n] end]"
       set ran 0
@@ -592,56 +603,71 @@ foreach corner [expr {"timing" in $groups ? $corners : {}}] {
   set wrapper [read_figures $scratch/timing_wrapper_$corner.txt]
   set annotation [regexp -inline {Found \d+ unannotated drivers} [read_file $scratch/timing_flat_$corner.log]]
 
-  # Bounds set with -ignore_clock_latency have no Liberty form, since a
-  # model's arcs count from the clock pin. They are listed, not compared.
-  # The model has one clock-to-output arc per output, the latest, so the
-  # earliest output change is printed and not judged. The block's own
-  # output_hold items cover it.
+  # Optimism is how much better the model makes a top's figure than flat
+  # timing: more slack, or a later or earlier output change.
   set compared 0
-  set over {}
+  set optimistic {}
+  set pessimistic {}
   set one_side {}
-  set unmodelled {}
-  set unconstrained {}
+  set unconstrained 0
   set worst [dict create]
   dict for {key record} $flat {
-    lassign $record type value figure point
-    lassign $key name kind
+    lassign $key condition name edge kind
+    lassign $record type value figure
     if {$kind ni $kinds} continue
     set other [expr {[dict exists $wrapper $key] ? [dict get $wrapper $key] : {missing}}]
-    if {$type eq "path_delay"} { lappend unmodelled "$name $kind"; continue }
-    if {$type eq "none" || [lindex $other 0] in {none missing}} {
-      if {$type eq "none" && [lindex $other 0] eq "none"} { lappend unconstrained $key; continue }
-      lappend one_side "$name $kind flat [lindex [list $value $type] [expr {$type eq "none"}]] wrapper [lindex $other 0]"
+    if {$type eq "none" || [lindex $other 0] ne "check"} {
+      if {$type eq "none" && [lindex $other 0] eq "none"} { incr unconstrained; continue }
+      lappend one_side "$name $edge $kind flat $type wrapper [lindex $other 0]"
       continue
     }
-    set difference [expr {[lindex $other 1] - $value}]
+    set model [lindex $other 1]
+    set optimism [switch $kind {
+      setup - hold { expr {$model - $value} }
+      output_max   { expr {$value - $model} }
+      output_min   { expr {$model - $value} }
+    }]
+    lassign $condition clock_end data_end load
+    lassign [written $kind] written_clock written_data
+    set at_written [expr {$clock_end eq $written_clock && ($written_data eq "any" || $data_end eq $written_data)}]
     set allowed [expr {max($tolerance_ps, $tolerance_pct / 100.0 * abs($figure))}]
-    if {$kind ne "output_min"} {
-      incr compared
-      if {abs($difference) > $allowed} { lappend over $key }
+    incr compared
+    if {$optimism > $optimism_ps} { lappend optimistic [list $optimism $key] }
+    if {$at_written && -$optimism > $allowed} { lappend pessimistic [list [expr {-$optimism}] $key $allowed] }
+    if {![dict exists $worst $kind optimism] || $optimism > [lindex [dict get $worst $kind optimism] 0]} {
+      dict set worst $kind optimism [list $optimism $key]
     }
-    if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
-      dict set worst $kind [list $difference $name $figure $allowed]
+    if {$at_written && (![dict exists $worst $kind pessimism] || -$optimism > [lindex [dict get $worst $kind pessimism] 0])} {
+      dict set worst $kind pessimism [list [expr {-$optimism}] $key $allowed]
     }
   }
   foreach key [dict keys $wrapper] {
-    if {[lindex $key 1] in $kinds && ![dict exists $flat $key] && [lindex [dict get $wrapper $key] 0] ne "none"} { lappend one_side "$key wrapper only" }
+    if {[lindex $key 3] in $kinds && ![dict exists $flat $key] && [lindex [dict get $wrapper $key] 0] ne "none"} { lappend one_side "$key wrapper only" }
   }
-  foreach kind {setup hold output_max} {
+  proc describe {key} {
+    lassign $key condition name edge kind
+    lassign $condition clock_end data_end load
+    return "$name $edge (clock $clock_end, data $data_end, $load fF)"
+  }
+  foreach kind {setup hold output_max output_min} {
     if {![dict exists $worst $kind]} continue
-    lassign [dict get $worst $kind] difference name figure allowed
-    puts [format "info timing_%s %-10s worst %+7.2f ps at %s (flat figure %.2f ps, allowed %.2f)" $corner $kind $difference $name $figure $allowed]
-  }
-  if {[dict exists $worst output_min]} {
-    lassign [dict get $worst output_min] difference name figure
-    puts [format "info timing_%s %-10s worst %+7.2f ps at %s (flat figure %.2f ps, not judged: the model has the latest arc only)" $corner output_min $difference $name $figure]
+    lassign [dict get $worst $kind optimism] figure key
+    set line [format "info timing_%s %-10s most optimistic %+7.2f ps at %s" $corner $kind $figure [describe $key]]
+    if {[dict exists $worst $kind pessimism]} {
+      lassign [dict get $worst $kind pessimism] figure key allowed
+      append line [format ", most pessimistic where written %+7.2f ps (allowed %.2f) at %s" $figure $allowed [describe $key]]
+    }
+    puts $line
   }
   puts "info timing_$corner flat SPEF: [expr {[llength $annotation] ? [lindex $annotation 0] : "annotation report not found"}]"
-  if {[llength $unmodelled]} { puts "info timing_$corner not modelled (-ignore_clock_latency bounds): [lsort $unmodelled]" }
-  if {[llength $unconstrained]} { puts "info timing_$corner no path on either side: [llength $unconstrained]" }
-  set ok [expr {$compared > 0 && ![llength $over] && ![llength $one_side]}]
-  set detail "$compared figures compared, [llength $over] beyond the tolerance"
-  if {[llength $over]} { append detail " ([lrange $over 0 2] ...)" }
+  if {$unconstrained} { puts "info timing_$corner no path on either side: $unconstrained figures" }
+  foreach {list label} [list $optimistic "optimistic beyond $optimism_ps ps" $pessimistic "pessimistic beyond the tolerance"] {
+    foreach entry [lrange [lsort -real -decreasing -index 0 $list] 0 4] {
+      puts [format "info timing_%s %s: %+.2f ps at %s %s" $corner $label [lindex $entry 0] [lindex $entry 1 3] [describe [lindex $entry 1]]]
+    }
+  }
+  set ok [expr {$compared > 0 && ![llength $optimistic] && ![llength $pessimistic] && ![llength $one_side]}]
+  set detail "$compared figures compared, [llength $optimistic] optimistic, [llength $pessimistic] too pessimistic"
   if {[llength $one_side]} { append detail ", [llength $one_side] on one side only: [lrange $one_side 0 2]" }
   verdict timing_$corner $ok $detail
 }
