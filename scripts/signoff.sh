@@ -58,6 +58,7 @@ release_1_0() {
     own loop_groups         make loop-report
     own final_targets       make check-final
     own views               make check-views
+    own views_faults        make check-views-fails
 }
 
 # Release 1.1, the ECO on the 1.0 layout, and the digests of both releases

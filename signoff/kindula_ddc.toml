@@ -32,6 +32,14 @@ built     = "build/handoff/kindula_ddc_SS.lib"
 committed = "views/kindula_ddc_FF.lib"
 built     = "build/handoff/kindula_ddc_FF.lib"
 
+[[rebuilt]]
+committed = "views/kindula_ddc_SS_early.lib"
+built     = "build/handoff/kindula_ddc_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/kindula_ddc_FF_early.lib"
+built     = "build/handoff/kindula_ddc_FF_early.lib"
+
 # The views check runs only the part that reads the damaged view. Each
 # command calls its tool directly, so that no file date rebuilds the flow.
 [[fault]]

@@ -76,6 +76,14 @@ built     = "build/$folder/handoff/kindula_ddc_SS.lib"
 committed = "views/1250/kindula_ddc_FF.lib"
 built     = "build/$folder/handoff/kindula_ddc_FF.lib"
 
+[[rebuilt]]
+committed = "views/1250/kindula_ddc_SS_early.lib"
+built     = "build/$folder/handoff/kindula_ddc_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/1250/kindula_ddc_FF_early.lib"
+built     = "build/$folder/handoff/kindula_ddc_FF_early.lib"
+
 # ----------------------------------------------------------------------------
 # Fault cases of the grade
 # ----------------------------------------------------------------------------

@@ -93,6 +93,14 @@ built     = "build/eco/handoff/kindula_ddc_SS.lib"
 committed = "views/1.1/kindula_ddc_FF.lib"
 built     = "build/eco/handoff/kindula_ddc_FF.lib"
 
+[[rebuilt]]
+committed = "views/1.1/kindula_ddc_SS_early.lib"
+built     = "build/eco/handoff/kindula_ddc_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/1.1/kindula_ddc_FF_early.lib"
+built     = "build/eco/handoff/kindula_ddc_FF_early.lib"
+
 # ----------------------------------------------------------------------------
 # Fault cases of the ECO
 # ----------------------------------------------------------------------------
