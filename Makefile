@@ -89,6 +89,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include eco/eco.mk
 include grade/grade.mk
+include flow/top_clock.mk
 
 # ----------------------------------------------------------------------------
 # Layout picture of the README
