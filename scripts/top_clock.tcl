@@ -356,7 +356,11 @@ if {$part eq "report"} {
     }
   }
 
-  # largest change of one endpoint
+  # change of each endpoint
+  # Paths that part at the clk port, between the gated and the register
+  # branches of the tree, gain behind the top path. Alone the timer removes
+  # no pessimism at a clock port, so the derated driving cell there counts as
+  # skew; behind the top path they part at the last stage's output.
   puts ""
   foreach corner {SS FF} {
     foreach check {setup hold} {
@@ -371,17 +375,19 @@ if {$part eq "report"} {
         close $channel
       }
       set worse 0
+      set better 0
       set least {}
       set most {}
       dict for {endpoint slack} $slacks(alone) {
         if {![dict exists $slacks(top) $endpoint]} { lappend failed "$corner $check: $endpoint is timed alone only"; continue }
         set change [expr {[dict get $slacks(top) $endpoint] - $slack}]
-        if {$change < -0.5} { incr worse }
+        if {$change < -0.1} { incr worse }
+        if {$change > 1.0} { incr better }
         if {$least eq "" || $change < [lindex $least 0]} { set least [list $change $endpoint] }
         if {$most eq "" || $change > [lindex $most 0]} { set most [list $change $endpoint] }
       }
-      puts [format "%s %-5s over %d endpoints: top-alone from %+.3f ps (%s) to %+.3f ps (%s); %d endpoints lose more than 0.5 ps" \
-        $corner $check [dict size $slacks(alone)] {*}$least {*}$most $worse]
+      puts [format "%s %-5s over %d endpoints: top-alone from %+.3f ps (%s) to %+.3f ps (%s); %d lose more than 0.1 ps, %d gain more than 1 ps" \
+        $corner $check [dict size $slacks(alone)] {*}$least {*}$most $worse $better]
     }
   }
 
