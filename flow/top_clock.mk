@@ -37,7 +37,7 @@ TOP_CLOCK_ENV = TOP_CLOCK_HANDOFF=$(TOP_CLOCK_HANDOFF) TOP_CLOCK_SDC=$(TOP_CLOCK
                 TOP_CLOCK_DIR=$(TOP_CLOCK_DIR) TOP_CLOCK_NAME=$(TOP_CLOCK_NAME)
 
 top-clock-run:
-	test -n "$(TOP_CLOCK_DIR)" && test -n "$(TOP_CLOCK_NAME)"
+	test -n "$(TOP_CLOCK_HANDOFF)" && test -n "$(TOP_CLOCK_SDC)" && test -n "$(TOP_CLOCK_DIR)" && test -n "$(TOP_CLOCK_NAME)"
 	rm -rf $(TOP_CLOCK_DIR)
 	mkdir -p $(TOP_CLOCK_DIR)
 	status=0; \
