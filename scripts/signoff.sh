@@ -59,6 +59,8 @@ release_1_0() {
     own final_targets       make check-final
     own views               make check-views
     own views_faults        make check-views-fails
+    own top_clock           make top-clock
+    own top_clock_fault     make top-clock-fails
 }
 
 # Release 1.1, the ECO on the 1.0 layout, and the digests of both releases
@@ -72,6 +74,7 @@ release_1_1() {
     own eco_loop_groups         make eco-loop-report
     own eco_final_targets       make eco-check-final
     own eco_views               make eco-check-views
+    own eco_top_clock           make eco-top-clock
     own release_digests         make check-digests
     own release_digests_fault   make check-digests-fails
 }
@@ -87,6 +90,7 @@ grade_1250() {
     own grade_final_targets         make grade-check-final
     own grade_utilization_fault     make grade-utilization-fails
     own grade_views                 make grade-check-views
+    own grade_top_clock             make grade-top-clock
 }
 
 parts="release_1_0 release_1_1 grade_1250"
