@@ -5,22 +5,30 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+rm -f build/ci/*.result
+begin=$SECONDS
 
+# The groups below copy the sources (eco-src, grade-src) while other steps
+# run Python from them, so no step may write bytecode beside the sources.
+export PYTHONDONTWRITEBYTECODE=1
+
+# Each step writes its log and its result line, and a failed step also the
+# end of its log, to build/ci. The results are printed in step order once
+# every group has finished.
 step() {
     local name=$1
     shift
     local log=build/ci/$name.log
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name ($((SECONDS - start)) s)" > "build/ci/$name.result"
     else
-        failed=$((failed + 1))
-        echo "FAIL $name ($((SECONDS - start)) s)"
-        tail -n 30 "$log"
+        { echo "FAIL $name ($((SECONDS - start)) s)"; tail -n 30 "$log"; } > "build/ci/$name.result"
     fi
+}
+
+passed_step() {
+    head -n 1 "build/ci/$1.result" 2>/dev/null | grep -q '^PASS '
 }
 
 # Verdict of one signoff run
@@ -29,32 +37,94 @@ signoff_step() {
     signoff run "$@" 2>&1 | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Model and cases
-step model_check        make model-check
-step cases_current      scripts/cases_current.sh
-
-# Function
-step signoff_function   signoff_step signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants -j 8
-step four_state         make xcheck
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+# The groups run side by side, each step in order inside its group. Thread
+# counts are pinned so that the groups together use at most 15 cores: 6 for
+# the 1,125 MHz grade, 4 for release 1.1 (the boundary check builds its
+# benches with verilator -j 4) and 5 for the 1,250 MHz grade. The grades
+# build in build/flow and build/grade/flow, and sign-off writes to a folder
+# of each configuration's name.
+grade_1125() {
+    step model_check        make model-check
+    step cases_current      scripts/cases_current.sh
+    step signoff_function   signoff_step signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants -j 6
+    step four_state         make xcheck
+    step flow_ci            make ci-flow FLOW_CORES=6
+    step flow_ci_faults     make ci-flow-fails FLOW_CORES=6
+    step floorplan_faults   make check-floorplan-fails
+    step signoff_early      signoff_step signoff/kindula_ddc.toml --early build/flow/3_1_global_place.odb -j 6
+}
 
 # Function of release 1.1, on the patched copy
-step eco_sources        make eco-src
-step eco_function       signoff_step signoff/kindula_ddc_eco.toml --only lock,design,bench -j 8
-step eco_boundary       make eco-boundary
-step eco_boundary_fails make eco-boundary-fails
-
-# Flow through global placement
-step flow_ci            make ci-flow
-step flow_ci_faults     make ci-flow-fails
-step floorplan_faults   make check-floorplan-fails
-step signoff_early      signoff_step signoff/kindula_ddc.toml --early build/flow/3_1_global_place.odb -j 8
+release_1_1() {
+    step eco_function       signoff_step signoff/kindula_ddc_eco.toml --only lock,design,bench -j 4
+    step eco_boundary       make eco-boundary
+    step eco_boundary_fails make eco-boundary-fails
+}
 
 # The 1,250 MHz grade: function at its period, flow through global placement
-step grade_sources      make grade-src
-step grade_function     signoff_step signoff/kindula_ddc_1250.toml --only lock,design,bench -j 8
-step grade_flow_ci      make grade-ci-flow
-step grade_floorplan_fault make grade-utilization-fails
-step grade_early        signoff_step signoff/kindula_ddc_1250.toml --early build/grade/flow/3_1_global_place.odb -j 8
+grade_1250() {
+    step grade_sources      make grade-src
+    step grade_function     signoff_step signoff/kindula_ddc_1250.toml --only lock,design,bench -j 5
+    step grade_flow_ci      make grade-ci-flow FLOW_CORES=5
+    step grade_floorplan_fault make grade-utilization-fails
+    step grade_early        signoff_step signoff/kindula_ddc_1250.toml --early build/grade/flow/3_1_global_place.odb -j 5
+}
 
+# The grade's sources are copied from the patched copy of release 1.1, so
+# both wait for it. Should the copy fail, release 1.1 and the grade run one
+# after the other, since either make would then build the copy again.
+patched_copy() {
+    step eco_sources        make eco-src
+    if passed_step eco_sources; then
+        release_1_1 &
+        grade_1250 &
+        wait
+    else
+        release_1_1
+        grade_1250
+    fi
+}
+
+grade_1125 &
+patched_copy &
+wait
+
+# ----------------------------------------------------------------------------
+# Results in step order
+# ----------------------------------------------------------------------------
+# A step without a result line was never reached, and fails. A result of a
+# step missing from the list is counted after the list.
+steps="model_check cases_current signoff_function four_state
+       eco_sources eco_function eco_boundary eco_boundary_fails
+       flow_ci flow_ci_faults floorplan_faults signoff_early
+       grade_sources grade_function grade_flow_ci grade_floorplan_fault grade_early"
+for result in build/ci/*.result; do
+    [ -e "$result" ] || continue
+    name=$(basename "$result" .result)
+    case " $(echo $steps) " in
+        *" $name "*) ;;
+        *) steps="$steps $name" ;;
+    esac
+done
+passed=0
+failed=0
+for name in $steps; do
+    if [ ! -f "build/ci/$name.result" ]; then
+        echo "FAIL $name (not run)"
+        failed=$((failed + 1))
+        continue
+    fi
+    cat "build/ci/$name.result"
+    if passed_step "$name"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+
+echo "groups finished in $((SECONDS - begin)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
