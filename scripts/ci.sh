@@ -38,6 +38,55 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
+# Corner fragments for a top
+# ----------------------------------------------------------------------------
+# The configuration in tests/cases includes the fragment of release 1.0. Its
+# copies in build/ci include those of release 1.1 and of the 1,250 MHz grade.
+TOP_CHECKS=build/ci/top_fragment
+
+top_fragment() {
+    local status=0
+    mkdir -p "$TOP_CHECKS"
+    python3 scripts/check_top_fragment.py tests/cases/top_fragment.toml || status=1
+    for layout in 1.1 1250; do
+        sed "s,views/kindula_ddc_top.toml,views/$layout/kindula_ddc_top.toml," tests/cases/top_fragment.toml \
+            > "$TOP_CHECKS/top_$layout.toml"
+        python3 scripts/check_top_fragment.py "$TOP_CHECKS/top_$layout.toml" || status=1
+    done
+    return $status
+}
+
+# The fragment check must fail on a copy of the 1.0 fragment that names a
+# missing Liberty file, a Liberty file without the block's cell, or the late
+# model at FF, each with its own FAIL line.
+top_fault() {
+    local fault=$1 says=$2
+    sed "s,views/kindula_ddc_top.toml,$TOP_CHECKS/$fault.toml," tests/cases/top_fragment.toml > "$TOP_CHECKS/top_$fault.toml"
+    ! cmp -s views/kindula_ddc_top.toml "$TOP_CHECKS/$fault.toml" || { echo "fault $fault changed nothing"; return 1; }
+    if python3 scripts/check_top_fragment.py "$TOP_CHECKS/top_$fault.toml" > "$TOP_CHECKS/$fault.log" 2>&1; then
+        echo "the fragment check passed the fault $fault"
+        return 1
+    fi
+    grep -F "$says" "$TOP_CHECKS/$fault.log" || { echo "fault $fault: no line '$says'"; return 1; }
+}
+
+top_fragment_faults() {
+    local status=0
+    mkdir -p "$TOP_CHECKS"
+
+    sed 's,kindula_ddc_SS_early.lib,kindula_ddc_SS_spare.lib,' views/kindula_ddc_top.toml > "$TOP_CHECKS/missing_lib.toml"
+    top_fault missing_lib "FAIL corner SS_rcmin: views/kindula_ddc_SS_spare.lib not read" || status=1
+
+    sed 's,cell ("kindula_ddc"),cell ("kindula_ddc_spare"),' views/kindula_ddc_FF.lib > "$TOP_CHECKS/kindula_ddc_FF.lib"
+    sed "s,^FF_rcmax = .*,FF_rcmax = \"$TOP_CHECKS/kindula_ddc_FF.lib\"," views/kindula_ddc_top.toml > "$TOP_CHECKS/wrong_cell.toml"
+    top_fault wrong_cell "FAIL corner FF_rcmax: $TOP_CHECKS/kindula_ddc_FF.lib, library kindula_ddc_FF (expected kindula_ddc_FF), cell kindula_ddc missing" || status=1
+
+    sed 's,^FF       = .*,FF       = "views/kindula_ddc_FF.lib",' views/kindula_ddc_top.toml > "$TOP_CHECKS/swapped_pair.toml"
+    top_fault swapped_pair "FAIL corner FF: views/kindula_ddc_FF.lib, library kindula_ddc_FF (expected kindula_ddc_FF_early)" || status=1
+    return $status
+}
+
+# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 # The groups run side by side, each step in order inside its group. Thread
@@ -88,6 +137,9 @@ patched_copy() {
     fi
 }
 
+step top_fragment        top_fragment
+step top_fragment_faults top_fragment_faults
+
 grade_1125 &
 patched_copy &
 wait
@@ -100,7 +152,8 @@ wait
 steps="model_check cases_current signoff_function four_state
        eco_sources eco_function eco_boundary eco_boundary_fails
        flow_ci flow_ci_faults floorplan_faults signoff_early
-       grade_sources grade_function grade_flow_ci grade_floorplan_fault grade_early"
+       grade_sources grade_function grade_flow_ci grade_floorplan_fault grade_early
+       top_fragment top_fragment_faults"
 for result in build/ci/*.result; do
     [ -e "$result" ] || continue
     name=$(basename "$result" .result)
