@@ -373,7 +373,98 @@ covers each.
        at 0.88888 ns, the grade's bench at 0.800 ns (12 runs), coverage and
        mutants on the grade's RTL
 
-5. Results
+5. Findings on the timing models
+================================
+
+The plan of release 1.3, timing models that a top can use for setup and
+hold on all three layouts (Kindula-DDC design specification, section 13),
+was reviewed in the same way, with the committed views, their scripts and
+the views check given beside the requirements and the plan. The findings
+are listed below with the fix taken and the check or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 37 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The sign-off command reads one Liberty file per corner for a
+       hardened block (``[[macro]] lib``, by role or corner name). A top
+       that gives it the late model at FF times hold from
+       ``m_defect_tdata[60]`` with a clock-to-output of 322.7 ps at
+       1.44 fF, 105 ps after the earliest change. A pattern that matches
+       both files binds the cell to the last one read for min and max,
+       which makes setup out of the block at SS up to 138 ps optimistic.
+     - serious
+     - The integration notes give the reading in OpenSTA (late model for
+       max, early for min, at each corner) and, for the command, a
+       paired-corner configuration fragment beside the views, each
+       process corner once with the late models and once with the early
+       ones.
+     - ``signoff validate`` of a top configuration that includes the
+       fragment, in CI (step top_fragment)
+   * - H2
+     - The committed models' input checks carry no on-chip variation, and
+       the views check removes every derate. At ``s_capt0_tdata[3]`` the
+       FF hold arc is L - D + h = 65.7 ps without derates, while flat
+       timing with 5% needs 1.05 L - 0.95 D + h, at least 71.4 ps with L
+       at least 114.2 ps. The arc is 5.7 ps optimistic at FF and 9.3 ps at
+       SS, and setup is optimistic in the same way. A top's derates do not
+       reach inside a check arc.
+     - serious
+     - Each check arc is written from flat timing with the block's own
+       derates, and each delay arc divided by the derate that the top
+       applies. The views check times both sides with derates and fails
+       on more than 0.5 ps of optimism. The models of 1.0, 1.1 and the
+       grade are replaced.
+     - views check on all three layouts in ``make signoff``, fault case
+       underated of ``make check-views-fails``
+   * - H3
+     - The functional SDC drives every input, ``clk`` included, with a
+       BUFx2, so a sweep of the clock pin's transition changes nothing.
+       Internal launch and capture share the root, so internal slack
+       cannot move either. What moves is the boundary: the root BUFx12
+       takes 34.3 ps at a 10 ps transition and 44.0 ps at 45 ps at SS, so
+       every capture behind an input and every clock-to-output is 9.7 ps
+       later than the models written at 10 ps.
+     - serious
+     - The integration notes state a transition range for each pin. Each
+       arc is written at the end of its range that is pessimistic for its
+       use. One flat run per layout and corner with a 400 ps top clock
+       path and the slowest stated transition at ``clk`` measures the
+       internal figures against the block alone.
+     - views check at both ends of each range, ``make top-clock`` on each
+       layout in ``make signoff``
+   * - H4
+     - The views check keeps one path per port at one load (4 fF) and
+       allows the larger of 3 ps and 2% either way (4.4 ps at FF, 7.1 ps
+       at SS). An early model whose fall tables came from the late one
+       would pass wherever the earliest flat change is a rise, while up to
+       116 ps late. A fault that shifts every arc by 100 ps shows none of
+       this.
+     - serious
+     - The check compares rise and fall apart at 1.44, 4 and 23.04 fF and
+       at both ends of each transition range, and allows 0.5 ps on the
+       optimistic side.
+     - faults fall_from_late and point_moved of ``make
+       check-views-fails``
+   * - H5
+     - With the views scripts changed, the rebuilt check allows 1% or
+       0.5 ps, so a 4.9 ps move of the 494.9 ps SS arc at
+       ``m_defect_tdata[57]`` would pass, and the digests held only the
+       DEF and netlists of 1.0 and 1.1.
+     - minor
+     - The models are replaced by H2 and H3, and the run record tables
+       how far each port group's arcs moved. The digests now hold the
+       grade's final DEF and netlist of run r31 as well.
+     - ``make check-digests`` and ``make check-digests-fails`` in ``make
+       signoff``, run record r32
+
+6. Results
 ==========
 
 This document records the findings and the runs that cover them, not their

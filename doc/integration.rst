@@ -36,31 +36,27 @@ kindula_ddc_SS.spef         spef              extracted parasitics for the SS co
 kindula_ddc_FF.spef         spef              extracted parasitics for the FF corner
 kindula_ddc_func.sdc        sdc               constraints of the functional mode
 kindula_ddc_shift.sdc       sdc               constraints of the scan shift mode
-kindula_ddc_SS.lib          lib               timing model at SS (0.63 V, 100 C)
-kindula_ddc_FF.lib          lib               timing model at FF (0.77 V, 0 C)
+kindula_ddc_SS.lib          lib               late timing model at SS (0.63 V, 100 C),
+                                              for max analysis
+kindula_ddc_SS_early.lib    lib               early timing model at SS, for min
+                                              analysis
+kindula_ddc_FF.lib          lib               late timing model at FF (0.77 V, 0 C)
+kindula_ddc_FF_early.lib    lib               early timing model at FF
 ==========================  ================  ==========================================
 
 The ASAP7 extraction rules hold a single process corner, so the SS and FF
 SPEF files are the same nominal extraction. Only the cells' delays differ
-between the corners. The timing models are written from the functional SDC
-without its driving cells, so that no arc includes a driver at the clock
-port. The SRAM views are typical only, and every figure that rests on them,
-inside the block or in its timing models, is an estimate. The kit has no
-layout for the SRAMs, so their cells in the GDS are empty and must be
-replaced by the SRAM layout at the top.
+between the corners. The SRAM views are typical only, and every figure that
+rests on them, inside the block or in its timing models, is an estimate.
+The kit has no layout for the SRAMs, so their cells in the GDS are empty and
+must be replaced by the SRAM layout at the top.
 
-The views/ folder holds committed copies of the LEF and of both Liberty
-files, written from the layout of run r17. The sign-off run's rebuilt check
-compares a rebuild against them, and ``make check-views`` reads them back:
-the LEF against the final layout and the RTL, both Liberty files in OpenSTA
-and Yosys, and the timing models against flat timing of the netlist and its
-SPEF at SS and FF. The models are un-derated, written with unloaded outputs
-and a 10 ps transition at every input, so the top applies its own derates,
-drivers and loads. They hold the latest clock-to-output of each output
-only, and the earliest change comes up to 138 ps (SS) and 105 ps (FF)
-sooner at ``m_defect_tdata`` (run r17). Output hold is signed off inside the
-block against a minimum output delay of 0 ps, and the top must not derive
-it from the models.
+The views/ folder holds committed copies of the LEF and of the four timing
+models. The sign-off run's rebuilt check compares a rebuild against them,
+and ``make check-views`` reads them back: the LEF against the final layout
+and the RTL, every model in OpenSTA and Yosys, each model pair against flat
+timing of the netlist and its SPEF at SS and FF, and both SDC files on the
+netlist. Section 8 gives the models' contract and how a top reads them.
 
 2. Pins
 =======
@@ -272,18 +268,176 @@ VSS    2.43% (17.0 mV)             0.57% (4.0 mV at 0.7 V)
 A top that feeds the block through fewer or other points than the table
 above invalidates the block's figure, which must then be computed again.
 
-8. Timing at the top
-====================
+8. Timing models and timing at the top
+======================================
 
-The block's worst hold slack is +21.5 ps at SS and +15.0 ps at FF in run
-r17, in both modes, after the hold ECO repaired every endpoint to 15 ps on
-the extracted layout. The sign-off command's documentation (``signoff help
-closing``, section asap7, at 20,000 cells and more) reports a study in
-which hold inside a block read 4 to 6 ps worse in flat timing at a top than
-in the block alone. This project has not measured that effect, so it is an
-assumption here. On it, the block's hold margin at a top would be between
-+9.0 and +11.0 ps at FF. The top should still time the block flat with its
-netlist and SPEF at FF, and repair any hold path that fails there.
+8.1 Contract
+------------
+
+Each layout has, at SS and at FF, a late timing model for max analysis
+(``kindula_ddc_SS.lib``, ``kindula_ddc_FF.lib``) and an early one for min
+analysis (``kindula_ddc_SS_early.lib``, ``kindula_ddc_FF_early.lib``, with
+the libraries ``kindula_ddc_SS_early`` and ``kindula_ddc_FF_early``). All
+four hold the cell ``kindula_ddc``. A top that reads the late model for max
+and the early model for min analysis at a corner, applies the derates of
+section 8.3 and keeps the transition at every pin within the range of
+section 8.2 sees, at every port, rise and fall apart and at every load of
+the tables, setup, hold and the earliest and latest clock-to-output that
+are never optimistic against flat timing of the block's netlist and SPEF
+with the block's own SDC and derates under the same conditions. The views
+check holds each pair to this within 0.5 ps, at 1.44, 4 and 23.04 fF and at
+both ends of each range (views/README.rst, section 3).
+
+The arcs are timed against each port's own registers, with the block's
+clocks, case analysis and derates. The block's port budgets, the bounds on
+its resets and crossings and its clock uncertainty are not in the models,
+and the top applies its own. Each reset pin and ``scan_in[7]`` therefore
+carry the plain setup and hold arcs of their first register, and the top
+bounds them as asynchronous inputs, as section 4 gives. No input reaches an
+output inside the block, so the models have no combinational arc.
+
+8.2 Transition ranges
+---------------------
+
+The ranges below bound the transition at each pin. The upper end of each
+is written into the models as the pin's max_transition, so a top's
+electrical check reports a pin driven more slowly. The lower end has no
+Liberty form.
+
+======================================  ============  ==================================
+pins                                    range         reason
+======================================  ============  ==================================
+``clk``, ``ring_clk``                   10 to 60 ps   60 ps is the sign-off's clock-slew
+                                                      limit at ASAP7 clock pins
+``ring_shift``                          10 to 70 ps   a BUFx2 gives 65 ps at SS over the
+                                                      pin's 8.3 fF input wire
+every other input                       10 to 40 ps   a BUFx2 gives at most 13 ps at SS,
+                                                      and 40 ps leaves room for the
+                                                      top's wire
+======================================  ============  ==================================
+
+Each arc is written at the end of its ranges that is pessimistic for its
+use: the latest clock-to-output at a 60 ps clock, the earliest at 10 ps,
+setup checks at a 10 ps clock and the slow end of the data range, and hold
+checks at a 60 ps clock and 10 ps data. The clock-to-output tables are
+indexed by the load from 1.44 to 92.16 fF.
+
+8.3 Derates
+-----------
+
+The top applies its own on-chip variation to the block's delay arcs, the
+clock-to-output, as to any cell:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 0.95 -cell_delay
+   set_timing_derate -late  1.05 -cell_delay
+
+Each delay arc was divided by these factors when it was written, so that,
+derated, it equals flat timing with the block's derates, including the 10%
+on the SRAMs. The check arcs already hold the block's own derates on its
+internal clock latency and data delay, which a top's derates cannot reach.
+The top must apply no ``-cell_check`` derate to the block, and its net
+derates apply only to its own nets. A top with larger derates than 5% makes
+the delay arcs more pessimistic and leaves the check arcs as they are.
+
+8.4 Reading the models in OpenSTA
+---------------------------------
+
+Each corner is read in a session of its own, with the late model for max
+and the early one for min analysis:
+
+.. code-block:: tcl
+
+   read_liberty -max views/kindula_ddc_SS.lib
+   read_liberty -min views/kindula_ddc_SS_early.lib
+
+The views check reads the pair in this way in OpenSTA 3.1, in a wrapper
+around one instance. The scene form of that version, ``define_scene`` with
+``-liberty_max`` and ``-liberty_min``, needs a mode to be defined first and
+was not tried.
+
+8.5 Reading the models with the sign-off command
+------------------------------------------------
+
+The installed sign-off command reads one Liberty file for a hardened block at
+each corner (``[[macro]] lib``, by corner name, then role), with a plain
+``read_liberty``, and judges setup and hold at every corner that it loads.
+It cannot read the pair at one corner. Each layout's views folder therefore
+holds a configuration fragment for a top (``kindula_ddc_top.toml``) that
+gives each process corner twice, as below.
+
+==========  ================================  ==================================
+corner      block model                       block paths judged right
+==========  ================================  ==================================
+SS          ``kindula_ddc_SS.lib``             setup
+SS_rcmin    ``kindula_ddc_SS_early.lib``       hold
+TT          ``kindula_ddc_SS.lib``             none, the block has no TT model
+FF          ``kindula_ddc_FF_early.lib``       hold
+FF_rcmax    ``kindula_ddc_FF.lib``             setup
+==========  ================================  ==================================
+
+The _rcmin and _rcmax names give the kit's SS and FF cell libraries with the
+other RC, and ASAP7 has one set of extraction rules, so they change only the
+block model that is read. At SS and FF_rcmax a top's hold figures for paths
+through the block, and at SS_rcmin and FF its setup figures, come from the
+other model and are optimistic. Since every item must pass, and the top's
+worst setup and hold are taken over all corners, the right corner of each
+pair still decides. Paths that do not touch the block are timed twice. The
+block has no TT model, so TT reads the late SS model. The command then
+counts the block's SS model as a typical-only view and asks the top's SDC
+for a 10% derate on the block's instance at SS, which makes its delay arcs
+more pessimistic.
+
+``signoff validate`` accepts a top configuration that includes each of the
+three fragments (tests/cases/top_fragment.toml, CI step top_fragment). It
+reads only the corners, and leaves the block's ``[[macro]]`` entry unread,
+so it also accepted fragments with a missing Liberty file or another cell.
+scripts/check_top_fragment.py, in the same CI step, therefore reads each
+named Liberty file in OpenSTA and checks its library and cell and the LEF's
+macro, and CI sees it fail on three damaged fragments. No whole sign-off run
+of a top was made, and the fragment names no GDS, which a top's run of the
+levels and deck checks needs from the block's build. All three layouts
+name their cell ``kindula_ddc``, so a top includes one fragment only.
+
+8.6 Hold inside the block at a top
+----------------------------------
+
+Each clock pin drives the block's tree through its own root buffers, so a
+top's clock path and its transition at the pin are common to every internal
+launch and capture, and common-path pessimism removal takes the top's part
+back. ``make top-clock`` (``eco-top-clock``, ``grade-top-clock``) measures
+this on each layout. It times the final netlist and SPEF at SS and FF in
+``func``, once alone as the block's sign-off does and once behind a top
+clock path of nine BUFx12 stages, each driving 90 um of M7, with the block's
+5% derates reaching the stages. The last stage drives ``clk`` through 42 fF
+of top route, which gives 59.9 ps at the pin at SS (31.4 ps at FF). Paths
+from inputs and to outputs are left out. The results on the layouts of run
+r31 are given below in ps.
+
+======  ======  ===========  ===========  ===========  ===========  ==========
+layout  corner  top path     setup alone  setup, top   hold alone   hold, top
+======  ======  ===========  ===========  ===========  ===========  ==========
+1.0     SS      372 to 418   +51.08       +54.33       +28.98       +32.24
+1.0     FF      231 to 260   +410.39      +410.39      +14.96       +14.99
+1.1     SS      372 to 418   +50.77       +54.03       +28.99       +32.24
+1.1     FF      231 to 260   +410.48      +410.48      +14.91       +14.91
+grade   SS      372 to 418   +18.18       +18.21       +36.28       +37.27
+grade   FF      231 to 260   +336.15      +336.15      +15.98       +15.98
+======  ======  ===========  ===========  ===========  ===========  ==========
+
+No internal endpoint lost more than 0.002 ps behind the top path. Between
+3,250 and 3,660 of about 12,930 endpoints gained 1.0 to 3.3 ps, because the
+``clk`` pin feeds two root buffers and the block alone, timed with a derated
+driving cell at the pin, takes no pessimism back there. These measurements
+replace the 4 to 6 ps that earlier notes assumed from another design: on
+this block a top's clock path costs no internal hold, provided that the
+top's timer removes common-path pessimism. With that removal turned off,
+1.0 reads -33.7 ps of hold at FF behind the same path (``make
+top-clock-fails``). Timing the block flat at a top with ``read_spef -path``
+left the 170 nets that cross the boundary, ``clk`` among them, partly
+annotated, and the measurement writes their block-side parasitics again at
+the top's level. A top that times the block flat must do the same.
 
 9. What was not checked
 =======================
@@ -292,8 +446,8 @@ The following items have not been checked by any run.
 
 - No view has been read at a real top. The LEF, the timing models and the
   SPEF have not been placed, routed or timed in a top-level design.
-- The flat-timing hold penalty of section 8 is taken from the sign-off
-  command's documentation, not measured.
+- The top clock path of section 8.6 is a model of a top, and only ``clk``
+  has one. TT and the shift mode were not measured there.
 - The current of each supply bump, and the drop of any top-level grid, were
   not computed.
 - The SRAM timing and power rest on typical-only views and the
@@ -414,6 +568,7 @@ it is an estimate.
 
 Hold was repaired to 20 ps on the extracted layout, 5 ps more than in
 release 1.0, and the grade's sign-off requires at least 10 ps. Its worst
-hold slack is +27.7 ps at SS and +16.0 ps at FF (run r29). The assumption of section 8, that hold may read 4 to 6 ps
-worse in flat timing at a top, and the items of section 9 that were not
-checked, apply to the grade as well.
+hold slack is +27.7 ps at SS and +16.0 ps at FF (run r29). Its timing
+models, their contract and the hold behind a top's clock path are those of
+section 8, and the items of section 9 that were not checked apply to the
+grade as well.

@@ -92,13 +92,11 @@ Nothing is pending: the project has no signoff/pending file. The known weaknesse
 under Open items. The ones that concern the top are these.
 
 - The views have not been read at a real top.
-- The timing models hold the latest clock-to-output only, and the earliest
-  change at ``m_defect_tdata`` comes up to 138 ps sooner at SS. Output hold
-  is signed off inside the block, and the top must not derive it from the
-  models.
-- The 4 to 6 ps by which hold may read worse in flat timing at a top is an
-  assumption taken from the sign-off command's documentation, not
-  measured here.
+- The timing models of release 1.0 held the latest clock-to-output only,
+  with the earliest change at ``m_defect_tdata`` up to 138 ps sooner at SS.
+  Release 1.3 (section 7) replaces them with late and early models.
+- The hold penalty at a top, first assumed at 4 to 6 ps, was measured in
+  release 1.3 (section 7).
 - The IR figure holds only for the supply points of the integration notes,
   section 7.
 

@@ -986,3 +986,27 @@ cells, placed                          38,288                    41,211         
 synthesized utilization of the core    54.06% (release 1.0)      53.95%                  r29
 throughput, pixels per cycle           4.000                     4.000                   r29
 =====================================  ========================  ======================  ======
+
+13. Release 1.3: timing models for setup and hold
+=================================================
+
+Release 1.3 replaces the hand-off timing models of release 1.0, the 1.1 ECO
+and the 1,250 MHz grade. No RTL, constraint, flow stage or layout changes,
+and ``make signoff`` compares the final DEF and netlists of the three
+layouts with those of their release runs r19, r25 and r31. Each layout has,
+at SS and at FF, a late model for max analysis and an early model for min
+analysis. A top that reads the pair, applies the derates of the
+integration notes and keeps each pin's transition within its stated range
+sees setup, hold and the earliest and latest clock-to-output at every port
+no more optimistic than flat timing of the block with its own derates.
+The integration notes, section 8, state the ranges, the derates and how a
+top reads the pair, and give the hold inside the block measured with a
+top's clock path.
+
+The earlier models were written by OpenROAD's timing-model writer, which
+keeps the latest clock-to-output only, sets the derates aside and writes
+every arc at a 10 ps transition. Against flat timing with the block's
+derates they were optimistic by up to 138 ps at SS and 105 ps at FF for
+output hold, and by 5.7 to 9.3 ps at the input checks. The new models are
+written by the project's own script and checked against flat timing at
+three loads and at both ends of each transition range.

@@ -124,23 +124,25 @@ flat.
 make ci
 ```
 
-CI runs `.ci/run`, which calls this command. It runs the model's own checks,
-regenerates the bench cases and compares them with the committed ones, runs
-`signoff run signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check, the patched copy of release 1.1 (`make eco-src`)
-with `signoff run signoff/kindula_ddc_eco.toml --only lock,design,bench`,
-the boundary lines alone on three comparators (`make eco-boundary` and its
-seen-to-fail target),
-the flow through global placement with its failure checks, the project's
-floorplan and scan target check (and its seen-to-fail cases), and `signoff
-run --early` on the placed database. For the 1,250 MHz grade it makes the
-grade's sources and cases at 0.800 ns (`make grade-src`), runs `signoff run
+CI runs `.ci/run`, which calls this command. It runs three groups side by
+side at pinned thread counts (6, 4 and 5 cores), each in order. The
+1,125 MHz group runs the model's own checks, regenerates the bench cases and
+compares them with the committed ones, runs `signoff run
+signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants`, the
+four-state reset check, the flow through global placement with its failure
+checks, the project's floorplan and scan target check (and its seen-to-fail
+cases), and `signoff run --early` on the placed database. Once the patched
+copy of release 1.1 is made (`make eco-src`), the release 1.1 group runs
+`signoff run signoff/kindula_ddc_eco.toml --only lock,design,bench` and the
+boundary lines alone on three comparators (`make eco-boundary` and its
+seen-to-fail target), and the grade's group makes the grade's sources and
+cases at 0.800 ns (`make grade-src`), runs `signoff run
 signoff/kindula_ddc_1250.toml --only lock,design,bench`, the grade's flow
 through global placement with its constraint and floorplan checks, the
 fault of its 56% ceiling, and `signoff run --early` on its placed database.
-It ends with a line `N passed, N failed`, and gave `17 passed, 0 failed` in
-25 minutes on a clean clone of 4e3f501 with an empty HOME, run at low
-priority beside the release run r31 (39facbe: the same in 23.5 minutes).
+Two steps read the configuration fragment for a top with `signoff validate`
+and with scripts/check_top_fragment.py on each layout, and see that check
+fail on three damaged fragments. CI ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0, then
 the ECO of release 1.1 on its final database, and beside them the 1,250 MHz
@@ -173,7 +175,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | grade/ | release 1.2, the 1,250 MHz grade: its settings, synthesis setup, design file and make rules |
 | scripts/ | CI, `make signoff` and the project's own checks |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
-| views/ | committed LEF and Liberty views that sign-off compares with a rebuild (1.1 Liberty in views/1.1, the grade's in views/1250), and the digests of the released 1.0 and 1.1 layouts |
+| views/ | committed LEF and the late and early timing models that sign-off compares with a rebuild (those of 1.1 in views/1.1, the grade's in views/1250), the configuration fragment for a top in each, and the digests of the released 1.0, 1.1 and grade layouts |
 | doc/ | specification, interface, integration notes, review table, release notes |
 | runs/ | run table and records |
 
@@ -194,17 +196,23 @@ reason given.
 Nothing is pending: the project has no signoff/pending file. The following are the known weaknesses,
 found by the runs, by probes of the bench or by reasoning.
 
-- Hold inside a block may read worse in flat timing at a top. The figure of
-  4 to 6 ps comes from the sign-off command's documentation (`signoff help
-  closing`, asap7 at 20,000 cells and more), which reports it for another
-  design. This project has not measured it, so it is an assumption. The ECO
-  keeps 15 ps in the block for it.
-- The timing models hold the latest clock-to-output of each output only. The
-  earliest change comes up to 138 ps (SS) and 105 ps (FF) sooner, at
-  `m_defect_tdata`. Output hold is covered by the block's own sign-off
-  against the specification's minimum output delay of 0 ps, so the top must
-  not derive output hold from the models. The models carry no OCV derate,
-  and the top applies its own.
+- The timing models are held to flat timing of the block only under the
+  conditions of the integration notes, section 8: each pin's transition
+  within its stated range, the top's derates of 0.95 and 1.05 on delay arcs
+  and none on check arcs. The lower end of each range (10 ps) has no
+  Liberty form. The models carry no arc for the block's exceptions: each
+  reset pin and `scan_in[7]` get the plain checks of their first register,
+  and the top bounds them itself. The views check and the model writer
+  share the boundary constraints (flow/boundary.tcl), so a fault in those
+  constraints would reach both sides.
+- The installed sign-off command takes one Liberty per corner for a
+  hardened block, so a top judged by it reads the pair only as the paired
+  corners of the fragment in views/ (integration notes, section 8.5).
+- Hold inside the block behind a top's clock path was measured with a model
+  of a top (`make top-clock`): nine BUFx12 stages in front of `clk`, at SS
+  and FF in `func`. No internal endpoint lost more than 0.002 ps, which
+  rests on the top's timer removing common-path pessimism. `ring_clk`, TT
+  and the shift mode were not measured there.
 - The views have not been read at a real top.
 - Repeatability rests on runs, not on a proof. Run r23 found that
   `optimize_mirroring`, run in the session that had just inserted the
