@@ -45,8 +45,9 @@ ASAP7 has one set of extraction rules, so both SPEF files are the same
 extraction. The timing models are un-derated and written with unloaded
 outputs and a 10 ps transition at every input. ``make check-views`` read
 them back in the release run and found their setup, hold and latest
-clock-to-output within 3 ps or 2% of flat timing at SS and FF. The
-Kindula-DDC integration notes give the pins, clocks, budgets, supply points,
+clock-to-output within 3 ps or 2% of flat timing at SS and FF. Release 1.3
+(section 7) replaces these models with a late and an early model at each
+corner. The Kindula-DDC integration notes give the pins, clocks, budgets, supply points,
 resets, scan chains and ring frame that the top needs.
 
 2. Figures

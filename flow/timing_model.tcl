@@ -176,6 +176,12 @@ foreach port [get_ports *] {
 proc number {value} { return [format %.5f $value] }
 proc join_numbers {values} { return [join [lmap value $values {number $value}] ", "] }
 
+proc write_scalar {channel pad group value} {
+  puts $channel "$pad    $group\(scalar\) \{"
+  puts $channel "$pad      values(\"[number $value]\");"
+  puts $channel "$pad    \}"
+}
+
 proc write_pin {channel model record indent} {
   upvar #0 checks checks outputs outputs latencies latencies clock_ports clock_ports
   lassign $record name direction
@@ -195,9 +201,7 @@ proc write_pin {channel model record indent} {
       puts $channel "$pad    timing_sense : positive_unate;"
       puts $channel "$pad    timing_type : ${bound}_clock_tree_path;"
       foreach edge {rise fall} {
-        puts $channel "$pad    cell_$edge\(scalar\) \{"
-        puts $channel "$pad      values(\"[number [dict get $latencies $name $bound $edge]]\");"
-        puts $channel "$pad    \}"
+        write_scalar $channel $pad cell_$edge [dict get $latencies $name $bound $edge]
       }
       puts $channel "$pad  \}"
     }
@@ -217,9 +221,7 @@ proc write_pin {channel model record indent} {
     puts $channel "$pad    timing_type : ${check}_[expr {$capture eq "rise" ? "rising" : "falling"}];"
     foreach data_edge {rise fall} {
       if {![dict exists $arcs $arc $data_edge]} continue
-      puts $channel "$pad    ${data_edge}_constraint(scalar) \{"
-      puts $channel "$pad      values(\"[number [dict get $arcs $arc $data_edge]]\");"
-      puts $channel "$pad    \}"
+      write_scalar $channel $pad ${data_edge}_constraint [dict get $arcs $arc $data_edge]
     }
     puts $channel "$pad  \}"
   }
