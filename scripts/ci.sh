@@ -77,7 +77,8 @@ top_fragment_faults() {
     sed 's,kindula_ddc_SS_early.lib,kindula_ddc_SS_spare.lib,' views/kindula_ddc_top.toml > "$TOP_CHECKS/missing_lib.toml"
     top_fault missing_lib "FAIL corner SS_rcmin: views/kindula_ddc_SS_spare.lib not read" || status=1
 
-    sed 's,cell ("kindula_ddc"),cell ("kindula_ddc_spare"),' views/kindula_ddc_FF.lib > "$TOP_CHECKS/kindula_ddc_FF.lib"
+    sed -E 's,cell \("?kindula_ddc"?\),cell (kindula_ddc_spare),' views/kindula_ddc_FF.lib > "$TOP_CHECKS/kindula_ddc_FF.lib"
+    ! cmp -s views/kindula_ddc_FF.lib "$TOP_CHECKS/kindula_ddc_FF.lib" || { echo "fault wrong_cell renamed no cell"; status=1; }
     sed "s,^FF_rcmax = .*,FF_rcmax = \"$TOP_CHECKS/kindula_ddc_FF.lib\"," views/kindula_ddc_top.toml > "$TOP_CHECKS/wrong_cell.toml"
     top_fault wrong_cell "FAIL corner FF_rcmax: $TOP_CHECKS/kindula_ddc_FF.lib, library kindula_ddc_FF (expected kindula_ddc_FF), cell kindula_ddc missing" || status=1
 
