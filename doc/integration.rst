@@ -15,7 +15,9 @@ receives and what it must provide. Every measured figure names the run that
 made it. Runs r17 and r18 are two clean rebuilds of one commit with
 byte-identical final layouts, and the release run named in the release
 notes repeats them. Release 1.2 adds a 1,250 MHz grade that takes the same
-slot (section 11).
+slot (section 11). Release 1.3 gives each layout a late and an early timing
+model, whose contract and use at a top section 8 gives, signed off by the
+release run r33.
 
 1. Hand-off views
 =================

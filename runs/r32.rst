@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 r32 : first release run of 1.3, the timing models of all three layouts
-=====================================================================
+======================================================================
 
 Commit 9fc410c was cloned into an empty release folder beside the
 specification's locked limits, with an empty build folder of its own, and
