@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : release notes of Kindula-DDC 1.0, 1.1 and 1.2
+.. release.rst : release notes of Kindula-DDC 1.0 to 1.3
 .. ============================================================================
 
 ==============================
@@ -17,7 +17,10 @@ antenna and levels not applicable, and every own check passed, so release
 threshold test by an ECO on this layout, and is signed off by the release
 run r25. Release 1.2 (section 6) adds a 1,250 MHz grade with the function
 of release 1.1, built anew in the same slot, while releases 1.0 and 1.1
-stay as released and form the 1,125 MHz grade.
+stay as released and form the 1,125 MHz grade. Release 1.3 (section 7)
+replaces the timing models of all three layouts with late and early models
+that a top can use for setup and hold, and is signed off by the release run
+r33 on commit da86221.
 
 1. Hand-off views
 =================
@@ -306,3 +309,81 @@ throughput                      4.000 pixels per cycle  4.000 pixels per cycle
 
 The power and IR figures rest on the SRAMs' typical views, so they are
 estimates.
+
+7. Release 1.3: timing models for setup and hold
+================================================
+
+7.1 Change
+----------
+
+Release 1.3 replaces the timing models of release 1.0, the 1.1 ECO and the
+1,250 MHz grade. It changes views, their scripts, the views check and
+documents, and no RTL, constraint, flow stage or layout. Each layout now has
+a late model for max analysis and an early model for min analysis at SS
+and at FF, written by flow/timing_model.tcl in one OpenSTA session a corner
+from the hand-off netlist and SPEF. The earlier models came from OpenROAD's
+timing-model writer, which keeps only the latest clock-to-output, sets the
+derates aside and writes every arc at a 10 ps transition. The contract of
+the new pair, its transition ranges and derates, and how a top reads it are
+given in the Kindula-DDC integration notes, section 8.
+
+=========================  ======================================================
+file                       each layout (views/, views/1.1/, views/1250/)
+=========================  ======================================================
+kindula_ddc_SS.lib         late model at SS, replaced
+kindula_ddc_SS_early.lib   early model at SS, new
+kindula_ddc_FF.lib         late model at FF, replaced
+kindula_ddc_FF_early.lib   early model at FF, new
+kindula_ddc_top.toml       corner fragment for a top's sign-off configuration,
+                           new
+=========================  ======================================================
+
+The LEF, netlists, SPEF, SDC and GDS of the three layouts are unchanged.
+The views check reads each pair against flat timing with the block's
+derates at three loads and both ends of each transition range, and fails
+on 0.5 ps of optimism or on pessimism beyond the larger of 3 ps and 2%
+where an arc was written. It is seen to fail on three damaged models
+(``make check-views-fails``). ``make top-clock`` and its ECO and grade
+forms time each layout behind a model of a top's clock path.
+
+7.2 Sign-off
+------------
+
+The sign-off configurations of the three layouts judge the early models by
+``rebuilt`` beside the late ones, and ``make signoff`` runs, on each
+layout, the views check with its model comparisons and the top clock
+measurement, and on release 1.0 the fault cases of both. The digests now
+hold the grade's final DEF and netlist of r31 beside those of 1.0 and 1.1.
+
+The first release run r32 (commit 9fc410c) passed every own check, but the
+sign-off command refused ``--release`` together with ``--record``, so that
+run gave no verdict. Each configuration was then run with ``--record`` alone
+on r32's build: SIGNOFF PASS, with every recorded figure unchanged. The
+release run r33 cloned commit da86221 beside the specification's locked
+limits and ran ``make signoff SIGNOFF_FLAGS=--release`` in 94 minutes. It
+gave ``SIGNOFF PASS kindula_ddc: 31 passed``, ``SIGNOFF PASS kindula_ddc_eco:
+32 passed`` and ``SIGNOFF PASS kindula_ddc_1250: 31 passed`` (not
+applicable: frozen, antenna and levels, or antenna and levels for the ECO),
+and every own check passed on each layout. The final DEF and netlists of
+the three layouts equalled those of r19, r25 and r31, and the twelve models
+the committed ones.
+
+7.3 Figures
+-----------
+
+The main figures of the models against flat timing and of the top clock
+measurement are given below for release 1.0, with the moves from the
+committed models of release 1.2 at 4 fF. Those of release 1.1 and the
+grade are in the run record r32 and the integration notes, section 8.6.
+
+===============================================  ================================
+figure                                           r32 and r33
+===============================================  ================================
+figures compared by the views check, per corner  4,624
+model optimistic by more than 0.5 ps             none
+model beyond the tolerance where written         none
+earliest m_defect_tdata change, moved            up to -160 ps (SS), -123 ps (FF)
+input check arcs, moved                          +9.6 to +42.6 ps
+latest clock-to-output, moved                    +5.7 to +13.7 ps
+internal hold behind a top clock path, FF        +14.99 ps (+14.96 alone)
+===============================================  ================================

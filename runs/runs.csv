@@ -29,3 +29,4 @@ r29,39facbe,grade 6_final,+18.2,0.0,+16.0 / +27.7,0 grt,0,6000.4,41211,grade tri
 r30,e0dbeeb,6_final + eco 6_final + grade 6_final,51.1 / 50.8 / 18.2,0.0,15.0 / 14.0 / 16.0,0 grt,0,5687.2 / 5700.2 / 6000.4,38163 / 38288 / 41211,first release run of 1.2: SIGNOFF PASS for kindula_ddc (31) and kindula_ddc_eco (32) and kindula_ddc_1250 (31); own checks failed 1 (eco_scan_shift read 6_final.chains before the 1.0 part copied it; SCAN PASS by hand with the stitched list); digests 4 of 4; grade equal to r29; 76 minutes
 r31,4e3f501,6_final + eco 6_final + grade 6_final,51.1 / 50.8 / 18.2,0.0,15.0 / 14.0 / 16.0,0 grt,0,5687.2 / 5700.2 / 6000.4,38163 / 38288 / 41211,release run of 1.2 from a clean checkout beside the lock: SIGNOFF PASS kindula_ddc 31 passed; kindula_ddc_eco 32 passed; kindula_ddc_1250 31 passed; own checks failed 0 (25); digests of 1.0 and 1.1 equal r19 and r25; grade layout and views equal to r29; 78 minutes
 r32,9fc410c,6_final + eco 6_final + grade 6_final,51.1 / 50.8 / 18.2,0.0,15.0 / 14.0 / 16.0,0 grt,0,5687.2 / 5700.2 / 6000.4,38163 / 38288 / 41211,first release run of 1.3: SIGNOFF ERROR for each configuration (--release with --record refused); --record runs of their own on its build: SIGNOFF PASS kindula_ddc 30; kindula_ddc_eco 31; kindula_ddc_1250 30 passed (record N/A; runs/signoff.csv unchanged); own checks 31 of 31 passed (views check with the model comparisons on all three layouts; its three faults; top clock path on all three; digests 6 of 6); twelve timing models equal to the committed; 71 minutes
+r33,da86221,6_final + eco 6_final + grade 6_final,51.1 / 50.8 / 18.2,0.0,15.0 / 14.0 / 16.0,0 grt,0,5687.2 / 5700.2 / 6000.4,38163 / 38288 / 41211,release run of 1.3 from a clean checkout beside the lock: SIGNOFF PASS kindula_ddc 31 passed; kindula_ddc_eco 32 passed; kindula_ddc_1250 31 passed; own checks failed 0 (31); digests of the three layouts equal r19 r25 and r31; twelve timing models equal the committed; views check 4624 figures per corner on each layout none optimistic; 94 minutes

@@ -21,8 +21,36 @@ middle and east, the kernel table in orange, the register ring in pink, the
 settings block in brown and the record merge in red along the north-east
 edge. Clock-tree buffers are grey.
 
-**Release 1.2: the 1,250 MHz grade (kindula_ddc_1250), signed off
-(current release).** Release 1.2
+**Release 1.3: timing models for setup and hold, signed off (current
+release).** Release 1.3 replaces the hand-off timing models of all three
+layouts (1.0, the 1.1 ECO and the 1,250 MHz grade) with a late model for
+max and an early model for min analysis at SS and FF, written by the
+project's own script (flow/timing_model.tcl) and held to flat timing of the
+block with its own derates: a top that reads the pair, applies 5% derates
+to the delay arcs and keeps each pin's transition within its stated range
+is never shown a figure more optimistic than flat timing. The earlier
+models kept only the latest clock-to-output, up to 160 ps after the
+earliest change, and carried no derates in their checks. The layouts are
+unchanged, and their digests are held against r19, r25 and r31. Behind a
+top clock path of about 400 ps no internal endpoint of any layout lost more
+than 0.002 ps of hold, which replaces the 4 to 6 ps that the integration
+notes had assumed. The integration notes, section 8, give the contract,
+the ranges, the derates, how a top reads the pair (in OpenSTA, or with the
+sign-off command through the paired-corner fragment in views/) and these
+measurements. The release run r33 cloned commit da86221 into an empty folder
+beside the specification's locked limits and ran `make signoff
+SIGNOFF_FLAGS=--release` in 94 minutes. It gave `SIGNOFF PASS
+kindula_ddc: 31 passed`, `SIGNOFF PASS kindula_ddc_eco: 32 passed` and
+`SIGNOFF PASS kindula_ddc_1250: 31 passed` (not applicable: frozen, antenna
+and levels, or antenna and levels for the ECO), and every own check passed
+on each layout, the views check with its model comparisons and fault cases
+and the top clock measurement among them. The first release run r32 passed
+every own check but got no verdict, since the command refuses `--release`
+with `--record`. The record runs of its own on r32's build passed and left
+runs/signoff.csv unchanged (runs/r32.rst).
+
+**Release 1.2: the 1,250 MHz grade (kindula_ddc_1250), signed off.**
+Release 1.2
 adds a second speed grade with the function of release 1.1, closed at
 800 ps at SS with OCV and hold met at FF, for 5.0 Gpixel/s. It takes the
 slot of the 1,125 MHz grade: the core and die of release 1.0 at fixed
@@ -108,6 +136,8 @@ layout equals that of the trial r20.
 | DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | 0 markers judged, LVS clean | 0 markers judged, LVS clean |
 | power on the workload (TT) | | 39.7 mW | 39.7 mW | 44.5 mW at 1.25 GHz |
 | hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | LEF equal to 1.0's, Liberty rebuilt equal, read back by `make eco-check-views` | LEF equal to 1.0's, Liberty in views/1250 rebuilt equal, read back by `make grade-check-views` |
+| timing models (release 1.3) | a top can use them for setup and hold | late and early pair at SS and FF, 4,624 figures per corner against flat timing, none optimistic (r32, r33) | the same (r32, r33) | the same (r32, r33) |
+| hold behind a top clock path | | +14.99 ps at FF against +14.96 alone | +14.91 against +14.91 | +15.98 against +15.98 |
 
 The SRAMs have typical-only views, so every path through them carries a 10%
 derate and their figures are estimates. The IR figure assumes supply bumps
@@ -151,8 +181,10 @@ the project's own checks on each layout, as three parts side by side (scan
 shift simulation of every chain, four-state reset check, clock trees, loop
 groups, floorplan and scan targets, read-back of the hand-off views, for
 the ECO the list of removed gates, for the grade the fault of its
-utilization ceiling, and the digests of the 1.0 and 1.1 layouts against
-r19 and r25). It took 78 minutes on this machine's 15 cores in run r31.
+utilization ceiling, the fault cases of the model comparison, the top clock
+measurement on each layout and its fault, and the digests of the three
+layouts against r19, r25 and r31). It took 94 minutes on this machine's
+15 cores in run r33.
 
 ## Tools
 
@@ -189,7 +221,7 @@ reason given.
 | frozen | Release 1.0 and the 1,250 MHz grade: their configurations freeze nothing, and their hold ECO is a stage of the flow. The configuration of release 1.1 freezes the 1.0 layout, and there the check is judged. |
 | antenna | The ASAP7 kit has no antenna rules. |
 | levels | The block is flat and holds no hardened block. |
-| lock | Only where the specification's lock folder is not beside the checkout. In the release runs r19, r25 and r31 it was, and the check passed for every configuration. |
+| lock | Only where the specification's lock folder is not beside the checkout. In the release runs r19, r25, r31 and r33 it was, and the check passed for every configuration. |
 
 ## Open items
 
