@@ -29,11 +29,11 @@ project's own script (flow/timing_model.tcl) and held to flat timing of the
 block with its own derates: a top that reads the pair, applies 5% derates
 to the delay arcs and keeps each pin's transition within its stated range
 is never shown a figure more optimistic than flat timing. The earlier
-models kept only the latest clock-to-output, up to 160 ps after the
-earliest change, and carried no derates in their checks. The layouts are
+models kept only the latest clock-to-output, up to 165 ps after the
+earliest change (run r32), and carried no derates in their checks. The layouts are
 unchanged, and their digests are held against r19, r25 and r31. Behind a
 top clock path of about 400 ps no internal endpoint of any layout lost more
-than 0.002 ps of hold, which replaces the 4 to 6 ps that the integration
+than 0.002 ps of hold (runs r32 and r33), which replaces the 4 to 6 ps that the integration
 notes had assumed. The integration notes, section 8, give the contract,
 the ranges, the derates, how a top reads the pair (in OpenSTA, or with the
 sign-off command through the paired-corner fragment in views/) and these
@@ -46,8 +46,8 @@ and levels, or antenna and levels for the ECO), and every own check passed
 on each layout, the views check with its model comparisons and fault cases
 and the top clock measurement among them. The first release run r32 passed
 every own check but got no verdict, since the command refuses `--release`
-with `--record`. The record runs of its own on r32's build passed and left
-runs/signoff.csv unchanged (runs/r32.rst).
+with `--record`. Each configuration, run with `--record` alone on r32's
+build, passed and left runs/signoff.csv unchanged (runs/r32.rst).
 
 **Release 1.2: the 1,250 MHz grade (kindula_ddc_1250), signed off.**
 Release 1.2
@@ -172,7 +172,10 @@ through global placement with its constraint and floorplan checks, the
 fault of its 56% ceiling, and `signoff run --early` on its placed database.
 Two steps read the configuration fragment for a top with `signoff validate`
 and with scripts/check_top_fragment.py on each layout, and see that check
-fail on three damaged fragments. CI ends with a line `N passed, N failed`.
+fail on three damaged fragments. CI ends with a line `N passed, N failed`,
+and gave `19 passed, 0 failed` in 13 minutes on a clean clone of 298394d
+with an empty HOME, run at low priority beside the release run r33 (25
+minutes before the groups ran side by side).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0, then
 the ECO of release 1.1 on its final database, and beside them the 1,250 MHz
