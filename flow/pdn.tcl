@@ -51,6 +51,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64} \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+# A derivative may lay denser M5 straps of its own over the SRAMs, width
+# spacing pitch offset in um, tied to the core's M6 straps.
+set sram_m5 [flow_setting PDN_SRAM_M5_STRAP {}]
+if {$sram_m5 ne ""} {
+  lassign $sram_m5 width spacing pitch offset
+  add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  add_pdn_connect -grid sram -layers {M5 M6}
+}
 
 pdngen
 

@@ -40,24 +40,40 @@ close $source
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set aspect    [expr {[um [$core dx]] / [um [$core dy]]}]
 set start_utilization [expr {100.0 * $netlist_area / $core_area}]
-# A speed grade that takes another grade's slot has that core and die at fixed
-# coordinates (CHECK_CORE and CHECK_DIE, "x0 y0 x1 y1" in um), and a ceiling
-# on its synthesized utilization (CHECK_UTILIZATION_MAX, in %) instead of the
-# 54% that sizes the outline.
+# A speed grade that takes another grade's slot, or a derivative with an
+# outline of its own, has its core and die at fixed coordinates (CHECK_CORE
+# and CHECK_DIE, "x0 y0 x1 y1" in um) and bounds on its synthesized
+# utilization (CHECK_UTILIZATION_MAX and, where given, CHECK_UTILIZATION_MIN,
+# in %) instead of the 54% that sizes the outline. The aspect may differ from
+# 1.5 by 0.01, or by the fraction CHECK_ASPECT_TOLERANCE of 1.5 where given,
+# and where CHECK_DIE_AREA_MAX is given (um2) the die may not exceed it.
+proc check_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+set aspect_tolerance [check_setting CHECK_ASPECT_TOLERANCE ""]
+set aspect_ok [expr {$aspect_tolerance eq "" ? abs($aspect - 1.5) < 0.01 : abs($aspect - 1.5) / 1.5 <= $aspect_tolerance}]
 if {[info exists ::env(CHECK_CORE)]} {
   set core_um [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.3f [um $value]}]
   set die_um  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [um $value]}]
   set want_core [lmap value $::env(CHECK_CORE) {format %.3f $value}]
   set want_die  [lmap value $::env(CHECK_DIE) {format %.3f $value}]
-  verdict outline [expr {$core_um eq $want_core && $die_um eq $want_die && abs($aspect - 1.5) < 0.01}] \
-    "core $core_um, die $die_um um (fixed: core $want_core, die $want_die)"
-  verdict utilization [expr {$netlist_cells > 0 && $start_utilization <= $::env(CHECK_UTILIZATION_MAX)}] \
-    [format "synthesized netlist %.1f um2 in %d cells, %.2f%% of the core (at most %s%%)" \
-      $netlist_area $netlist_cells $start_utilization $::env(CHECK_UTILIZATION_MAX)]
+  verdict outline [expr {$core_um eq $want_core && $die_um eq $want_die && $aspect_ok}] \
+    [format "core %s, die %s um (fixed: core %s, die %s), aspect %.4f" $core_um $die_um $want_core $want_die $aspect]
+  set utilization_min [check_setting CHECK_UTILIZATION_MIN 0]
+  verdict utilization [expr {$netlist_cells > 0 && $start_utilization <= $::env(CHECK_UTILIZATION_MAX) &&
+                             $start_utilization >= $utilization_min}] \
+    [format "synthesized netlist %.1f um2 in %d cells, %.2f%% of the core (%s%% to %s%%)" \
+      $netlist_area $netlist_cells $start_utilization $utilization_min $::env(CHECK_UTILIZATION_MAX)]
 } else {
-  verdict outline [expr {abs($aspect - 1.5) < 0.01}] [format "core %.3f x %.3f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+  verdict outline $aspect_ok [format "core %.3f x %.3f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
   verdict utilization [expr {$netlist_cells > 0 && abs($start_utilization - 54.0) <= 0.5}] \
     [format "synthesized netlist %.1f um2 in %d cells, %.2f%% of the core" $netlist_area $netlist_cells $start_utilization]
+}
+if {[check_setting CHECK_DIE_AREA_MAX ""] ne ""} {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  verdict die_area [expr {$die_area <= $::env(CHECK_DIE_AREA_MAX)}] \
+    [format "die %.3f x %.3f um = %.1f um2 (at most %s um2)" [um [$die dx]] [um [$die dy]] $die_area $::env(CHECK_DIE_AREA_MAX)]
 }
 
 set placed_area 0.0
@@ -71,7 +87,9 @@ puts [format "info  %-18s %.2f%% of the core with scan, taps and repair" placed 
 # Macros
 # ------------------------------------------------------------------------------
 # Five SRAMs stand flush with the south core edge, N or FN, west to east:
-# beam 0 pair, kernel table, beam 1 pair. Each pair faces across 14 um.
+# beam 0 pair, kernel table, beam 1 pair. Each pair faces across 14 um, or
+# across the channel that a derivative gives in CHECK_CHANNEL.
+set want_channel [check_setting CHECK_CHANNEL 14.0]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros [list [[$inst getBBox] xMin] $inst] }
@@ -103,12 +121,24 @@ foreach {first second} [list 0 1 3 4] {
   set east [lindex $macros $second]
   set channel [expr {[um [[$east getBBox] xMin]] - [um [[$west getBBox] xMax]]}]
   lappend detail [format "%.2f um" $channel]
-  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0" || abs($channel - 14.0) > 0.5} { set ok 0 }
+  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0" || abs($channel - $want_channel) > 0.5} { set ok 0 }
 }
 for {set i 1} {$i < [llength $macros]} {incr i} {
   if {[[[lindex $macros $i] getBBox] xMin] < [[[lindex $macros [expr {$i - 1}]] getBBox] xMax]} { set ok 0; lappend detail overlap }
 }
-verdict macro_channels $ok "pairs face each other across [join $detail { and }]"
+verdict macro_channels $ok "pairs face each other across [join $detail { and }] (want $want_channel +/- 0.5 um)"
+
+# Beside the kernel table a gap is either the two 2 um halos, with no row,
+# or at least 10 um, so that its rows hold a pair of M5 straps.
+set ok [expr {[llength $macros] == 5}]
+set detail {}
+foreach {first second} [list 1 2 2 3] {
+  if {!$ok} break
+  set gap [expr {[um [[[lindex $macros $second] getBBox] xMin]] - [um [[[lindex $macros $first] getBBox] xMax]]}]
+  lappend detail [format "%.2f um" $gap]
+  if {abs($gap - 4.0) > 0.06 && $gap < 10.0} { set ok 0 }
+}
+verdict macro_gaps $ok "beside the kernel table [join $detail { and }] (4 um or at least 10 um)"
 
 # ------------------------------------------------------------------------------
 # Keep-outs

@@ -123,18 +123,29 @@ grade_1250() {
     step grade_early        signoff_step signoff/kindula_ddc_1250.toml --early build/grade/flow/3_1_global_place.odb -j 5
 }
 
-# The grade's sources are copied from the patched copy of release 1.1, so
-# both wait for it. Should the copy fail, release 1.1 and the grade run one
-# after the other, since either make would then build the copy again.
+# The compact derivative: lock and design, flow through global placement
+# with the floorplan check and its fault, and the early sign-off on the
+# placed database. It follows release 1.1, whose bench ends first.
+compact() {
+    step compact_function   signoff_step signoff/kindula_ddc_compact.toml --only lock,design -j 4
+    step compact_flow_ci    make compact-ci-flow FLOW_CORES=4
+    step compact_outline_fault make compact-outline-fails
+    step compact_early      signoff_step signoff/kindula_ddc_compact.toml --early build/compact/flow/3_1_global_place.odb -j 4
+}
+
+# The grade's and the compact's sources are copied from the patched copy of
+# release 1.1, so all wait for it. Should the copy fail, the groups run one
+# after the other, since each make would then build the copy again.
 patched_copy() {
     step eco_sources        make eco-src
     if passed_step eco_sources; then
-        release_1_1 &
+        { release_1_1; compact; } &
         grade_1250 &
         wait
     else
         release_1_1
         grade_1250
+        compact
     fi
 }
 
@@ -154,6 +165,7 @@ steps="model_check cases_current signoff_function four_state
        eco_sources eco_function eco_boundary eco_boundary_fails
        flow_ci flow_ci_faults floorplan_faults signoff_early
        grade_sources grade_function grade_flow_ci grade_floorplan_fault grade_early
+       compact_function compact_flow_ci compact_outline_fault compact_early
        top_fragment top_fragment_faults"
 for result in build/ci/*.result; do
     [ -e "$result" ] || continue

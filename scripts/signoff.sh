@@ -39,7 +39,7 @@ own() {
 # A sign-off run passes with PASS, or OPEN where every miss is listed.
 run_signoff() {
     local config=$1 log=$2
-    signoff run "$config" -j "${SIGNOFF_CORES:-5}" ${SIGNOFF_FLAGS:-} | tee "build/signoff_logs/$log"
+    signoff run "$config" -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-} | tee "build/signoff_logs/$log"
     case "$(tail -n 1 "build/signoff_logs/$log")" in
         "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
         *) failed=$((failed + 1)) ;;
@@ -93,7 +93,21 @@ grade_1250() {
     own grade_top_clock             make grade-top-clock
 }
 
-parts="release_1_0 release_1_1 grade_1250"
+# The compact derivative. Its function and RTL are those of release 1.1,
+# whose four-state check (eco_four_state) runs on the same patched copy.
+compact() {
+    run_signoff signoff/kindula_ddc_compact.toml signoff_compact.log
+    own compact_scan_shift          make compact-scan-sim-final
+    own compact_clock_trees         make compact-clock-report
+    own compact_clock_report_fault  make compact-clock-report-fails
+    own compact_loop_groups         make compact-loop-report
+    own compact_final_targets       make compact-check-final
+    own compact_outline_fault       make compact-outline-fails
+    own compact_views               make compact-check-views
+    own compact_top_clock           make compact-top-clock
+}
+
+parts="release_1_0 release_1_1 grade_1250 compact"
 for part in $parts; do
     ( $part > "build/signoff_logs/$part.out" 2>&1; echo "$failed" > "build/signoff_logs/$part.failed" ) &
 done

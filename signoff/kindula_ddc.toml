@@ -2,7 +2,7 @@
 # kindula_ddc.toml : sign-off configuration of the flat block
 # ============================================================================
 include  = ["signoff/kindula_ddc.limits.toml", "signoff/kindula_ddc.common.toml",
-            "signoff/kindula_ddc.modes.toml"]
+            "signoff/kindula_ddc.supply.toml", "signoff/kindula_ddc.modes.toml"]
 design   = "design.json"
 patience = 3
 

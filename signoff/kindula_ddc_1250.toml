@@ -4,7 +4,7 @@
 # The grade has the function of release 1.1 and takes the slot of the
 # 1,125 MHz grade: same ports, outline, pins, macro row and M8/M9 grid. It is
 # a new implementation from synthesis on, closed at 800 ps.
-include  = ["signoff/kindula_ddc_1250.limits.toml", "signoff/kindula_ddc.common.toml"]
+include  = ["signoff/kindula_ddc_1250.limits.toml", "signoff/kindula_ddc.common.toml", "signoff/kindula_ddc.supply.toml"]
 design   = "grade/design.json"
 patience = 3
 

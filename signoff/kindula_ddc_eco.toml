@@ -2,7 +2,7 @@
 # kindula_ddc_eco.toml : sign-off configuration of release 1.1, the ECO
 # ============================================================================
 include  = ["signoff/kindula_ddc.limits.toml", "signoff/kindula_ddc.common.toml",
-            "signoff/kindula_ddc.modes.toml"]
+            "signoff/kindula_ddc.supply.toml", "signoff/kindula_ddc.modes.toml"]
 design   = "eco/design.json"
 patience = 3
 

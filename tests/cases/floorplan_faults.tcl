@@ -134,6 +134,12 @@ switch $fault {
     # a plain flop added beside the scan flops
     odb::dbInst_create $block [$db findMaster DFFHQNx1_ASAP7_75t_L] fault_plain_flop
   }
+  die_331_rows {
+    # the compact's die with the 331st row that the flow's nearest-row rule
+    # would take: a core of 134.028 x 89.370 um (3:2 to the nearest site) and
+    # with the 2.16 um margin a die of 138.348 x 93.690 um, 12,962 um2
+    $block setDieArea [odb::new_Rect 0 0 [expr {round(138.348 * $dbu)}] [expr {round(93.690 * $dbu)}]]
+  }
   default {
     error "floorplan_faults: unknown fault $fault"
   }
