@@ -464,7 +464,104 @@ are listed below with the fix taken and the check or run that covers each.
      - ``make check-digests`` and ``make check-digests-fails`` in ``make
        signoff``, run record r32
 
-6. Results
+6. Findings on the compact derivative
+=====================================
+
+The plan of release 1.4, a compact derivative with the function of
+release 1.1 in a 3:2 outline of at most 12,950 um2 (Kindula-DDC design
+specification, section 14), was reviewed in the same way, with the
+released design, its run records and the compact's limits given beside
+the requirements and the plan. Each finding was checked against the
+released scripts, run records and sign-off configuration. The findings
+are listed below with the fix taken and the check or run that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 37 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The released macro row is 131.6 um: five 16.72 um macros, two
+       14 um channels and 10 um gaps beside the kernel table. A gap wider
+       than the two halos and narrower than about 10 um leaves rows with
+       no M5 strap pair, and the grid stage fails its connectivity check
+       (PSM-0069, run r01). At 66% the row has 117.65 um west of the
+       16 um east strip: with 4 um gaps each channel is at most 13.0 um;
+       with 10 um gaps the channels are 7 um. At 70% the channels would
+       be 11.2 um and 85% full before any hold buffer. The released row
+       script stops on both outlines, and the floorplan check wants
+       14.0 +/- 0.5 um channels.
+     - serious
+     - flow/macros.tcl takes the channel, the gap beside the kernel
+       table and the table's place as settings of a derivative
+       (MACRO_CHANNEL, MACRO_GAP, MACRO_KERNEL), and stops on a gap
+       between 4 and 10 um. The compact takes 13 um channels, 4 um gaps
+       and a 16.05 um east strip, from the 285 to 290 um2 of registers
+       and hold buffers that each 14 um channel of release 1.0 held at
+       the end (r33); at 70% the kernel table stood over a 20.72 um gap
+       between the pairs. The floorplan check reads the channel from
+       CHECK_CHANNEL and judges each gap beside the kernel table
+       (macro_gaps). The 1.0 build reads none of these settings, and
+       its macro stage gives the committed database byte for byte.
+     - outline study r34; macro_channels and macro_gaps of the compact's
+       floorplan check in CI (compact_flow_ci) and on the final layout
+       (compact_final_targets)
+   * - I2
+     - At 330 rows the die is 137.970 x 93.420 um = 12,889 um2; at 331
+       rows it is 12,962 um2 or more, over the goal. The flow takes the
+       row count nearest the target utilization, and at 66% that is 331
+       once the synthesized area passes about 7,882 um2 (1.0:
+       7,876 um2). An aspect tolerance of 1% also allows a width that the
+       goal does not.
+     - serious
+     - The compact's core and die are fixed at coordinates
+       (FLOORPLAN_CORE in compact/flow.env). Its floorplan check holds
+       them (CHECK_CORE, CHECK_DIE), the aspect within 0.5% of 3:2, the
+       synthesized utilization between 65% and 67%, and the die within
+       12,950 um2 (die_area).
+     - fault die_331_rows (``make compact-outline-fails``, in CI as
+       compact_outline_fault and in the configuration as
+       compact_die_331_rows)
+   * - I3
+     - Laid over the compact die, the 1.0 bump table loses its VDD column
+       at x = 144.56 um and its row at y = 95 um: 38 feed points on VDD
+       instead of 50 and 38 on VSS instead of 40. With a fifth more
+       current density, the VSS drop would reach about 3% on the 1.0 grid
+       and about 2.55% with the grade's straps, over the 2.5% limit.
+     - serious
+     - The top's bump pitch is set on the compact's straps
+       (compact/feed_points.py): the 1.0 columns that fall on the die and
+       four rows centred on the straps, 40 points on each rail, listed
+       in the compact's configuration and in the integration notes. The
+       drop of both trial placements was estimated with them, and the
+       grid below M8 gets the grade's M6 and M7 straps and M5 straps of
+       its own over the macro row, where the estimate put the worst drop.
+     - outline study r34 (estimate and map); the sign-off command's ir
+       check on the compact's routed layout
+   * - I4
+     - Taking an outline whose placed setup is within 5% of the period
+       accepts -44 ps, while release 1.0 lost 26 ps from placement to
+       sign-off (+77.3 ps in r07, +51.1 ps in r19).
+     - minor
+     - An outline is taken only with placed setup of at least +26 ps at
+       SS, positive loop groups, no overflow and an estimated drop within
+       2.5% per rail.
+     - outline study r34
+   * - I5
+     - The plan gave CI about 25 minutes, while release 1.3 brought it to
+       about 20 (649 s).
+     - minor
+     - The compact's CI steps (lock and design, flow through global
+       placement with the floorplan check, its fault and the early
+       sign-off) run as a group after release 1.1's, beside the others.
+     - CI time in the README
+
+7. Results
 ==========
 
 This document records the findings and the runs that cover them, not their

@@ -49,9 +49,13 @@ from   = ["u_ring.snapshot_acknowledge*"]
 to     = ["u_settings.u_snapshot_sync.stage1_q*"]
 reason = "status snapshot acknowledge from the ring, two flops on clk"
 
+# The settings frame goes only to the settings registers. Named so, the
+# entry leaves the compact's chain 7, which ends on a frame register, to the
+# compact's own entry.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.transfer_frame*"]
+to     = ["u_settings.*"]
 reason = "settings frame held in the ring until acknowledged, taken when the synchronized request rises"
 
 [[crossing]]

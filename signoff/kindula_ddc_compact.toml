@@ -5,8 +5,7 @@
 # and constraints of the 1,125 MHz grade, in a 3:2 outline of 12,889 um2 with
 # its own macro row, grid and feed points. It is a new implementation from
 # synthesis on, with a new LEF.
-include  = ["signoff/kindula_ddc_compact.limits.toml", "signoff/kindula_ddc.common.toml",
-            "signoff/kindula_ddc.modes.toml"]
+include  = ["signoff/kindula_ddc_compact.limits.toml", "signoff/kindula_ddc.common.toml"]
 design   = "eco/design.json"
 patience = 3
 
@@ -20,6 +19,38 @@ gds   = "build/$folder/flow/6_final.gds"
 [vars]
 layout = "6_final"
 folder = "compact"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# The modes and constraints of the 1,125 MHz grade.
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# The scan ports carry nothing in func. The SDC gives them the defect
+# stream's budget so that the stitched paths stay timed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Chain 7 holds the ring_clk registers and ends on whichever of them the
+# stitching by placement puts last: u_ring.transfer_frame[115] in the
+# compact (run r35), where release 1.0 ends on the ring reset synchronizer.
+# Its port is used only in shift, where both are on ring_clk, while the
+# functional SDC times the scan ports on clk.
+[[crossing]]
+scheme = "other"
+from   = ["u_ring.transfer_frame*"]
+to     = ["scan_out[7]"]
+modes  = ["func"]
+reason = "scan_out[7] carries chain 7 in shift only; in func it is a test port that nothing outside samples"
 
 # ----------------------------------------------------------------------------
 # Goals of the compact
