@@ -574,3 +574,142 @@ hold slack is +27.7 ps at SS and +16.0 ps at FF (run r29). Its timing
 models, their contract and the hold behind a top's clock path are those of
 section 8, and the items of section 9 that were not checked apply to the
 grade as well.
+
+12. The compact derivative
+==========================
+
+12.1 Outline and views
+----------------------
+
+Release 1.4 adds a compact derivative of the block for a top that gives it
+a smaller slot. It has the function of release 1.1, the clocks, modes, port
+budgets and constraints of release 1.0 (sections 3 and 5), and the same
+ports in the same order, so the cell keeps the name ``kindula_ddc``. Its
+layout is a new implementation with a new outline, so the top must read
+all of its views, the LEF included, from one build: ``make
+compact-handoff`` writes them into build/compact/handoff with the targets
+and settings of section 1, and ``make signoff`` builds them too.
+
+==========================  ====================================================
+file                        compact derivative
+==========================  ====================================================
+kindula_ddc.lef             new outline and pins, committed as
+                            views/compact/kindula_ddc.lef
+kindula_ddc.v               new
+kindula_ddc_SS.spef         new
+kindula_ddc_FF.spef         new
+kindula_ddc_SS.lib          new, committed in views/compact, with the early
+kindula_ddc_FF.lib          models kindula_ddc_SS_early.lib and
+                            kindula_ddc_FF_early.lib of section 8
+kindula_ddc.gds             new
+kindula_ddc_func.sdc        same constraints as release 1.0, rewritten
+kindula_ddc_shift.sdc       same constraints as release 1.0, rewritten
+kindula_ddc_top.toml        corner fragment of section 8.5, in views/compact
+==========================  ====================================================
+
+The die is 137.970 x 93.420 um (12,889 um2) with the core at 2.160 to
+135.810 um in x and 2.160 to 91.260 um in y, against 152.172 x 102.870 um
+for releases 1.0 and 1.1 and the 1,250 MHz grade. The LEF closes M1 to M7
+over the core as section 2 gives for release 1.0.
+
+12.2 Pins
+---------
+
+All signal pins are 0.024 x 0.192 um on M5 at the die's edge, in the order
+of section 2. Coordinates are the pin's centre in x, in um in the LEF's
+frame.
+
+============================================  ======  =================================
+pins                                          edge    x (um)
+============================================  ======  =================================
+``s_rend0_tdata[0]`` to ``m_defect_tready``   north   3.180 to 134.796, 145 pins at
+                                                      0.912 or 0.960 um (mean 0.914)
+``s_capt0_tvalid``, ``s_rend1_tdata[0]``      north   37.884, 38.796
+``s_capt1_tvalid``, ``clk``,                  north   73.548, 74.460, 75.372
+``m_defect_tdata[0]``
+``rst_n``, ``scan_en``                        south   120.972, 121.548
+``scan_in[0]`` to ``scan_in[7]``              south   122.124 to 126.156, 0.576 apart
+``scan_out[0]`` to ``scan_out[7]``            south   126.732 to 130.764, 0.576 apart
+``ring_rst_n``, ``ring_clk``, ``ring_si``,    south   131.340, 131.916, 132.492,
+``ring_shift``, ``ring_capture``,                     133.068, 133.644, 134.220,
+``ring_update``, ``ring_so``                          134.796
+============================================  ======  =================================
+
+The committed LEF gives every pin shape; the views check compares each
+with the final layout.
+
+12.3 Supply pins and feed points
+--------------------------------
+
+The supply pins are the M9 straps of the mesh of section 7, 1.6 um wide at
+a pitch of 21.6 um for each rail and running the core's height: VSS centred
+at x = 4.16 + 21.6 k um (k = 0 to 6), VDD at x = 14.96 + 21.6 k um (k = 0
+to 5). The block's static drop was computed with ideal supplies at the
+feed points below, which are the top's bump pattern of section 7 set on
+the compact's straps: bumps of 16 um centred on a strap of their rail, each
+feeding it at five points 4 um apart, rows 25 um apart and each rail's
+bumps about 50 um apart. A point whose square would leave the strap's end
+is moved to the end, under its pad (y = 3.0 and 90.4 um). The same points
+are listed in the compact's sign-off configuration, written by
+compact/feed_points.py.
+
+=====  ============  ======================  ======================
+row    y (um)        VDD strap x (um)        VSS strap x (um)
+=====  ============  ======================  ======================
+1      3.0 to 17.2   14.96, 79.76            47.36, 112.16
+2      26.2 to 42.2  58.16, 122.96           25.76, 90.56
+3      51.2 to 67.2  14.96, 79.76            47.36, 112.16
+4      76.2 to 90.4  58.16, 122.96           25.76, 90.56
+=====  ============  ======================  ======================
+
+This gives 8 bumps and 40 points on each rail. The table of section 7 does
+not serve the compact: laid over its die, the VDD column at x = 144.56 um
+and the row up to y = 95 um fall off it.
+
+The compact's limits hold its static drop within 2.5% on each rail, with
+the macro powers of release 1.0, so that the top keeps at least 0.5% of the
+3% in the slot.
+
+=====  ==========================  ==========================  ======
+rail   block's drop                left for the top            run
+=====  ==========================  ==========================  ======
+VDD    1.62% (11.3 mV)             1.38% (9.7 mV)              r35
+VSS    1.36% (9.5 mV)              1.64% (11.5 mV)             r35
+=====  ==========================  ==========================  ======
+
+The sign-off power on the sustained workload at TT is 39.8 mW (run r35),
+an estimate like that of section 7.
+
+12.4 Timing at the top
+----------------------
+
+Hold was repaired to 20 ps on the extracted layout, and the compact's
+sign-off requires at least 10 ps: its worst hold slack is +37.1 ps at SS
+and +17.4 ps at FF (run r35). Its setup slack at SS is +6.2 ps, on a path
+inside the block (``u_front0.u_aligner.r_beat[1]`` to
+``u_front0.u_aligner.u_fifo.store_count_q[3]``); the ports keep the
+budgets of section 3. Its timing models, their contract, transition ranges
+and derates are those of section 8, and the items of section 9 that were
+not checked apply to the compact as well. Its scan chains are the 8 chains
+of section 5 with the same ports and clocks, stitched from the compact's
+own placement: chain 7 ends on ``u_ring.transfer_frame[115]``.
+
+The clock figures of the compact's final layout, read as in section 3, are
+given below in ps.
+
+============  ==============  =======  ==============  =======  =======  =======  ======
+clock         SS insertion    SS mean  FF insertion    FF mean  SS skew  FF skew  run
+============  ==============  =======  ==============  =======  =======  =======  ======
+``clk``       223.7 to 283.0  253.1    129.3 to 165.0  149.6    59.3     35.7     r35
+``ring_clk``  168.5 to 193.8  179.6    94.9 to 119.0   105.5    25.3     24.1     r35
+============  ==============  =======  ==============  =======  =======  =======  ======
+
+12.5 What differs from release 1.1
+----------------------------------
+
+Function, ports, pin order, port budgets, modes, constraints, scan ports,
+ring frame and record format are those of release 1.1. The outline, pin
+coordinates, supply straps' extent, feed points, netlist, parasitics,
+timing models and GDS are the compact's own. A top that moves from release
+1.1 to the compact changes the block's slot, its supply bumps and every
+view, and keeps its netlist and constraints.

@@ -1010,3 +1010,151 @@ derates they were optimistic by up to 138 ps at SS and 105 ps at FF for
 output hold, and by 5.7 to 9.3 ps at the input checks. The new models are
 written by the project's own script and checked against flat timing at
 three loads and at both ends of each transition range.
+
+14. Release 1.4: the compact derivative
+=======================================
+
+14.1 Derivative
+---------------
+
+Release 1.4 adds a compact derivative of the block, ``kindula_ddc_compact``,
+for a top whose next floorplan gives the block a smaller slot. It has the
+function of release 1.1 and the clocks, port budgets, modes, ring frame,
+record format, scan chains and pin order of the 1,125 MHz grade, and the
+cell keeps the name ``kindula_ddc``, so a top's netlist needs no change.
+It is a new implementation from synthesis on, with a new LEF. Releases
+1.0, 1.1 and the 1,250 MHz grade stay as released, and ``make signoff``
+rebuilds them beside the compact and compares their final DEF and netlists
+with those of their release runs.
+
+The compact's limits hold its die within 12,950 um2, its synthesized cells
+within 70,000, its static drop within 2.5% per rail and its signals on M1
+to M7, with the clocks and port budgets of the 1,125 MHz grade (section 9).
+
+14.2 Outline
+------------
+
+The outline is 3:2 at 66% starting utilization of the synthesized netlist
+of release 1.1 (34,424 cells, 7,861.5 um2 of cells and macros by
+footprint): a core of 133.650 x 89.100 um (330 rows of 0.270 um, 2,475
+sites of 0.054 um) and, with the 2.16 um margin, a die of
+137.970 x 93.420 um = 12,889 um2, 17.7% below the 15,654 um2 of release
+1.0. Four instances take 51,557 um2 against 62,616 um2.
+
+The core and die are fixed at coordinates (core 2.160 2.160 135.810 91.260,
+die 0 0 137.970 93.420, in um), not derived from the netlist as section
+7.1 derives release 1.0's. A 331st row would put the die at 12,962 um2 or
+more, over the limit, and the flow's rule of the nearest row count takes it
+at 66% once the synthesized area passes about 7,882 um2. The floorplan
+check holds the coordinates, the aspect within 0.5% of 3:2, the die within
+12,950 um2 and the synthesized utilization between 65% and 67% (about
+120 um2 of cells either way), and it fails on a die of 331 rows.
+
+The outline was chosen from two trials placed and globally routed with
+the floorplan of section 14.3 and the feed points of section 14.4 (run
+r34). At 70% (die 12,149 um2, the kernel table out of the row) the placed
+setup was +40.4 ps, but the FIR columns were 77% full before the tree,
+legalizing the tree's buffers moved cells 26,000 um in all, setup read
+-242.8 ps after the tree and -42.0 ps at global route, and the drop
+estimate read 2.7% on VSS. At 66% every stage stayed positive (+32.7 ps
+placed, +6.1 ps at global route, loop groups positive), with no overflow
+and a drop estimate of 2.06% with the compact's grid. An outline was taken
+only with no overflow, placed setup of at least +26 ps at SS (release 1.0
+lost 26 ps from placement to sign-off), positive loop groups and a drop
+within 2.5% per rail: 66% is the smaller outline that met all four.
+
+14.3 Floorplan
+--------------
+
+The data flow of release 1.0 is kept: the streams and ``clk`` on the north
+edge in the neighbours' channel order, 145 pins at about 0.914 um on M5
+tracks; the ring, scan and reset pins at 0.576 um in the south-east, ending
+1 um inside the core's east edge; each beam in a column under its pins and
+the record merge in the north-east.
+
+The macro row keeps its order and orientations. Beside the kernel table the
+gaps are the two 2 um halos (4 um, no row): a gap between the halos and
+10 um would leave rows without an M5 strap pair, which fails the grid's
+connectivity (run r01), and 10 um gaps would leave 7 um channels. The
+buffer pairs face each other across 13 um channels, whose rows (9 um
+between the halos, about 378 um2) were sized for the 285 to 290 um2 of
+registers and hold buffers that each 14 um channel of release 1.0 held at
+the end. The row is then 117.6 um, and the east strip 16.05 um holds the 25
+south pins (14.4 um). The channel and gap are settings of the compact
+(compact/flow.env), which the 1.0 build does not read, and the floorplan
+check holds 13.0 +/- 0.5 um channels and gaps of 4 um or at least 10 um.
+
+14.4 Power grid and feed points
+-------------------------------
+
+The supply pins stay the M9 straps, and the M8 and M9 mesh keeps the pitch
+of section 7.5. The compact's M6 and M7 straps are those of the 1,250 MHz
+grade (section 12.6). On the trial placement the drop peaked at the SRAMs,
+which draw their power through the M5 straps that cross their M4 rails, so
+the macro row gets M5 straps of its own, 0.216 um wide in VDD and VSS pairs
+at 1.08 um, five times the core's density. Wider M5 straps in the core
+gained 0.1 mV and were not taken.
+
+=====  ==============================  ==============================
+layer  1,125 MHz grade                 compact
+=====  ==============================  ==============================
+M5     0.120 um, 5.4 um pitch          the same in the core; over the
+                                       SRAMs 0.216 um, 1.08 um pitch
+M6     0.288 um wide, 5.4 um pitch     0.416 um wide, 5.4 um pitch
+M7     0.544 um wide, 10.8 um pitch    0.544 um wide, 5.4 um pitch
+=====  ==============================  ==============================
+
+The top's bump pattern of release 1.0 (16 um bumps on the M9 straps, rows
+25 um apart, each rail's bumps about 50 um apart) is set on the compact's
+straps: the columns of release 1.0 that fall on the die (the VDD column at
+x = 144.56 um does not) and four rows centred on the straps, at y = 9.2,
+34.2, 59.2 and 84.2 um, 40 feed points on each rail. The list is written by
+compact/feed_points.py into the compact's sign-off configuration, and the
+integration notes give it to the top (section 12).
+
+14.5 Settings and bench
+-----------------------
+
+The compact is synthesized from the patched copy of release 1.1 with the
+1.1 settings, and placed and routed with the repair and clock-tree settings
+of the 1,250 MHz grade (section 12.6): scan flops may be sized up, setup
+margins of 30, 20 and 10 ps at placement, tree and global route, each
+loop's bias registers on one leaf, hold buffers off paths within 10 ps of
+setup, a clock buffer of its own for the ring reset synchronizer's first
+stage, and hold repaired to 20 ps on the extracted layout. Its sign-off
+configuration requires at least 10 ps of hold slack.
+
+The function and period are those of release 1.1, so the locked testbench
+and its one open row apply unchanged with the 1.1 cases at 0.88888 ns, and
+the bench, coverage, mutants and gate-level simulation run on the
+compact's netlist.
+
+14.6 Measured figures
+---------------------
+
+The figures of the compact are given below beside those of release 1.1,
+each with the run that made it. The power and the IR drop rest on the
+SRAMs' typical views and the specification's macro powers, so they are
+estimates.
+
+=====================================  ========================  ======================  ======
+figure                                 release 1.1, run r25      compact                 run
+=====================================  ========================  ======================  ======
+die                                    15,654 um2                12,889 um2              r35
+synthesized utilization of the core    54.06% (release 1.0)      66.02%                  r35
+placed utilization after the tree      60.6% (release 1.0)       74.2%                   r35
+setup WNS at SS, ``func``              +50.8 ps                  +6.2 ps                 r35
+hold at SS, worst mode                 +21.2 ps                  +37.1 ps                r35
+hold at FF, worst mode                 +14.0 ps                  +17.4 ps                r35
+``loop_beam0`` at SS / FF              +90.6 / +432.5 ps         +44.9 / +409.8 ps       r35
+``loop_beam1`` at SS / FF              +74.6 / +410.5 ps         +92.8 / +427.2 ps       r35
+routed wire length                     157,418 um                167,196 um              r35
+static IR drop, VDD                    2.01%                     1.62%                   r35
+static IR drop, VSS                    2.43%                     1.36%                   r35
+power on the workload at TT            39.70 mW                  39.82 mW                r35
+SLVT share of placed cells             7.7% (2,933 of 38,288)    5.5% (2,197 of 40,224)  r35
+leakage power at TT                    0.733 mW                  0.728 mW                r35
+cells, synthesized                     34,419                    34,419                  r35
+cells, placed                          38,288                    40,224                  r35
+throughput, pixels per cycle           4.000                     4.000                   r35
+=====================================  ========================  ======================  ======

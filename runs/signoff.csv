@@ -27,6 +27,20 @@ kindula_ddc_1250,setup_slack_ns,0.018182
 kindula_ddc_1250,synth_cells,34419
 kindula_ddc_1250,timed_endpoints,26094
 kindula_ddc_1250,wire_length_um,160765
+kindula_ddc_compact,bench_pixels_per_cycle,4
+kindula_ddc_compact,cell_area_um2,5902.44
+kindula_ddc_compact,core_area_um2,11908.2
+kindula_ddc_compact,die_area_um2,12889.2
+kindula_ddc_compact,excepted_endpoints,1060
+kindula_ddc_compact,exceptions,18
+kindula_ddc_compact,hold_slack_ns,0.017364
+kindula_ddc_compact,max_delays_ns,10.888
+kindula_ddc_compact,period_ns,0.88888
+kindula_ddc_compact,power_mw,39.8188
+kindula_ddc_compact,setup_slack_ns,0.006172
+kindula_ddc_compact,synth_cells,34419
+kindula_ddc_compact,timed_endpoints,26094
+kindula_ddc_compact,wire_length_um,167196
 kindula_ddc_eco,bench_pixels_per_cycle,4
 kindula_ddc_eco,cell_area_um2,5700.23
 kindula_ddc_eco,core_area_um2,14570.8

@@ -116,28 +116,28 @@ netlist and views, and the release runs r19, r24 and r25 gave the same 1.0
 layout again. The 1.1 column is that of the release run r25, whose ECO
 layout equals that of the trial r20.
 
-| target | specification | release 1.0, run r19 | release 1.1, run r25 | release 1.2 (1,250 MHz), runs r29 and r31 |
-|---|---|---|---|---|
-| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | WNS +50.8 ps, TNS 0 | 800 ps: WNS +18.2 ps, TNS 0 |
-| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | +21.5 ps at SS, +15.0 ps at FF | +21.2 ps at SS, +14.0 ps at FF (goal >= 10 ps) | +27.7 ps at SS, +16.0 ps at FF (goal >= 10 ps) |
-| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | setup +120.5 ps, hold +14.0 ps | setup +137.1 ps, hold +16.0 ps |
-| loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | +90.6 / +432.5 ps | +30.5 / +358.3 ps |
-| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | +74.6 / +410.5 ps | +40.2 / +350.3 ps |
-| throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | 4.000, every record bit-exact | 4.000 at 800 ps (5.0 Gpixel/s), every record bit-exact |
-| threshold test | 1.0 exceeds 16t, 1.1 at least 16t | bench run `limits` | patched `limits` run, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits only | that of 1.1: the patched `limits` run at 0.800 ns, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits |
-| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | 34,419 synthesized, 38,288 placed | 34,419 synthesized, 41,211 placed (at most 70,000 synthesized) |
-| ECO | no start cell moved; LEF unchanged | | 297 added, 172 removed, 0 moved, 561 nets rerouted; LEF equal | new implementation; LEF equal to 1.0's |
-| outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | unchanged (frozen) | core and die of 1.0 at fixed coordinates, 53.95% synthesized (at most 56%) |
-| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | 7.7% (2,933 of 38,288) | 8.1% (3,331 of 41,211); leakage 0.746 mW at TT against 0.733 mW |
-| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | unchanged (frozen), held by both checks | unchanged, held by both checks |
-| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | the same; M8 and M9 frozen | the same, M8 and M9 as in 1.0 |
-| static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | at most 2.5% per rail: VDD 1.73% (12.1 mV), VSS 2.32% (16.3 mV) |
-| clk skew at SS | | 39.9 ps, insertion 217.7 to 257.6 ps | 40.0 ps | 45.6 ps, insertion 219.1 to 264.7 ps |
-| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | 0 markers judged, LVS clean | 0 markers judged, LVS clean |
-| power on the workload (TT) | | 39.7 mW | 39.7 mW | 44.5 mW at 1.25 GHz |
-| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | LEF equal to 1.0's, Liberty rebuilt equal, read back by `make eco-check-views` | LEF equal to 1.0's, Liberty in views/1250 rebuilt equal, read back by `make grade-check-views` |
-| timing models (release 1.3) | a top can use them for setup and hold | late and early pair at SS and FF, 4,624 figures per corner against flat timing, none optimistic (r32, r33) | the same (r32, r33) | the same (r32, r33) |
-| hold behind a top clock path | | +14.99 ps at FF against +14.96 alone | +14.91 against +14.91 | +15.98 against +15.98 |
+| target | specification | release 1.0, run r19 | release 1.1, run r25 | release 1.2 (1,250 MHz), runs r29 and r31 | compact (release 1.4), run r35 |
+|---|---|---|---|---|---|
+| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | WNS +50.8 ps, TNS 0 | 800 ps: WNS +18.2 ps, TNS 0 | WNS +6.2 ps, TNS 0 |
+| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | +21.5 ps at SS, +15.0 ps at FF | +21.2 ps at SS, +14.0 ps at FF (goal >= 10 ps) | +27.7 ps at SS, +16.0 ps at FF (goal >= 10 ps) | +37.1 ps at SS, +17.4 ps at FF (goal >= 10 ps) |
+| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | setup +120.5 ps, hold +14.0 ps | setup +137.1 ps, hold +16.0 ps | setup +74.7 ps, hold +17.4 ps |
+| loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | +90.6 / +432.5 ps | +30.5 / +358.3 ps | +44.9 / +409.8 ps |
+| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | +74.6 / +410.5 ps | +40.2 / +350.3 ps | +92.8 / +427.2 ps |
+| throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | 4.000, every record bit-exact | 4.000 at 800 ps (5.0 Gpixel/s), every record bit-exact | 4.000, every record bit-exact |
+| threshold test | 1.0 exceeds 16t, 1.1 at least 16t | bench run `limits` | patched `limits` run, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits only | that of 1.1: the patched `limits` run at 0.800 ns, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits | that of 1.1: the patched `limits` run, the 1.1 cases at 0.88888 ns; fails on the 1.0 test and on integer bits |
+| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | 34,419 synthesized, 38,288 placed | 34,419 synthesized, 41,211 placed (at most 70,000 synthesized) | 34,419 synthesized, 40,224 placed |
+| ECO | no start cell moved; LEF unchanged | | 297 added, 172 removed, 0 moved, 561 nets rerouted; LEF equal | new implementation; LEF equal to 1.0's | new implementation; new LEF (views/compact) |
+| outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | unchanged (frozen) | core and die of 1.0 at fixed coordinates, 53.95% synthesized (at most 56%) | at most 12,950 um2 at 66% or denser: 133.650 x 89.100 um core, die 137.970 x 93.420 um = 12,889 um2 at fixed coordinates, 66.02% synthesized, 74.2% placed after the tree; four instances 51,557 um2 against 62,616 um2 for 1.0 (-17.7%) |
+| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | 7.7% (2,933 of 38,288) | 8.1% (3,331 of 41,211); leakage 0.746 mW at TT against 0.733 mW | 5.5% (2,197 of 40,224); leakage 0.728 mW at TT |
+| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | unchanged (frozen), held by both checks | unchanged, held by both checks | same order and edges on the compact outline, held by both checks |
+| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | the same; M8 and M9 frozen | the same, M8 and M9 as in 1.0 | the same; M5 straps of its own over the macro row |
+| static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | at most 2.5% per rail: VDD 1.73% (12.1 mV), VSS 2.32% (16.3 mV) | at most 2.5% per rail, 40 feed points each: VDD 1.62% (11.3 mV), VSS 1.36% (9.5 mV) |
+| clk skew at SS | | 39.9 ps, insertion 217.7 to 257.6 ps | 40.0 ps | 45.6 ps, insertion 219.1 to 264.7 ps | 59.3 ps, insertion 223.7 to 283.0 ps |
+| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | 0 markers judged, LVS clean | 0 markers judged, LVS clean | 0 markers judged, LVS clean |
+| power on the workload (TT) | | 39.7 mW | 39.7 mW | 44.5 mW at 1.25 GHz | 39.8 mW; routed wire 167,196 um against 157,418 um for 1.1 |
+| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | LEF equal to 1.0's, Liberty rebuilt equal, read back by `make eco-check-views` | LEF equal to 1.0's, Liberty in views/1250 rebuilt equal, read back by `make grade-check-views` | LEF and late and early models in views/compact rebuilt equal, read back by `make compact-check-views` |
+| timing models (release 1.3) | a top can use them for setup and hold | late and early pair at SS and FF, 4,624 figures per corner against flat timing, none optimistic (r32, r33) | the same (r32, r33) | the same (r32, r33) | the same writer and check, 4,624 figures per corner, none optimistic (r35) |
+| hold behind a top clock path | | +14.99 ps at FF against +14.96 alone | +14.91 against +14.91 | +15.98 against +15.98 | +17.36 against +17.36 (r35) |
 
 The SRAMs have typical-only views, so every path through them carries a 10%
 derate and their figures are estimates. The IR figure assumes supply bumps
@@ -170,23 +170,29 @@ cases at 0.800 ns (`make grade-src`), runs `signoff run
 signoff/kindula_ddc_1250.toml --only lock,design,bench`, the grade's flow
 through global placement with its constraint and floorplan checks, the
 fault of its 56% ceiling, and `signoff run --early` on its placed database.
-Two steps read the configuration fragment for a top with `signoff validate`
-and with scripts/check_top_fragment.py on each layout, and see that check
-fail on three damaged fragments. CI ends with a line `N passed, N failed`,
+After release 1.1's group, the compact's group runs `signoff run
+signoff/kindula_ddc_compact.toml --only lock,design`, the compact's flow
+through global placement with its constraint and floorplan checks, the
+fault of its outline (a die of 331 rows, 12,962 um2) and `signoff run
+--early` on its placed database. Two steps read the configuration fragment
+for a top with `signoff validate` and with scripts/check_top_fragment.py on
+each layout, and see that check fail on three damaged fragments. CI ends with a line `N passed, N failed`,
 and gave `19 passed, 0 failed` in 11 minutes on a clean clone of f960a27
 with an empty HOME (13 minutes for 298394d at low priority beside the
 release run r33, and 25 minutes before the groups ran side by side).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0, then
 the ECO of release 1.1 on its final database, and beside them the 1,250 MHz
-grade. It then runs the sign-off command on the three configurations and
-the project's own checks on each layout, as three parts side by side (scan
-shift simulation of every chain, four-state reset check, clock trees, loop
-groups, floorplan and scan targets, read-back of the hand-off views, for
-the ECO the list of removed gates, for the grade the fault of its
-utilization ceiling, the fault cases of the model comparison, the top clock
+grade and the compact derivative. It then runs the sign-off command on the
+four configurations and the project's own checks on each layout, as four
+parts side by side (scan shift simulation of every chain, four-state reset
+check, clock trees, loop groups, floorplan and scan targets, read-back of
+the hand-off views, for the ECO the list of removed gates, for the grade
+the fault of its utilization ceiling, for the compact the fault of its
+outline, the fault cases of the model comparison, the top clock
 measurement on each layout and its fault, and the digests of the three
-layouts against r19, r25 and r31). It took 94 minutes on this machine's
+released layouts against r19, r25 and r31). The compact's RTL is that of
+release 1.1, whose four-state check runs on the same patched copy. It took 94 minutes on this machine's
 15 cores in run r33.
 
 ## Tools
@@ -208,9 +214,10 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | flow/ | synthesis settings, the Tcl stages after synthesis, hand-off views |
 | eco/ | release 1.1: source patches, the ECO stages and their make rules |
 | grade/ | release 1.2, the 1,250 MHz grade: its settings, synthesis setup, design file and make rules |
+| compact/ | release 1.4, the compact derivative: its settings, the 70% trial's settings, the feed-point generator and make rules |
 | scripts/ | CI, `make signoff` and the project's own checks |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
-| views/ | committed LEF and the late and early timing models that sign-off compares with a rebuild (those of 1.1 in views/1.1, the grade's in views/1250), the configuration fragment for a top in each, and the digests of the released 1.0, 1.1 and grade layouts |
+| views/ | committed LEF and the late and early timing models that sign-off compares with a rebuild (those of 1.1 in views/1.1, the grade's in views/1250, the compact's with its own LEF in views/compact), the configuration fragment for a top in each, and the digests of the released 1.0, 1.1 and grade layouts |
 | doc/ | specification, interface, integration notes, review table, release notes |
 | runs/ | run table and records |
 
@@ -221,7 +228,7 @@ reason given.
 
 | check | reason |
 |---|---|
-| frozen | Release 1.0 and the 1,250 MHz grade: their configurations freeze nothing, and their hold ECO is a stage of the flow. The configuration of release 1.1 freezes the 1.0 layout, and there the check is judged. |
+| frozen | Release 1.0, the 1,250 MHz grade and the compact derivative: their configurations freeze nothing, and their hold ECO is a stage of the flow. The configuration of release 1.1 freezes the 1.0 layout, and there the check is judged. |
 | antenna | The ASAP7 kit has no antenna rules. |
 | levels | The block is flat and holds no hardened block. |
 | lock | Only where the specification's lock folder is not beside the checkout. In the release runs r19, r25, r31 and r33 it was, and the check passed for every configuration. |
