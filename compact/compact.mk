@@ -37,11 +37,19 @@ compact-layout: $(ECO_SRC)/.patched
 compact-%: $(ECO_SRC)/.patched FORCE
 	$(COMPACT_MAKE) $*
 
-# The shift simulation runs from the patched copy of release 1.1.
+# The shift simulation is that of the patched copy of release 1.1, copied
+# into the compact's folder: run.sh simulates in build/scan/sim beside its
+# own tree, so run from the patched copy it would share a folder with the
+# ECO's simulation, which make signoff runs at the same time (run r36).
+COMPACT_SCAN    := $(COMPACT_BUILD)/scan_src
+
 compact-scan-sim-final: $(ECO_SRC)/.patched
 	$(COMPACT_MAKE) $(COMPACT_FLOW)/6_final.odb
 	cp $(COMPACT_FLOW)/3_4_scan_stitch.chains $(COMPACT_FLOW)/6_final.chains
-	SCAN_DB=$(abspath $(COMPACT_FLOW)/6_final.odb) $(ECO_SRC)/tb/scan/run.sh
+	rm -rf $(COMPACT_SCAN)
+	mkdir -p $(COMPACT_SCAN)/tb
+	cp -r $(ECO_SRC)/tb/scan $(COMPACT_SCAN)/tb/
+	SCAN_DB=$(abspath $(COMPACT_FLOW)/6_final.odb) $(COMPACT_SCAN)/tb/scan/run.sh
 
 compact-top-clock:
 	$(MAKE) --no-print-directory top-clock-run TOP_CLOCK_HANDOFF=$(COMPACT_HANDOFF) TOP_CLOCK_SDC=constraints/func.sdc \

@@ -387,3 +387,51 @@ input check arcs, moved                          +9.6 to +42.6 ps
 latest clock-to-output, moved                    +5.7 to +13.7 ps
 internal hold behind a top clock path, FF        +14.99 ps (+14.96 alone)
 ===============================================  ================================
+
+8. Release 1.4: the compact derivative
+======================================
+
+8.1 Change
+----------
+
+Release 1.4 adds a compact derivative of the block, ``kindula_ddc_compact``:
+the function of release 1.1 with the clocks, port budgets, modes and pin
+order of the 1,125 MHz grade, in a 3:2 die of 137.970 x 93.420 um
+(12,889 um2, 17.7% below release 1.0) at 66% starting utilization. It is a
+new implementation from synthesis on with a new LEF, and releases 1.0, 1.1
+and the 1,250 MHz grade stay as released. The Kindula-DDC design
+specification, section 14, gives the outline, the macro row, the grid and
+the settings, and the integration notes, section 12, what the top
+receives.
+
+=========================  ======================================================
+file (views/compact/)      contents
+=========================  ======================================================
+kindula_ddc.lef            abstract with the compact's outline and pins, new
+kindula_ddc_SS.lib         late timing model at SS, new
+kindula_ddc_SS_early.lib   early timing model at SS, new
+kindula_ddc_FF.lib         late timing model at FF, new
+kindula_ddc_FF_early.lib   early timing model at FF, new
+kindula_ddc_top.toml       corner fragment for a top's sign-off configuration,
+                           new, naming the compact's LEF
+=========================  ======================================================
+
+The compact's netlist, SPEF, SDC and GDS are written by ``make
+compact-handoff`` into build/compact/handoff. The project's changes
+outside the compact's own files are settings that the 1.0 build does not
+read (the macro stage's channel, gap and kernel table place, the grid's
+M5 straps over the SRAMs, the floorplan check's bounds), the 1.0 supply
+points moved into a file of their own (signoff/kindula_ddc.supply.toml),
+and the settings frame's crossing entry, which now names the settings
+registers as its ends.
+
+8.2 Outline study and closure
+-----------------------------
+
+Two trial outlines, 66% and 70%, were placed and globally routed (run
+r34). The 70% trial placed at +40.4 ps but read -242.8 ps after the tree
+and -42.0 ps at global route, with its FIR columns 77% full, and its drop
+estimate was 2.7% on VSS. The 66% trial stayed positive at every stage
+with no overflow. The 66% outline was taken at fixed coordinates, with
+M5 straps of its own over the macro row, where the estimate put the worst
+drop. The closure run r35 routed it clean and signed it off.

@@ -1061,7 +1061,9 @@ placed, +6.1 ps at global route, loop groups positive), with no overflow
 and a drop estimate of 2.06% with the compact's grid. An outline was taken
 only with no overflow, placed setup of at least +26 ps at SS (release 1.0
 lost 26 ps from placement to sign-off), positive loop groups and a drop
-within 2.5% per rail: 66% is the smaller outline that met all four.
+within 2.5% per rail. Only 66% met all four as read; the 70% estimate,
+which reads 1.2 to 1.3 times the sign-off figure, was over the limit, and
+the 70% outline closed no timing after the tree, which decided it.
 
 14.3 Floorplan
 --------------

@@ -91,9 +91,43 @@ Reading
 
 The 66% outline meets the four conditions of the plan (no overflow,
 placed setup of at least +26 ps, positive loop groups, drop within 2.5%
-per rail with the compact's grid); the 70% outline misses the drop with
-either grid and closes no timing after the tree. The 66% outline is
-taken, at the coordinates above, in compact/flow.env.
+per rail with the compact's grid). The 70% outline meets the first three
+as placed, and misses the drop as the estimate reads it (2.71% on VSS
+with the grade's grid, 2.68% with the compact's). The estimate reads 1.2
+to 1.3 times the sign-off figure (below), so scaled it would be about 2.1%
+to 2.2%, and the drop alone would not have decided. What decides is that
+the 70% outline closes no timing after the tree: -242.8 ps at the tree and
+-42.0 ps at global route, against release 1.0's 26 ps of loss from
+placement to sign-off. The 66% outline is taken, at the coordinates
+above, in compact/flow.env.
+
+Congestion maps
+===============
+
+The global router reported no overflow on either trial. Where its demand
+lay was read from the routing guides (``scripts/congestion_map.tcl`` on
+each 5_1 database: the highest share of any one layer's tracks per 10 um
+bin in %, north row first, straps not taken off; the 66% core is 14 bins
+wide, the 70% core 13)::
+
+    66%                                                   70%
+    y 80 |  37  77  67  63  59  69  64  60  55  65  62  69  36   1    16  56  58  59  53  51  45  52  53  46  50  45   6
+    y 70 |  35  67  82  65  69  75  69  65  69  71  69  73  75  17    56  78  77  85  91  80  77  87  74  83  85  82  70
+    y 60 |  64  67  73  69  66  72  68  76  69  69  62  70  67  21    73  79  82  72  55  14  25  80  74  76  75  75  75
+    y 50 |  45  72  77  67  76  68  64  75  74  66  61  69  67  17    71  79  78  75  52  26  25  74  78  84  75  73  70
+    y 40 |   4  29  60  51  53  69  71  44  52  74  52  52  69  22    40  50  68  51  42  35  42  51  58  68  49  52  67
+    y 30 |   0  10  55   1   9  68  63   8   8  62   6   6  69  19     0  16  64   4  12  78  36  11  29  42  23  30  71
+    y 20 |   0  12  54   3  16  52  39  20  20  77   6   6  71  20     0  23  72   4   7  78  34  17  40  55  34  26  68
+    y 10 |   0   5  47   2  15  11   4   6   6  67   9  10  65  16     0  15  73   5   8  82  31  23  55  61  41  27  54
+    y  0 |   0   5  42   1   5   3   1   1   3  56   8   8   4   0     0   5  44   1   8  72  33  20  45  49  41  29   4
+
+At 66% the highest bins are on M2 in the FIR columns (82% at x 20 to
+30 um, y 70 to 80 um) and on M3 in the beam 1 channel (77% at x 90 to
+100 um, y 20 to 30 um); M4 reaches 58%, M5 29%, M6 22% and M7 5%. At 70%
+the north band above the kernel table reads 74% to 91% across the core
+(M2 91% at x 40 to 50 um), and the gap under the kernel table 72% to 82%,
+where the beam 1 FIR spread; M5 to M7 carry two to five times the 66%
+demand (52%, 41%, 26%).
 
 Power grid
 ==========

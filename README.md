@@ -8,7 +8,9 @@ each line against the bias it reached, and reports runs of defective pixels
 as 64-bit AXI4-Stream records. It is one flat ASAP7 block with five SRAM
 macros, closed at 1.125 GHz at SS with OCV, with a 100 MHz register ring on
 its own clock. The ASIC carries four instances. A second speed grade of the
-same block, closed at 1.25 GHz, takes the same slot at the top.
+same block, closed at 1.25 GHz, takes the same slot at the top, and a
+compact derivative with the function of release 1.1 at 1.125 GHz takes a
+slot 17.7% smaller.
 
 ![Final layout](doc/images/placed.png)
 
@@ -321,6 +323,29 @@ found by the runs, by probes of the bench or by reasoning.
 - The grade's crossing entry for chain 7 names every register under
   `u_ring` as a possible chain end, because the chain is stitched by
   placement and its last register differs from that of release 1.0.
+- The compact derivative closes setup with little room: +6.2 ps at SS
+  (run r35). The worst path runs from `u_front0.u_aligner.r_beat[1]`
+  through two hold buffers (HB4xp67, 88 and 96 ps), which the repairs at
+  the tree and at global route inserted while the path still had setup to
+  spare, and an AND2 into a fanout of 19. A trial that kept hold buffers
+  off paths within 30 ps of setup instead of 10 gave the same tree and
+  global route, and was stopped; no ECO was made for the margin.
+- The compact's channels between the buffer pairs end 86% and 94% full
+  with about 670 hold buffers each (release 1.0: 68% and 69%), and its clk
+  skew at SS is 59.3 ps (1.0: 39.9 ps). Both routed clean and met timing,
+  but a later ECO there has little room.
+- The compact's outline was chosen on flow estimates at global route and
+  on the project's own drop estimate (scripts/ir_estimate.tcl), which read
+  1.2 to 1.3 times the sign-off figure on release 1.0, the grade and the
+  compact. The 70% trial was not routed in detail.
+- The compact's drop rests on its own feed points (integration notes,
+  section 12.3), the top's bump pattern of release 1.0 set on the compact's
+  straps; a top that feeds it otherwise must compute the drop again.
+- The compact's crossing entry for chain 7 names every `u_ring.transfer_frame`
+  register as a possible chain end, since the chain is stitched by
+  placement; its clock-tree settings name registers of this netlist, as
+  the grade's do. Its four-state check is that of release 1.1, whose
+  patched copy is its RTL.
 - At 0.800 ns two ring cycles are exactly 25 core cycles, so each bench run
   of the grade tries one phase of the ring clock against the core clock.
   The model covers every phase, the bench does not.
