@@ -10,7 +10,9 @@ Kindula-DDC is the dual-beam die-to-database comparator block of the
 inspector's image ASIC, hardened flat in ASAP7 at 1.125 GHz. Release 1.2
 adds a 1,250 MHz grade with the function of release 1.1, which takes the
 same slot at the top. Release 1.3 gives each of the three layouts a late and
-an early timing model that a top can use for setup and hold.
+an early timing model that a top can use for setup and hold. Release 1.4
+adds a compact derivative with the function of release 1.1 in a die 17.7%
+smaller.
 
 .. toctree::
    :maxdepth: 2

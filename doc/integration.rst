@@ -17,7 +17,9 @@ byte-identical final layouts, and the release run named in the release
 notes repeats them. Release 1.2 adds a 1,250 MHz grade that takes the same
 slot (section 11). Release 1.3 gives each layout a late and an early timing
 model, whose contract and use at a top section 8 gives, signed off by the
-release run r33.
+release run r33. Release 1.4 adds a compact derivative with the function of
+release 1.1 in a smaller outline, with its own pins and feed points
+(section 12).
 
 1. Hand-off views
 =================
@@ -427,6 +429,16 @@ layout  corner  top path     setup alone  setup, top   hold alone   hold, top
 grade   SS      372 to 418   +18.18       +18.21       +36.28       +37.27
 grade   FF      231 to 260   +336.15      +336.15      +15.98       +15.98
 ======  ======  ===========  ===========  ===========  ===========  ==========
+
+On the compact's layout (run r35, the same in r36) the same path gives
+the figures below; no internal endpoint lost more than 0.004 ps.
+
+=======  ======  ===========  ===========  ===========  ===========  ==========
+layout   corner  top path     setup alone  setup, top   hold alone   hold, top
+=======  ======  ===========  ===========  ===========  ===========  ==========
+compact  SS      373 to 418   +6.17        +8.25        +37.14       +40.67
+compact  FF      231 to 260   +384.59      +384.59      +17.36       +17.36
+=======  ======  ===========  ===========  ===========  ===========  ==========
 
 No internal endpoint lost more than 0.002 ps behind the top path. Between
 3,250 and 3,660 of about 12,930 endpoints gained 1.0 to 3.3 ps, because the

@@ -435,3 +435,41 @@ estimate was 2.7% on VSS. The 66% trial stayed positive at every stage
 with no overflow. The 66% outline was taken at fixed coordinates, with
 M5 straps of its own over the macro row, where the estimate put the worst
 drop. The closure run r35 routed it clean and signed it off.
+
+8.3 Sign-off
+------------
+
+The compact's record row was written by a ``--record`` run of its own in a
+separate checkout on the closure build (run r35), since the sign-off command
+refuses ``--release`` together with ``--record``. The first release run r36
+(commit a45973b) gave SIGNOFF PASS for all four configurations, but lost
+one own check, the ECO's shift simulation, to the compact's, which used the
+same simulation folder at the same time; commit 8ba8cfd gives the compact's
+simulation a copy of its own. The release run r37 cloned commit 8ba8cfd
+beside the specification's locked limits and ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 87 minutes. It gave ``SIGNOFF PASS
+kindula_ddc: 31 passed``, ``SIGNOFF PASS kindula_ddc_eco: 32 passed``,
+``SIGNOFF PASS kindula_ddc_1250: 31 passed`` and ``SIGNOFF PASS
+kindula_ddc_compact: 31 passed`` (not applicable: frozen, antenna and
+levels, or antenna and levels for the ECO), and all 38 own checks passed.
+The final DEF and netlists of the four layouts equalled their digests (8 of
+8), those of the compact from r36, and the compact's views the committed
+ones.
+
+8.4 Figures
+-----------
+
+The compact's main figures are given below beside those of release 1.1.
+The Kindula-DDC design specification, section 14.6, gives the full table.
+
+=====================================  ==================  ==================
+figure                                 release 1.1 (r25)   compact (r35, r37)
+=====================================  ==================  ==================
+die                                    15,654 um2          12,889 um2
+setup at SS                            +50.8 ps            +6.2 ps
+hold at FF                             +14.0 ps            +17.4 ps
+static IR drop, VDD / VSS              2.01% / 2.43%       1.62% / 1.36%
+power on the workload at TT            39.70 mW            39.82 mW
+routed wire length                     157,418 um          167,196 um
+cells placed                           38,288              40,224
+=====================================  ==================  ==================

@@ -23,8 +23,43 @@ middle and east, the kernel table in orange, the register ring in pink, the
 settings block in brown and the record merge in red along the north-east
 edge. Clock-tree buffers are grey.
 
-**Release 1.3: timing models for setup and hold, signed off (current
-release).** Release 1.3 replaces the hand-off timing models of all three
+**Release 1.4: the compact derivative (kindula_ddc_compact), signed off
+(current release).** Release 1.4 adds a compact derivative for a top that
+gives the block a smaller slot: the function of release 1.1 with the
+clocks, port budgets, modes, constraints and pin order of the 1,125 MHz
+grade, in a 3:2 die of 137.970 x 93.420 um (12,889 um2, at most 12,950 by
+the specification) at 66% starting utilization, 17.7% below release 1.0,
+so four instances take 51,557 um2 instead of 62,616 um2. It is a new
+implementation from synthesis on with a new LEF (views/compact), built by
+the 1.0 stages with settings of its own (compact/flow.env). The outline
+study r34 placed and globally routed 66% and 70% trials. The 70% trial
+lost 243 ps at the clock tree with its FIR columns 77% full, so 66% was
+taken at fixed coordinates, with 13 um channels, the kernel table between
+4 um gaps, M5 straps of its own over the macro row, and feed points of its
+own (integration notes, section 12). The closure run r35 signed it off at
++6.2 ps setup, +17.4 ps hold at FF and 1.62% / 1.36% drop. The release
+run r37 cloned commit 8ba8cfd into an empty folder beside the
+specification's locked limits and ran `make signoff
+SIGNOFF_FLAGS=--release` in 87 minutes. It gave `SIGNOFF PASS kindula_ddc:
+31 passed`, `SIGNOFF PASS kindula_ddc_eco: 32 passed`, `SIGNOFF PASS
+kindula_ddc_1250: 31 passed` and `SIGNOFF PASS kindula_ddc_compact: 31
+passed`, and all 38 own checks passed on the four layouts. The final DEF
+and netlists of 1.0, 1.1 and the grade equalled the digests of r19, r25
+and r31, and the compact's equalled r35's, whose digests views/ now holds
+too. The first release run r36 signed off all four configurations but lost
+the ECO's shift simulation to the compact's, which shared its folder
+(runs/r36.rst). The commits after 8ba8cfd change documents and run
+records only.
+
+![Placement of the compact derivative](doc/images/placed_compact.png)
+
+The third picture shows the compact's detailed placement from run r35
+(`make readme-picture PICTURE_DB=build/compact/flow/3_3_detail_place.odb
+PICTURE_PNG=doc/images/placed_compact.png`), coloured as the first. The
+kernel table stands between the buffer pairs with only its halos beside
+it, and its logic lies above it.
+
+**Release 1.3: timing models for setup and hold, signed off.** Release 1.3 replaces the hand-off timing models of all three
 layouts (1.0, the 1.1 ECO and the 1,250 MHz grade) with a late model for
 max and an early model for min analysis at SS and FF, written by the
 project's own script (flow/timing_model.tcl) and held to flat timing of the
@@ -116,9 +151,11 @@ command's, timed one corner a session on extracted parasitics. Runs r17 and
 r18 are two clean rebuilds of one commit that gave byte-identical final DEF,
 netlist and views, and the release runs r19, r24 and r25 gave the same 1.0
 layout again. The 1.1 column is that of the release run r25, whose ECO
-layout equals that of the trial r20.
+layout equals that of the trial r20. The compact's column is that of its
+closure run r35, whose layout the release runs r36 and r37 rebuilt byte
+for byte.
 
-| target | specification | release 1.0, run r19 | release 1.1, run r25 | release 1.2 (1,250 MHz), runs r29 and r31 | compact (release 1.4), run r35 |
+| target | specification | release 1.0, run r19 | release 1.1, run r25 | release 1.2 (1,250 MHz), runs r29 and r31 | compact (release 1.4), runs r35 and r37 |
 |---|---|---|---|---|---|
 | core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | WNS +50.8 ps, TNS 0 | 800 ps: WNS +18.2 ps, TNS 0 | WNS +6.2 ps, TNS 0 |
 | hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | +21.5 ps at SS, +15.0 ps at FF | +21.2 ps at SS, +14.0 ps at FF (goal >= 10 ps) | +27.7 ps at SS, +16.0 ps at FF (goal >= 10 ps) | +37.1 ps at SS, +17.4 ps at FF (goal >= 10 ps) |
@@ -147,7 +184,8 @@ of 16 um centred on the block's M9 straps, in four rows 25 um apart with
 each rail's bumps about 50 um apart (50 feed points on VDD, 40 on VSS, listed
 in the sign-off configuration's power sources and in doc/integration.rst,
 section 7). The specification's 3% is shared with the top, whose own drop
-adds to the block's. The block is flat, so there is no hierarchy to time
+adds to the block's. The compact has feed points of its own, 40 on each
+rail (integration notes, section 12.3), and keeps 2.5%. The block is flat, so there is no hierarchy to time
 flat.
 
 ## Test command
@@ -194,8 +232,8 @@ the fault of its utilization ceiling, for the compact the fault of its
 outline, the fault cases of the model comparison, the top clock
 measurement on each layout and its fault, and the digests of the three
 released layouts against r19, r25 and r31). The compact's RTL is that of
-release 1.1, whose four-state check runs on the same patched copy. It took 94 minutes on this machine's
-15 cores in run r33.
+release 1.1, whose four-state check runs on the same patched copy. It took 87 minutes on this machine's
+15 cores in run r37.
 
 ## Tools
 
@@ -233,7 +271,7 @@ reason given.
 | frozen | Release 1.0, the 1,250 MHz grade and the compact derivative: their configurations freeze nothing, and their hold ECO is a stage of the flow. The configuration of release 1.1 freezes the 1.0 layout, and there the check is judged. |
 | antenna | The ASAP7 kit has no antenna rules. |
 | levels | The block is flat and holds no hardened block. |
-| lock | Only where the specification's lock folder is not beside the checkout. In the release runs r19, r25, r31 and r33 it was, and the check passed for every configuration. |
+| lock | Only where the specification's lock folder is not beside the checkout. In the release runs r19, r25, r31, r33 and r37 it was, and the check passed for every configuration. |
 
 ## Open items
 
