@@ -559,7 +559,8 @@ each.
      - The compact's CI steps (lock and design, flow through global
        placement with the floorplan check, its fault and the early
        sign-off) run as a group after release 1.1's, beside the others.
-     - CI time in the README
+     - CI of aaf5aa2 on a clean clone: 23 steps in 635 s (README, test
+       command)
 
 7. Results
 ==========

@@ -217,9 +217,10 @@ fault of its outline (a die of 331 rows, 12,962 um2) and `signoff run
 --early` on its placed database. Two steps read the configuration fragment
 for a top with `signoff validate` and with scripts/check_top_fragment.py on
 each layout, and see that check fail on three damaged fragments. CI ends with a line `N passed, N failed`,
-and gave `19 passed, 0 failed` in 11 minutes on a clean clone of f960a27
-with an empty HOME (13 minutes for 298394d at low priority beside the
-release run r33, and 25 minutes before the groups ran side by side).
+and gave `23 passed, 0 failed` in 635 s (10.6 minutes) on a clean clone of
+aaf5aa2 with an empty HOME on an otherwise idle machine, and in 688 s for
+a45973b at low priority beside the release run r36. Before the compact's
+group was added it gave `19 passed, 0 failed` in 638 s (commit 5b692ef).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0, then
 the ECO of release 1.1 on its final database, and beside them the 1,250 MHz
