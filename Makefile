@@ -40,13 +40,14 @@ check-final: $(FLOW_BUILD)/6_final.odb
 	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 # The layouts of the 1,125 MHz grade (1.0, then the 1.1 ECO) are built beside
-# those of the 1,250 MHz grade and of the compact derivative. Each stage has
+# those of the 1,250 MHz grade, the compact derivative and the low-power
+# build. Each stage has
 # its own thread count, so the results do not depend on what runs beside it.
 signoff:
-	$(MAKE) --no-print-directory -j 3 release-layouts
+	$(MAKE) --no-print-directory -j 4 release-layouts
 	scripts/signoff.sh
 
-release-layouts: final handoff eco-layout grade-layout compact-layout
+release-layouts: final handoff eco-layout grade-layout compact-layout lp-layout
 
 # ----------------------------------------------------------------------------
 # Released layouts
@@ -91,6 +92,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include grade/grade.mk
 include compact/compact.mk
+include lp/lp.mk
 include flow/top_clock.mk
 
 # ----------------------------------------------------------------------------

@@ -58,7 +58,7 @@ $(ECO_SYNTH)/.done: $(ECO_SRC)/.patched flow/config.mk
 
 # The ECO's rules are left out of the make that the ECO calls in its own
 # folder with the 1.0 rules, and of the one that builds the 1,250 MHz grade.
-ifeq ($(filter $(ECO_FLOW) build/grade% build/compact%,$(FLOW_BUILD)),)
+ifeq ($(filter $(ECO_FLOW) build/grade% build/compact% build/lp%,$(FLOW_BUILD)),)
 
 # ------------------------------------------------------------------------------
 # Changed registers

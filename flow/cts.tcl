@@ -39,10 +39,27 @@ write_db $flow_build/3_5_scan_repair.odb
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of their port registers. Their clock pins are taken off the root
 # before the tree is built and joined to the nearest register leaf after it.
+#
+# Where each SRAM has a clock gate of its own (CTS_MACRO_GATES), the pin
+# stays on the gate, and the gate's clock pin is taken off instead.
 set sram_clock_pins {}
+set sram_gates {}
+set macro_gates [flow_setting CTS_MACRO_GATES 0]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
+  if {$macro_gates} {
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/clk is not driven by a clock gate"
+    }
+    lappend sram_gates [list $pin $gate]
+    [$gate findITerm CLK] disconnect
+    continue
+  }
   lappend sram_clock_pins [list $pin [[$pin getNet] getName]]
   $pin disconnect
 }
@@ -129,6 +146,45 @@ foreach entry $sram_clock_pins {
     -net_name clknet_sram_[regsub -all {[^A-Za-z0-9]} $sram _]
   puts [format "cts: %s/clk on its own buffer from %s, beside %s (%.1f um)" $sram [$parent getName] \
     [$inst getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# A gated SRAM's gate is clocked from the net CTS_MACRO_GATE_LEVELS tree
+# levels above the nearest register leaf, so that the gate's delay is made
+# up, and drives a clock buffer beside the macro's pin, since the gate cell
+# alone would give the 25 fF pin a slew of about 220 ps at TT.
+foreach entry $sram_gates {
+  lassign $entry pin gate
+  lassign [center [$pin getBBox]] x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst net
+    lassign [center [$inst getBBox]] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  lassign $best inst net
+  set tap [[$inst findITerm A] getNet]
+  for {set level 1} {$level < [flow_setting CTS_MACRO_GATE_LEVELS 1]} {incr level} {
+    set driver ""
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set tap [[$driver findITerm A] getNet]
+  }
+  set sram [[$pin getInst] getName]
+  set name [regsub -all {[^A-Za-z0-9]} $sram _]
+  [$gate findITerm CLK] connect $tap
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$pin getNet] getName]] \
+    -load_pins [get_pins $sram/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
+  puts [format "cts: %s/clk on its gate %s, clocked from %s near %s (%.1f um), and a buffer of its own" \
+    $sram [$gate getName] [$tap getName] [$inst getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # ------------------------------------------------------------------------------

@@ -19,7 +19,8 @@ build folder (``R37`` below)::
 It passed in 12 s (``6274 flops traced, 64 clock gates, 5 macros``) and
 wrote the tables below, which are copied from its output with shorter
 labels. Its power_breakdown.json is the ``--before`` file for the
-low-power build's run, committed as runs/r38_power_breakdown.json. The script traces each register's clock pin back
+low-power build's run, committed as runs/r38_power_breakdown.json.
+The script traces each register's clock pin back
 through buffers and inverters to ``clk`` or ``ring_clk`` and counts the
 register as gated when a clock gate lies on that path. It stops on a
 register whose clock it cannot trace, and every one of the 6,274 was

@@ -436,6 +436,45 @@ if {!$stitched} {
 }
 
 # ------------------------------------------------------------------------------
+# Macro clock gates
+# ------------------------------------------------------------------------------
+# In the low-power build every SRAM clock pin is driven, through clock
+# buffers alone, by the clock gate of its own wrapper (u_macro_gate beside
+# u_macro), and that gate is clocked from the clk tree.
+if {[check_setting CHECK_MACRO_GATES 0]} {
+  set detail {}
+  set gated 0
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [string map {\\ {}} [$inst getName]]
+    set net [[$inst findITerm clk] getNet]
+    set gate ""
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+      if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} break
+      if {[string match ICG* [[$driver getMaster] getName]]} { set gate $driver; break }
+      set net [[$driver findITerm A] getNet]
+    }
+    set own [regsub {\.u_macro$} $macro .u_macro_gate]
+    if {$gate eq ""} {
+      lappend detail "$macro not behind a clock gate"
+    } elseif {![string match "$own.*" [string map {\\ {}} [$gate getName]]]} {
+      lappend detail "$macro behind [$gate getName]"
+    } elseif {[clock_source [$gate findITerm CLK]] ne "clk"} {
+      lappend detail "[$gate getName] not on the clk tree"
+    } else {
+      incr gated
+      lappend gates [$gate getName]
+    }
+  }
+  set shared [expr {[llength $gates] - [llength [lsort -unique $gates]]}]
+  verdict macro_clock_gates [expr {$gated == 5 && ![llength $detail] && !$shared}] \
+    "$gated of 5 SRAM clock pins on their own gate[expr {[llength $detail] ? "; [join $detail {; }]" : ""}]"
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 if {$failures} { error "check_floorplan: $failures checks failed" }

@@ -140,6 +140,25 @@ switch $fault {
     # with the 2.16 um margin a die of 138.348 x 93.690 um, 12,962 um2
     $block setDieArea [odb::new_Rect 0 0 [expr {round(138.348 * $dbu)}] [expr {round(93.690 * $dbu)}]]
   }
+  macro_ungated {
+    # an SRAM clock pin moved from its clock gate to the gate's own clock net,
+    # as the released tree stage would leave it
+    set pin  [$macro findITerm clk]
+    set net  [$pin getNet]
+    set gate ""
+    while {$gate eq ""} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gate $driver
+      } else {
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    $pin disconnect
+    $pin connect [[$gate findITerm CLK] getNet]
+  }
   default {
     error "floorplan_faults: unknown fault $fault"
   }

@@ -1,0 +1,66 @@
+# ============================================================================
+# kindula_ddc_lp.toml : sign-off configuration of the low-power build
+# ============================================================================
+# The low-power build has the function of release 1.1 with clock gates in
+# front of the SRAM clock pins and the register banks, in the outline, pins,
+# clocks, modes and feed points of release 1.0. It is a new implementation
+# from synthesis on.
+include  = ["signoff/kindula_ddc_lp.limits.toml", "signoff/kindula_ddc.common.toml",
+            "signoff/kindula_ddc.supply.toml"]
+design   = "lp/design.json"
+patience = 3
+
+[files]
+synth = "build/$folder/flow/1_synth.v"
+odb   = "build/$folder/flow/$layout.odb"
+gds   = "build/$folder/flow/6_final.gds"
+
+# The routed database under judgement; a working run may name an earlier
+# stage with -D layout=NAME, and a trial build folder with -D folder=NAME.
+[vars]
+layout = "6_final"
+folder = "lp"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# The modes and constraints of release 1.0.
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# The scan ports carry nothing in func. The SDC gives them the defect
+# stream's budget so that the stitched paths stay timed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# ----------------------------------------------------------------------------
+# Goals of the low-power build
+# ----------------------------------------------------------------------------
+# Sign-off's hold bar is zero, so the 10 ps margin that the top expects is
+# held here.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+# ----------------------------------------------------------------------------
+# Fault cases of the low-power build
+# ----------------------------------------------------------------------------
+# The bench must fail on the 1.0 threshold test and on one that compares only
+# the integer bits of the residual with the threshold.
+[[fault]]
+name  = "lp_release_1_0"
+build = "sh -c 'patch -d build/lp/src -p4 < tests/cases/eco_release_1_0.patch'"
+fails = "bench"
+
+[[fault]]
+name  = "lp_integer_bits"
+build = "sh -c 'patch -d build/lp/src -p4 < tests/cases/eco_integer_bits.patch'"
+fails = "bench"
