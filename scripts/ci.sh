@@ -92,20 +92,21 @@ top_fragment_faults() {
 # Groups
 # ----------------------------------------------------------------------------
 # The groups run side by side, each step in order inside its group. Thread
-# counts are pinned so that the groups together use at most 15 cores: 6 for
-# the 1,125 MHz grade, 4 for release 1.1 (the boundary check builds its
-# benches with verilator -j 4) and 5 for the 1,250 MHz grade. The grades
+# counts are pinned so that the groups together use at most 15 cores: 5 for
+# the 1,125 MHz grade, 4 for release 1.1 and the compact (the boundary check
+# builds its benches with verilator -j 4), 3 for the 1,250 MHz grade and 3
+# for the low-power build. The grades
 # build in build/flow and build/grade/flow, and sign-off writes to a folder
 # of each configuration's name.
 grade_1125() {
     step model_check        make model-check
     step cases_current      scripts/cases_current.sh
-    step signoff_function   signoff_step signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants -j 6
+    step signoff_function   signoff_step signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants -j 5
     step four_state         make xcheck
-    step flow_ci            make ci-flow FLOW_CORES=6
-    step flow_ci_faults     make ci-flow-fails FLOW_CORES=6
+    step flow_ci            make ci-flow FLOW_CORES=5
+    step flow_ci_faults     make ci-flow-fails FLOW_CORES=5
     step floorplan_faults   make check-floorplan-fails
-    step signoff_early      signoff_step signoff/kindula_ddc.toml --early build/flow/3_1_global_place.odb -j 6
+    step signoff_early      signoff_step signoff/kindula_ddc.toml --early build/flow/3_1_global_place.odb -j 5
 }
 
 # Function of release 1.1, on the patched copy
@@ -118,10 +119,10 @@ release_1_1() {
 # The 1,250 MHz grade: function at its period, flow through global placement
 grade_1250() {
     step grade_sources      make grade-src
-    step grade_function     signoff_step signoff/kindula_ddc_1250.toml --only lock,design,bench -j 5
-    step grade_flow_ci      make grade-ci-flow FLOW_CORES=5
+    step grade_function     signoff_step signoff/kindula_ddc_1250.toml --only lock,design,bench -j 3
+    step grade_flow_ci      make grade-ci-flow FLOW_CORES=3
     step grade_floorplan_fault make grade-utilization-fails
-    step grade_early        signoff_step signoff/kindula_ddc_1250.toml --early build/grade/flow/3_1_global_place.odb -j 5
+    step grade_early        signoff_step signoff/kindula_ddc_1250.toml --early build/grade/flow/3_1_global_place.odb -j 3
 }
 
 # The compact derivative: lock and design, flow through global placement
@@ -134,7 +135,20 @@ compact() {
     step compact_early      signoff_step signoff/kindula_ddc_compact.toml --early build/compact/flow/3_1_global_place.odb -j 4
 }
 
-# The grade's and the compact's sources are copied from the patched copy of
+# The low-power build: its sources, lock, design and bench with mutants, the
+# macro clock gate assertion and its fault, its flow through global
+# placement with the floorplan check and the ungated-macro fault, and the
+# early sign-off on the placed database.
+lp() {
+    step lp_sources         make lp-src
+    step lp_function        signoff_step signoff/kindula_ddc_lp.toml --only lock,design,bench,mutants -j 3
+    step lp_gate_assertion  make lp-gate-assertion
+    step lp_flow_ci         make lp-ci-flow FLOW_CORES=3
+    step lp_macro_gate_fault make lp-macro-gate-fails
+    step lp_early           signoff_step signoff/kindula_ddc_lp.toml --early build/lp/flow/3_1_global_place.odb -j 3
+}
+
+# The grade's, the compact's and the low-power build's sources are copied from the patched copy of
 # release 1.1, so all wait for it. Should the copy fail, the groups run one
 # after the other, since each make would then build the copy again.
 patched_copy() {
@@ -142,11 +156,13 @@ patched_copy() {
     if passed_step eco_sources; then
         { release_1_1; compact; } &
         grade_1250 &
+        lp &
         wait
     else
         release_1_1
         grade_1250
         compact
+        lp
     fi
 }
 
@@ -167,6 +183,7 @@ steps="model_check cases_current signoff_function four_state
        flow_ci flow_ci_faults floorplan_faults signoff_early
        grade_sources grade_function grade_flow_ci grade_floorplan_fault grade_early
        compact_function compact_flow_ci compact_outline_fault compact_early
+       lp_sources lp_function lp_gate_assertion lp_flow_ci lp_macro_gate_fault lp_early
        top_fragment top_fragment_faults"
 for result in build/ci/*.result; do
     [ -e "$result" ] || continue

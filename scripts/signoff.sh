@@ -107,7 +107,26 @@ compact() {
     own compact_top_clock           make compact-top-clock
 }
 
-parts="release_1_0 release_1_1 grade_1250 compact"
+# The low-power build. Its RTL is the 1.1 copy with the power patches, so it
+# has its own four-state check, and its macro clock gates their own checks.
+lp() {
+    run_signoff signoff/kindula_ddc_lp.toml signoff_lp.log
+    own lp_scan_shift           make lp-scan-sim-final
+    own lp_four_state           make lp-xcheck
+    own lp_gate_assertion       make lp-gate-assertion
+    own lp_clock_trees          make lp-clock-report
+    own lp_clock_report_fault   make lp-clock-report-fails
+    own lp_loop_groups          make lp-loop-report
+    own lp_final_targets        make lp-check-final
+    own lp_macro_gate_fault     make lp-macro-gate-fails LP_GATE_DB=build/lp/flow/6_final.odb
+    own lp_views                make lp-check-views
+    own lp_abstract             make lp-lef-check
+    own lp_abstract_fault       make lp-lef-check-fails
+    own lp_top_clock            make lp-top-clock
+    own lp_power_breakdown      make lp-power-breakdown
+}
+
+parts="release_1_0 release_1_1 grade_1250 compact lp"
 for part in $parts; do
     ( $part > "build/signoff_logs/$part.out" 2>&1; echo "$failed" > "build/signoff_logs/$part.failed" ) &
 done
