@@ -22,7 +22,7 @@ LP_MAKE       = $(LP_ENV) $(MAKE) --no-print-directory FLOW_BUILD=$(LP_FLOW) HAN
                 RTL_FILES="$(LP_SRC)/rtl/*.sv"
 
 .PHONY: lp-src lp-layout lp-scan-sim-final lp-top-clock lp-xcheck lp-macro-gate-fails lp-lef-check \
-        lp-lef-check-fails lp-gate-assertion lp-power-breakdown
+        lp-lef-check-fails lp-gate-assertion lp-gate-closing lp-gate-closing-fails lp-power-breakdown
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -130,3 +130,13 @@ LP_SIGNOFF   ?= build/signoff/kindula_ddc_lp
 lp-power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --signoff $(LP_SIGNOFF) --netlist $(LP_FLOW)/6_final.v \
 	  --before runs/r38_power_breakdown.json --out $(LP_BUILD)/power_breakdown
+
+# Every clock gate must pass exactly the edges on which its enable is
+# asserted in the workload run, and the check must fail on a copy where one
+# comparator gate's test enable is inverted (a mutant that the bench cannot
+# see, since an open gate keeps the function).
+lp-gate-closing: $(LP_SRC)/.patched
+	scripts/gate_closing_check.sh $(LP_BUILD)/gate_closing
+
+lp-gate-closing-fails: $(LP_SRC)/.patched
+	scripts/gate_closing_check.sh $(LP_BUILD)/gate_closing_fault tests/cases/lp_gate_always_open.patch

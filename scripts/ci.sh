@@ -136,13 +136,16 @@ compact() {
 }
 
 # The low-power build: its sources, lock, design and bench with mutants, the
-# macro clock gate assertion and its fault, its flow through global
+# macro clock gate assertion and its fault, the clock gate closing check and
+# its fault, its flow through global
 # placement with the floorplan check and the ungated-macro fault, and the
 # early sign-off on the placed database.
 lp() {
     step lp_sources         make lp-src
     step lp_function        signoff_step signoff/kindula_ddc_lp.toml --only lock,design,bench,mutants -j 3
     step lp_gate_assertion  make lp-gate-assertion
+    step lp_gate_closing    make lp-gate-closing
+    step lp_gate_closing_fault make lp-gate-closing-fails
     step lp_flow_ci         make lp-ci-flow FLOW_CORES=3
     step lp_macro_gate_fault make lp-macro-gate-fails
     step lp_early           signoff_step signoff/kindula_ddc_lp.toml --early build/lp/flow/3_1_global_place.odb -j 3
@@ -183,7 +186,7 @@ steps="model_check cases_current signoff_function four_state
        flow_ci flow_ci_faults floorplan_faults signoff_early
        grade_sources grade_function grade_flow_ci grade_floorplan_fault grade_early
        compact_function compact_flow_ci compact_outline_fault compact_early
-       lp_sources lp_function lp_gate_assertion lp_flow_ci lp_macro_gate_fault lp_early
+       lp_sources lp_function lp_gate_assertion lp_gate_closing lp_gate_closing_fault lp_flow_ci lp_macro_gate_fault lp_early
        top_fragment top_fragment_faults"
 for result in build/ci/*.result; do
     [ -e "$result" ] || continue

@@ -114,6 +114,8 @@ lp() {
     own lp_scan_shift           make lp-scan-sim-final
     own lp_four_state           make lp-xcheck
     own lp_gate_assertion       make lp-gate-assertion
+    own lp_gate_closing         make lp-gate-closing
+    own lp_gate_closing_fault   make lp-gate-closing-fails
     own lp_clock_trees          make lp-clock-report
     own lp_clock_report_fault   make lp-clock-report-fails
     own lp_loop_groups          make lp-loop-report

@@ -64,3 +64,19 @@ fails = "bench"
 name  = "lp_integer_bits"
 build = "sh -c 'patch -d build/lp/src -p4 < tests/cases/eco_integer_bits.patch'"
 fails = "bench"
+
+# The bench must fail when a line buffer's macro clock gate opens one cycle
+# late, so that the macro misses the edge of each access.
+[[fault]]
+name  = "lp_gate_late"
+build = "sh -c 'patch -d build/lp/src -p4 < tests/cases/lp_gate_late.patch'"
+fails = "bench"
+
+# The floorplan check must fail on a placed database where one SRAM clock
+# pin is moved from its gate to the gate's own clock net.
+[[fault]]
+name    = "lp_macro_ungated"
+build   = "env CHECK_DB=build/lp/flow/3_1_global_place.odb CHECK_FAULT=macro_ungated FAULT_DB=build/lp/flow/3_1_global_place.odb openroad -exit -no_init tests/cases/floorplan_faults.tcl"
+command = "sh -c 'set -a && . ./lp/flow.env && set +a && env FLOW_BUILD=build/lp/flow PROJECT_ROOT=. CHECK_DB=build/lp/flow/3_1_global_place.odb openroad -exit -no_init scripts/check_floorplan.tcl'"
+says    = "FAIL  macro_clock_gates"
+needs   = ["build/lp/flow/3_1_global_place.odb", "build/lp/flow/1_synth.v"]
