@@ -41,6 +41,17 @@ modes     = ["func"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
+# Chain 7 holds the ring_clk registers and ends on whichever of them the
+# stitching by placement puts last: u_ring.shift_q[121] in the low-power
+# build (run r39). Its port is used only in shift, where both are on
+# ring_clk, while the functional SDC times the scan ports on clk.
+[[crossing]]
+scheme = "other"
+from   = ["u_ring.shift_q*"]
+to     = ["scan_out[7]"]
+modes  = ["func"]
+reason = "scan_out[7] carries chain 7 in shift only; in func it is a test port that nothing outside samples"
+
 # ----------------------------------------------------------------------------
 # Goals of the low-power build
 # ----------------------------------------------------------------------------
