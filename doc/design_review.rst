@@ -562,7 +562,96 @@ each.
      - CI of aaf5aa2 on a clean clone: 23 steps in 635 s (README, test
        command)
 
-7. Results
+7. Findings on the low-power build
+==================================
+
+The plan of release 1.5, a low-power build with the function of release
+1.1 in the slot of release 1.0 (Kindula-DDC design specification, section
+15), was reviewed in the same way, with the released design, the power
+report of a clean-checkout sign-off of release 1.0 and the build's limits
+given beside the requirements and the plan. Each finding was checked
+against the released scripts, the power report and the sign-off's power
+figures. The findings are listed below with the fix taken and the check or
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 37 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - On the workload each line buffer's ``ce_in`` is asserted on 32.4%
+       of the cycles and the kernel table's on 0.27% (run r38), so gating
+       the macro clocks saves about 11.2 mW by the SRAMs' abstract views,
+       and a goal on the whole power alone would pass with no other
+       measure, even with 1 mW more tree power.
+     - serious
+     - The limits hold the standard cells alone (``cell_power_mw``, the
+       clock, register and combinational groups) to at most 9.3 mW, and
+       the whole to at most 29.0 mW. The macros' part is marked as an
+       estimate wherever it appears, and the offered beat rate of the
+       workload (65.0%) is given with every gain from gating on valid
+       beats.
+     - the goals of the sign-off run on the low-power layout (r41 and
+       the release run); breakdown r38 against the after column of
+       ``make lp-power-breakdown``
+   * - J2
+     - The released tree stage takes every macro clock pin off its net and
+       joins it to the nearest register leaf after the tree. With a gate
+       in front of the macro, the gate would then drive nothing and every
+       macro would be clocked on every cycle. CI's flow stops at global
+       placement and would not see it.
+     - serious
+     - Under CTS_MACRO_GATES, which no other build reads, the tree stage
+       keeps each macro pin on its gate, takes the gate's clock pin off
+       the root instead, and joins it to the tree after it. The
+       floorplan check holds every macro clock pin to its own gate
+       (macro_clock_gates).
+     - fault macro_ungated (``make lp-macro-gate-fails``, in CI as
+       lp_macro_gate_fault on the placed database, in make signoff on the
+       final layout, and in the configuration as lp_macro_ungated);
+       lp_final_targets
+   * - J3
+     - The wrapper's gate is ICGx1. Driving a 25 fF macro clock pin it
+       gives about 220 ps of transition at TT, over the sign-off's 60 ps
+       and beyond the macro's tables, and its delay differs from the
+       released BUFx12 tap by 153 ps at SS and 59 ps at FF.
+     - serious
+     - Each gate drives a BUFx12 beside its macro's pin and is clocked
+       two tree levels above the nearest register leaf, so that the
+       gate's delay is made up (CTS_MACRO_GATE_LEVELS). Setup and hold
+       at the macro pins are judged by the sign-off at SS and FF, and
+       shift hold on the new tree by the sign-off's shift mode and the
+       shift simulation.
+     - slack, clocks and electrical checks of the sign-off runs;
+       lp_scan_shift
+   * - J4
+     - Of 0.732 mW of leakage the macros leak 0.645 mW and the standard
+       cells 0.088 mW, so a move away from SLVT saves under 0.04 mW and
+       would drop the SLVT implant layers from the abstract.
+     - minor
+     - No leakage recovery. The threshold voltages stay as in release
+       1.0, and a check holds the abstract's outline, pins and routing
+       obstructions to release 1.0's; the low-power abstract equals it
+       byte for byte, which ``rebuilt`` holds.
+     - lp_abstract and lp_abstract_fault (``make lp-lef-check``,
+       ``make lp-lef-check-fails``); rebuilt
+   * - J5
+     - The build has RTL of its own, yet its CI group would run no bench,
+       so a lost macro access or a failing assertion would show only in
+       ``make signoff``.
+     - minor
+     - The low-power CI group runs lock, design, bench and mutants, the
+       macro clock gate assertion with its late-gate fault, and the
+       clock gate closing check with its fault, beside its flow through
+       global placement and its early sign-off.
+     - CI group lp (README, test command)
+
+8. Results
 ==========
 
 This document records the findings and the runs that cover them, not their

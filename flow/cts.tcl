@@ -67,13 +67,15 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
-# BUFx12 throughout keeps the leaf slew low on the M5 wire model.
+# BUFx12 throughout keeps the leaf slew low on the M5 wire model. A build
+# may give the tree other buffers and clusters (CTS_BUFFERS,
+# CTS_CLUSTER_SIZE).
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list BUFx12_ASAP7_75t_L \
+  -buf_list [flow_setting CTS_BUFFERS BUFx12_ASAP7_75t_L] \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
+  -sink_clustering_size [flow_setting CTS_CLUSTER_SIZE 20] \
   -sink_clustering_max_diameter 40 \
   -balance_levels \
   -apply_ndr none \
@@ -185,6 +187,30 @@ foreach entry $sram_gates {
     -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
   puts [format "cts: %s/clk on its gate %s, clocked from %s near %s (%.1f um), and a buffer of its own" \
     $sram [$gate getName] [$tap getName] [$inst getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# The tree builder takes the register clock gates as sinks with insertion
+# delay and clocks the registers behind them about 45 ps ahead of the
+# ungated ones. With most registers gated, the mean arrival then moves so far
+# ahead that the port registers, which are ungated, fall outside the port
+# budgets' skew. A build may give each register clock gate a clock buffer of
+# its own (CTS_GATE_BUFFER) in front of its clock pin.
+set gate_buffer [flow_setting CTS_GATE_BUFFER {}]
+if {$gate_buffer ne ""} {
+  set sram_gate_names [lmap entry $sram_gates {[lindex $entry 1] getName}]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $sram_gate_names} continue
+    set clock [$inst findITerm CLK]
+    lassign [$clock getAvgXY] found x y
+    set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+    insert_buffer -buffer_cell $gate_buffer -net [get_nets [[$clock getNet] getName]] \
+      -load_pins [get_pins [$inst getName]/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_gate_$name -net_name clknet_gate_$name
+    incr buffered
+  }
+  puts "cts: $buffered register clock gates on a $gate_buffer of their own"
 }
 
 # ------------------------------------------------------------------------------

@@ -62,22 +62,12 @@ global_route -start_incremental
 repair_timing -hold -hold_margin [flow_setting ECO_HOLD_MARGIN 15] -max_buffer_percent 5
 
 # Cells already placed stay where they are, so that only the new buffers move.
-# A build may keep the new buffers a number of sites off their neighbours
-# (ECO_PADDING_SITES), since a buffer that abuts a register can leave one
-# of its pins without an access point for the router (DRT-1231).
 set locked {}
-set added {}
 foreach inst [$block getInsts] {
   if {[dict exists $place_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  } elseif {![dict exists $place_before [$inst getName]]} {
-    lappend added [$inst getName]
   }
-}
-set padding [flow_setting ECO_PADDING_SITES {}]
-if {$padding ne "" && [llength $added]} {
-  set_placement_padding -instances [get_cells $added] -left $padding -right $padding
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -110,6 +100,22 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed nets to route again"
+
+# A build may route every signal net again on its global route
+# (ECO_REROUTE_ALL): the router can stop on an untouched net whose old wire
+# ends on an access point that the new neighbours have taken (DRT-1231).
+if {[flow_setting ECO_REROUTE_ALL 0]} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "eco: every signal net routed again, $rerouted more"
+}
 global_route -end_incremental
 global_connect
 

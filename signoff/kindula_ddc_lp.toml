@@ -91,3 +91,28 @@ build   = "env CHECK_DB=build/lp/flow/3_1_global_place.odb CHECK_FAULT=macro_ung
 command = "sh -c 'set -a && . ./lp/flow.env && set +a && env FLOW_BUILD=build/lp/flow PROJECT_ROOT=. CHECK_DB=build/lp/flow/3_1_global_place.odb openroad -exit -no_init scripts/check_floorplan.tcl'"
 says    = "FAIL  macro_clock_gates"
 needs   = ["build/lp/flow/3_1_global_place.odb", "build/lp/flow/1_synth.v"]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The abstract is that of release 1.0, byte for byte. The timing models are
+# the low-power build's own.
+[[rebuilt]]
+committed = "views/kindula_ddc.lef"
+built     = "build/$folder/handoff/kindula_ddc.lef"
+
+[[rebuilt]]
+committed = "views/lp/kindula_ddc_SS.lib"
+built     = "build/$folder/handoff/kindula_ddc_SS.lib"
+
+[[rebuilt]]
+committed = "views/lp/kindula_ddc_FF.lib"
+built     = "build/$folder/handoff/kindula_ddc_FF.lib"
+
+[[rebuilt]]
+committed = "views/lp/kindula_ddc_SS_early.lib"
+built     = "build/$folder/handoff/kindula_ddc_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/lp/kindula_ddc_FF_early.lib"
+built     = "build/$folder/handoff/kindula_ddc_FF_early.lib"
