@@ -41,15 +41,15 @@ signoff_step() {
 # Corner fragments for a top
 # ----------------------------------------------------------------------------
 # The configuration in tests/cases includes the fragment of release 1.0. Its
-# copies in build/ci include those of release 1.1, of the 1,250 MHz grade
-# and of the compact derivative.
+# copies in build/ci include those of release 1.1, of the 1,250 MHz grade,
+# of the compact derivative and of the low-power build.
 TOP_CHECKS=build/ci/top_fragment
 
 top_fragment() {
     local status=0
     mkdir -p "$TOP_CHECKS"
     python3 scripts/check_top_fragment.py tests/cases/top_fragment.toml || status=1
-    for layout in 1.1 1250 compact; do
+    for layout in 1.1 1250 compact lp; do
         sed "s,views/kindula_ddc_top.toml,views/$layout/kindula_ddc_top.toml," tests/cases/top_fragment.toml \
             > "$TOP_CHECKS/top_$layout.toml"
         python3 scripts/check_top_fragment.py "$TOP_CHECKS/top_$layout.toml" || status=1
