@@ -21,7 +21,9 @@ figure here is planned or derived from the ASAP7 views unless a run is named
 with it (section 10). Release 1.1 changes only the comparator's threshold
 test, by an ECO on the layout of release 1.0 (section 11). Release 1.2 adds
 a 1,250 MHz grade with the function of release 1.1, built anew in the same
-slot (section 12).
+slot (section 12), release 1.4 a compact derivative in a smaller slot
+(section 14), and release 1.5 a low-power build in the slot of release 1.0
+(section 15).
 
 1. Design
 =========
@@ -1160,3 +1162,146 @@ cells, synthesized                     34,419                    34,419         
 cells, placed                          38,288                    40,224                  r35
 throughput, pixels per cycle           4.000                     4.000                   r35
 =====================================  ========================  ======================  ======
+
+15. Release 1.5: the low-power build
+====================================
+
+15.1 Build
+----------
+
+Release 1.5 adds a low-power build of the block, ``kindula_ddc_lp``, for a
+top with a tighter power budget. It has the function of release 1.1 in the
+outline, pins, macro row, grid, clocks, port budgets, modes and feed points
+of release 1.0 at 1.125 GHz, so it drops into the same slot, and the cell
+keeps the name ``kindula_ddc``. It is a new implementation from synthesis
+on. Its abstract equals release 1.0's byte for byte, and its timing models
+are its own. Releases 1.0, 1.1, the 1,250 MHz grade and the compact stay as
+released.
+
+Its limits hold two goals on the sustained workload at TT besides those of
+release 1.0: the whole power at most 29.0 mW, and the standard cells alone
+(clock network, registers and combinational logic) at most 9.3 mW, 10%
+below release 1.1's 10.34 mW. The macros' fixed figures (3.0 mW for each
+256x64 SRAM and 1.5 mW for the 128x64) stay as the specification gives
+them. Hold is held to 10 ps at SS and FF in both modes, as for release 1.1.
+
+15.2 Clock gates
+----------------
+
+The power changes are two patches of their own on the patched copy of
+release 1.1 (lp/patches). Every gate is the clock gate wrapper of the RTL,
+an ICGx1 with its test enable on ``scan_en``, so that scan shift clocks
+every register as in release 1.1.
+
+Each SRAM's clock pin is driven through a gate of its own, enabled by the
+registered access enable that the macro samples as ``ce_in`` on the same
+edge. An edge on which ``ce_in`` is low does nothing in the macro, so the
+function does not change. An assertion on the RTL requires the gate to be
+open on every edge on which ``ce_in`` is asserted. The SRAM wrappers' port
+registers (address, write data and the kernel table's read data) load only
+on accesses and are gated too.
+
+The register banks that load on few cycles and the pipelines that load on
+valid pairs get 71 more gates in front of 2,574 registers. The table below
+lists them with the SRAM wrappers' port registers. The enable duties were
+measured on the workload run, where the captured stream offers a beat on
+65.0% of the cycles, so the gains of the pipelines hold at that rate.
+
+==========================================  ======  =====================
+bank                                        flops   enable duty
+==========================================  ======  =====================
+settings transfer and snapshot              225     0.02% and 2.2%
+applied settings and status, per beam       52      0.9%
+line settings, loop line and end records,   94      0.13%
+per beam
+edge model pair pipeline, window and        624     64.9%
+lanes, per beam
+line buffer packing and columns, per beam   73      32.4% to 64.9%
+line and column records, per beam           90      0.06% to 0.13%
+comparator stages, per beam                 113     64.9%
+packer columns and emission, per beam       87      64.9% to 65.0%
+packer line end and overflow, per beam      38      0.0% to 0.13%
+kernel index of beam 1                      7       0.13%
+SRAM wrapper port registers                 167     0.13% to 32.4%
+==========================================  ======  =====================
+
+With release 1.1's 64 gates, 146 gates stand in front of 4,925 of the
+5,782 registers on ``clk`` (85.2%), against 2,196 in release 1.1. The bias
+loop's own registers, the aligners' input registers, the record merge and
+the register ring are not gated. The aligners' and the merge's registers
+load from or drive the ports, whose budgets hold only near the mean clock
+arrival, and the loop's are kept on the ungated tree so that its launch
+clocks do not change.
+
+A second own check requires every gate to pass exactly the edges on which
+its enable is asserted in the workload run, and fails on a copy where one
+gate's test enable is inverted, a change that the bench cannot see.
+
+15.3 Clock tree
+---------------
+
+The tree stage keeps each SRAM's clock pin on its gate, clocks the gate
+from the tree two levels above the nearest register leaf, so that the
+gate's delay is made up, and gives the pin a BUFx12 beside the macro, since
+the gate cell alone would give the 25 fF pin a transition of about 220 ps
+at TT. The floorplan check holds every SRAM clock pin to its own gate.
+
+The tree builder takes the register clock gates as sinks with insertion
+delay, and without a buffer before them it clocked the gated registers
+about 45 ps ahead of the ungated ones. The ungated port registers then lay
+48.8 ps from the mean arrival at SS, over the 44.4 ps that the port budgets
+allow (run r39). Each register gate therefore has a BUFx4 in front of its
+clock pin. The tree uses BUFx4 to BUFx12 in clusters of up to 30 registers,
+which gave 0.15 mW less than BUFx12 alone in clusters of 20 at equal timing
+(run r40).
+
+15.4 Settings
+-------------
+
+The build is synthesized from its own patched copy with the 1.1 settings,
+in release 1.0's core and die at fixed coordinates, and placed and routed
+with the repair and tree settings of the compact (section 14.5) and those
+of section 15.3. The repair on the extracted layout routes every signal net
+again on its global route, since the router stopped on untouched register
+pins beside new hold buffers (runs r39 and r40). The threshold voltages in
+use stay as in release 1.0.
+
+The function and period are those of release 1.1, so the locked testbench
+and its one open row apply unchanged with the 1.1 cases at 0.88888 ns.
+
+15.5 Measured figures
+---------------------
+
+The figures of the low-power build are given below beside those of
+release 1.1. The power is that of the sign-off on the sustained workload at
+TT. The macros' part rests on the SRAMs' abstract views, whose clock pin
+draws 1.345 pJ on every edge whatever ``ce_in`` is; a compiled SRAM gates
+much of that energy inside, so the macros' saving is an estimate. At the
+full offered rate it would be about 9.1 mW.
+
+=====================================  ========================  ======================  ======
+figure                                 release 1.1               low-power build         run
+=====================================  ========================  ======================  ======
+power on the workload at TT            39.70 mW (r37)            26.78 mW                r41
+standard cells                         10.35 mW (r37)            8.64 mW                 r41
+clock network                          3.74 mW (r37)             4.26 mW                 r41
+registers                              5.69 mW (r37)             3.54 mW                 r41
+combinational logic                    0.92 mW (r37)             0.84 mW                 r41
+macros, with the fixed figures         29.36 mW (r37)            18.14 mW (estimate)     r41
+leakage                                0.733 mW (r37)            0.727 mW                r41
+gated registers on ``clk``             2,196 of 5,782            4,925 of 5,782          r41
+setup WNS at SS, ``func``              +50.8 ps                  +29.5 ps                r41
+hold at SS / FF, worst mode            +21.2 / +14.0 ps          +25.4 / +14.7 ps        r41
+``loop_beam0`` at SS / FF              +90.6 / +432.5 ps         +53.9 / +407.4 ps       r41
+``loop_beam1`` at SS / FF              +74.6 / +410.5 ps         +65.4 / +417.2 ps       r41
+``clk`` skew at SS / FF                                          65.9 / 46.2 ps          r41
+static IR drop, VDD / VSS              2.01% / 2.43%             1.22% / 1.64%           r41
+SLVT share of placed cells             7.7% (2,933 of 38,288)    4.8% (1,942 of 40,395)  r41
+cells, synthesized                     34,419                    32,720                  r41
+throughput, pixels per cycle           4.000                     4.000                   r41
+=====================================  ========================  ======================  ======
+
+The registers' power fell by 2.15 mW. The clock network rose by 0.52 mW:
+the gates' subtrees, their dummy loads and the 141 BUFx4 at the full
+clock rate outweigh the leaf buffers that the gated registers no longer
+switch on idle cycles.

@@ -35,3 +35,6 @@ r35,4aedd65,compact 6_final,6.2,0.0,17.4,0 grt,0,5902.4,40224,closure of the com
 r36,a45973b,6_final + eco 6_final + grade 6_final + compact 6_final,51.1 / 50.8 / 18.2 / 6.2,0.0,15.0 / 14.0 / 16.0 / 17.4,0 grt,0,5687.2 / 5700.2 / 6000.4 / 5902.4,38163 / 38288 / 41211 / 40224,first release run of 1.4 from a clean checkout beside the lock: SIGNOFF PASS kindula_ddc 31; kindula_ddc_eco 32; kindula_ddc_1250 31; kindula_ddc_compact 31 passed; own checks failed 1 of 38 (eco_scan_shift: the compact's shift simulation emptied the shared simulation folder; fixed in 8ba8cfd); compact layout and views equal r35; digests of 1.0 1.1 and grade equal r19 r25 r31; 88 minutes
 r37,8ba8cfd,6_final + eco 6_final + grade 6_final + compact 6_final,51.1 / 50.8 / 18.2 / 6.2,0.0,15.0 / 14.0 / 16.0 / 17.4,0 grt,0,5687.2 / 5700.2 / 6000.4 / 5902.4,38163 / 38288 / 41211 / 40224,release run of 1.4 from a clean checkout beside the lock: SIGNOFF PASS kindula_ddc 31; kindula_ddc_eco 32; kindula_ddc_1250 31; kindula_ddc_compact 31 passed; own checks failed 0 of 38; digests of the four layouts equal r19 r25 r31 and r36 (8 of 8); compact views equal the committed; 87 minutes
 r38,8ba8cfd,power breakdown,,,,,,,,before column of the low-power build from the 1.1 sign-off of r37 at TT: power 39.70 mW; standard cells 10.34 mW; flops 2196 gated 0.44 mW and 4078 ungated 5.25 mW; ce_in 32.4% line buffers and 0.27% kernel table; macro clock gating 11.2 mW by the views (estimate); captured beats on 65.0% of cycles
+r39,ab4f8c6,6_final,32.1,0.0,18.4,0 grt,0,5985.5,32720,first low-power layout; DRT-1231 twice in the repair's routing; sign-off failed port skew (48.8 ps against 44.4) and record only; 26.551 mW and 8.409 mW in the cells
+r40,15a4c78,6_final,29.5,0.0,14.7,0 grt,0,5980.2,32720,BUFx4 before each register clock gate and the tree trial (BUFx4 to BUFx12 in clusters of 30); every net rerouted in the repair; 26.778 mW and 8.637 mW; the tree trial taken
+r41,4d316f3,6_final,29.5,0.0,14.7,0 grt,0,5980.2,32720,record run of the low-power build on r40's layout in a checkout of its own: SIGNOFF PASS kindula_ddc_lp 30 passed; its row of runs/signoff.csv

@@ -55,3 +55,18 @@ kindula_ddc_eco,setup_slack_ns,0.050773
 kindula_ddc_eco,synth_cells,34419
 kindula_ddc_eco,timed_endpoints,26094
 kindula_ddc_eco,wire_length_um,157418
+kindula_ddc_lp,bench_pixels_per_cycle,4
+kindula_ddc_lp,cell_area_um2,5980.23
+kindula_ddc_lp,cell_power_mw,8.63698
+kindula_ddc_lp,core_area_um2,14570.8
+kindula_ddc_lp,die_area_um2,15653.9
+kindula_ddc_lp,excepted_endpoints,1060
+kindula_ddc_lp,exceptions,18
+kindula_ddc_lp,hold_slack_ns,0.014692
+kindula_ddc_lp,max_delays_ns,10.888
+kindula_ddc_lp,period_ns,0.88888
+kindula_ddc_lp,power_mw,26.7782
+kindula_ddc_lp,setup_slack_ns,0.029522
+kindula_ddc_lp,synth_cells,32720
+kindula_ddc_lp,timed_endpoints,26258
+kindula_ddc_lp,wire_length_um,159265
