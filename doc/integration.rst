@@ -19,7 +19,8 @@ slot (section 11). Release 1.3 gives each layout a late and an early timing
 model, whose contract and use at a top section 8 gives, signed off by the
 release run r33. Release 1.4 adds a compact derivative with the function of
 release 1.1 in a smaller outline, with its own pins and feed points
-(section 12).
+(section 12). Release 1.5 adds a low-power build with
+the function of release 1.1 in the slot of release 1.0 (section 13).
 
 1. Hand-off views
 =================
@@ -725,3 +726,109 @@ coordinates, supply straps' extent, feed points, netlist, parasitics,
 timing models and GDS are the compact's own. A top that moves from release
 1.1 to the compact changes the block's slot, its supply bumps and every
 view, and keeps its netlist and constraints.
+
+13. The low-power build
+=======================
+
+13.1 Views
+----------
+
+Release 1.5 adds a low-power build of the block for a top with a tighter
+power budget. It has the function of release 1.1 in the slot of release
+1.0: the same outline, pins, macro row, supply straps, clocks, modes, port
+budgets and constraints (sections 2 to 7), and the cell keeps the name
+``kindula_ddc``. Its layout is a new implementation, so the top reads its
+netlist, parasitics, timing models and GDS from one build: ``make
+lp-handoff`` writes them into build/lp/handoff, and ``make signoff`` builds
+them too.
+
+==========================  ====================================================
+file                        low-power build
+==========================  ====================================================
+kindula_ddc.lef             equal to release 1.0's, byte for byte
+kindula_ddc.v               new
+kindula_ddc_SS.spef         new
+kindula_ddc_FF.spef         new
+kindula_ddc_SS.lib          new, committed in views/lp, with the early models
+kindula_ddc_FF.lib          kindula_ddc_SS_early.lib and
+                            kindula_ddc_FF_early.lib of section 8
+kindula_ddc.gds             new
+kindula_ddc_func.sdc        same constraints as release 1.0, rewritten
+kindula_ddc_shift.sdc       same constraints as release 1.0, rewritten
+kindula_ddc_top.toml        corner fragment of section 8.5, in views/lp
+==========================  ====================================================
+
+The abstract lists the same implant obstructions as release 1.0, since the
+threshold voltages in use are the same. Its timing models follow the
+contract, ranges and derates of section 8, and the items of section 9 that
+were not checked apply to it as well.
+
+13.2 Power
+----------
+
+The power on the sustained workload at TT is given below per instance and
+for the four instances of the ASIC, beside release 1.1 (run r37). The
+captured stream offers a beat on 65.0% of the workload's cycles, and the
+gates in front of the pipelines save in proportion to the idle cycles, so
+a top with a busier stream draws more. The macros' part rests on the
+SRAMs' abstract views and the specification's fixed figures, and is an
+estimate.
+
+=====================================  ==================  ==================
+group                                  release 1.1         low-power (r41)
+=====================================  ==================  ==================
+standard cells, one instance           10.35 mW            8.64 mW
+macros, one instance                   29.36 mW            18.14 mW
+whole, one instance                    39.70 mW            26.78 mW
+whole, four instances                  158.8 mW            107.1 mW
+=====================================  ==================  ==================
+
+13.3 Supply and drop
+--------------------
+
+The supply pins and the feed points are those of section 7. At the
+low-power build's power each rail carries 38.3 mA at 0.7 V. The block's
+static drop and what is left for the top within the specification's 3% are
+given below.
+
+=====  ==========================  ==========================  ======
+rail   block's drop                left for the top            run
+=====  ==========================  ==========================  ======
+VDD    1.22% (8.5 mV)              1.78% (12.5 mV)             r41
+VSS    1.64% (11.5 mV)             1.36% (9.5 mV)              r41
+=====  ==========================  ==========================  ======
+
+A top that budgets its own drop for release 1.1 (section 7) keeps within
+the limit with the low-power build.
+
+13.4 Timing at the top
+----------------------
+
+Hold was repaired to 20 ps on the extracted layout, and the build's
+sign-off requires at least 10 ps: its worst hold slack is +25.4 ps at SS
+and +14.7 ps at FF, and its setup slack at SS is +29.5 ps (run r41). The
+ports keep the budgets of section 3. Its scan chains are the 8 chains of
+section 5 with the same ports and clocks, stitched from its own placement:
+chain 7 ends on ``u_ring.shift_q[121]``. In scan shift every clock gate is
+held open by ``scan_en``.
+
+The clock figures of the final layout, read as in section 3, are given
+below in ps. The SRAMs are clocked through gates of their own, each
+behind a buffer beside its macro.
+
+============  ==============  =======  ==============  =======  =======  =======  ======
+clock         SS insertion    SS mean  FF insertion    FF mean  SS skew  FF skew  run
+============  ==============  =======  ==============  =======  =======  =======  ======
+``clk``       262.2 to 328.1  297.6    152.6 to 198.8  173.2    65.9     46.2     r41
+``ring_clk``  167.5 to 180.8  175.6    93.7 to 105.0   100.4    13.4     11.3     r41
+============  ==============  =======  ==============  =======  =======  =======  ======
+
+13.5 What differs from release 1.1
+----------------------------------
+
+Function, ports, pin order, outline, LEF, port budgets, modes,
+constraints, supply pins, feed points, scan ports, ring frame and record
+format are those of release 1.1. The netlist, parasitics, timing models and
+GDS are the low-power build's own. A top that moves from release 1.1 to
+the low-power build keeps its floorplan, bumps, netlist and constraints,
+and reads the new views.

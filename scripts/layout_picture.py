@@ -65,7 +65,12 @@ for line in open(cells):
     elif words[0] == "macro":
         top.shapes(macro_layer).insert(box(words[2:6]))
     else:
-        top.shapes(layers[unit_group[words[6]]]).insert(box(words[2:6]))
+        # A clock gate directly under a beam (u_front0.u_settings_gate) takes
+        # the beam's colour.
+        unit = words[6]
+        while unit not in unit_group and "." in unit:
+            unit = unit.rsplit(".", 1)[0]
+        top.shapes(layers[unit_group[unit]]).insert(box(words[2:6]))
 
 # Legend under the die
 # Text is drawn as polygons so that it scales with the picture.
