@@ -52,23 +52,24 @@ release-layouts: final handoff eco-layout grade-layout compact-layout lp-layout
 # ----------------------------------------------------------------------------
 # Released layouts
 # ----------------------------------------------------------------------------
-# The final DEF and netlists of 1.0, 1.1, the grade and the compact against
-# the digests of the release runs r19, r25, r31 and r36.
+# The final DEF and netlists of 1.0, 1.1, the grade, the compact and the
+# low-power build against the digests of the release runs r19, r25, r31, r36
+# and r42.
 .PHONY: check-digests check-digests-fails
 
 check-digests:
 	$(PYTHON) scripts/check_digests.py
 
-# The check must fail on a scratch copy where the 1.1, grade and compact
-# netlists each differ in one instance name.
+# The check must fail on a scratch copy where the 1.1, grade, compact and
+# low-power netlists each differ in one instance name.
 DIGEST_FAULT := build/digest_fault
 
 check-digests-fails:
 	rm -rf $(DIGEST_FAULT)
 	mkdir -p $(DIGEST_FAULT)/build/flow $(DIGEST_FAULT)/build/eco/flow $(DIGEST_FAULT)/build/grade/flow \
-	  $(DIGEST_FAULT)/build/compact/flow
+	  $(DIGEST_FAULT)/build/compact/flow $(DIGEST_FAULT)/build/lp/flow
 	ln -s $(CURDIR)/build/flow/6_final.def $(CURDIR)/build/flow/6_final.v $(DIGEST_FAULT)/build/flow/
-	for layout in eco grade compact; do \
+	for layout in eco grade compact lp; do \
 	  ln -s $(CURDIR)/build/$$layout/flow/6_final.def $(DIGEST_FAULT)/build/$$layout/flow/ || exit 1; \
 	  sed '0,/ _[0-9]*_ (/s// _changed_ (/' build/$$layout/flow/6_final.v > $(DIGEST_FAULT)/build/$$layout/flow/6_final.v; \
 	  ! cmp -s build/$$layout/flow/6_final.v $(DIGEST_FAULT)/build/$$layout/flow/6_final.v || exit 1; \
@@ -77,7 +78,8 @@ check-digests-fails:
 	grep "^FAIL build/eco/flow/6_final.v" $(DIGEST_FAULT)/check.log
 	grep "^FAIL build/grade/flow/6_final.v" $(DIGEST_FAULT)/check.log
 	grep "^FAIL build/compact/flow/6_final.v" $(DIGEST_FAULT)/check.log
-	grep -c "^PASS" $(DIGEST_FAULT)/check.log | grep -qx 5
+	grep "^FAIL build/lp/flow/6_final.v" $(DIGEST_FAULT)/check.log
+	grep -c "^PASS" $(DIGEST_FAULT)/check.log | grep -qx 6
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -1294,10 +1294,11 @@ setup WNS at SS, ``func``              +50.8 ps                  +29.5 ps       
 hold at SS / FF, worst mode            +21.2 / +14.0 ps          +25.4 / +14.7 ps        r41
 ``loop_beam0`` at SS / FF              +90.6 / +432.5 ps         +53.9 / +407.4 ps       r41
 ``loop_beam1`` at SS / FF              +74.6 / +410.5 ps         +65.4 / +417.2 ps       r41
-``clk`` skew at SS / FF                                          65.9 / 46.2 ps          r41
+``clk`` skew at SS / FF                40.0 ps at SS (r25)       65.9 / 46.2 ps          r41
 static IR drop, VDD / VSS              2.01% / 2.43%             1.22% / 1.64%           r41
 SLVT share of placed cells             7.7% (2,933 of 38,288)    4.8% (1,942 of 40,395)  r41
 cells, synthesized                     34,419                    32,720                  r41
+flops, all scan                        6,274                     6,274                   r41
 throughput, pixels per cycle           4.000                     4.000                   r41
 =====================================  ========================  ======================  ======
 

@@ -160,9 +160,41 @@ if {$part eq "sdc"} {
     return 0
   }
 
+  # Whether every start of the data cone behind a net is such a register:
+  # the cone is walked back through combinational cells to registers and
+  # ports, and a port, a constant or a cone too large to walk is a start of
+  # another kind.
+  proc cone_held_open {net} {
+    set pending [list $net]
+    set seen [dict create]
+    set starts 0
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $seen [get_full_name $net]]} continue
+      dict set seen [get_full_name $net] 1
+      if {[dict size $seen] > 5000} { return 0 }
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} { return 0 }
+      set cell [get_cells -of_objects $driver]
+      if {[llength [get_pins -quiet -of_objects $cell -filter "is_clock==1"]]} {
+        if {![held_open $cell]} { return 0 }
+        incr starts
+        continue
+      }
+      set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+      if {![llength $inputs]} { return 0 }
+      foreach input $inputs {
+        set input_net [get_nets -quiet -of_objects $input]
+        if {![llength $input_net]} { return 0 }
+        lappend pending $input_net
+      }
+    }
+    return [expr {$starts > 0}]
+  }
+
   # Each unconstrained endpoint is excluded when its own register is held
-  # open (capture), or when its data comes through buffers and inverters
-  # straight from such a register (launch). Every other one is a finding.
+  # open (capture), or when every start of its data cone is such a register
+  # (launch). Every other one is a finding.
   with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
   set lines [split [string trim $report] "\n"]
   set count 0
@@ -187,7 +219,7 @@ if {$part eq "sdc"} {
     }
     if {[held_open $cell]} {
       incr capture
-    } elseif {[llength $net] && [held_open [driving_cell $net]]} {
+    } elseif {[llength $net] && [cone_held_open $net]} {
       incr launch
     } else {
       puts "check_setup: unconstrained $name"
