@@ -473,3 +473,101 @@ power on the workload at TT            39.70 mW            39.82 mW
 routed wire length                     157,418 um          167,196 um
 cells placed                           38,288              40,224
 =====================================  ==================  ==================
+
+9. Release 1.5: the low-power build
+===================================
+
+9.1 Change
+----------
+
+Release 1.5 adds a low-power build of the block, ``kindula_ddc_lp``: the
+function of release 1.1 in the outline, pins, clocks, port budgets, modes
+and feed points of release 1.0 at 1.125 GHz, with a clock gate in front of
+each SRAM clock pin and of the register banks and pipelines that load on
+few or on valid cycles. It is a new implementation from synthesis on, and
+releases 1.0, 1.1, the 1,250 MHz grade and the compact stay as released.
+The Kindula-DDC design specification, section 15, gives the gates, the tree
+and the settings, and the integration notes, section 13, what the top
+receives.
+
+=========================  ======================================================
+file (views/lp/)           contents
+=========================  ======================================================
+kindula_ddc_SS.lib         late timing model at SS, new
+kindula_ddc_SS_early.lib   early timing model at SS, new
+kindula_ddc_FF.lib         late timing model at FF, new
+kindula_ddc_FF_early.lib   early timing model at FF, new
+kindula_ddc_top.toml       corner fragment for a top's sign-off configuration,
+                           new, naming release 1.0's LEF
+=========================  ======================================================
+
+The abstract is release 1.0's, byte for byte (views/kindula_ddc.lef). The
+build's netlist, SPEF, SDC and GDS are written by ``make lp-handoff`` into
+build/lp/handoff. The project's changes outside the build's own files are
+settings that the other builds do not read: the tree stage's handling of
+gated SRAM clock pins, the buffers in front of register clock gates, the
+tree's buffer list and cluster size, the repair stage's rerouting of every
+net, and the floorplan check's query of the SRAM gates.
+
+9.2 Measures and trials
+-----------------------
+
+The breakdown r38 of release 1.1's sign-off power gave the before column.
+Run r39 built the first layout with both RTL patches and failed only the
+port skew of the clocks check: the tree clocked the gated registers about
+45 ps ahead of the ungated ones. Run r40 gave each register gate a BUFx4,
+which passed it at a cost of 0.38 mW, and tried smaller tree buffers in
+larger clusters, which gave back 0.15 mW and was taken.
+
+==============================  ==========  ==========  ==========
+measure                         cells, mW   macros, mW  run
+==============================  ==========  ==========  ==========
+SRAM clock gates (estimate)                 -11.22      r39
+register gates                  -2.23                   r39
+buffers before register gates   +0.38                   r40
+tree buffers and clusters       -0.15                   r40
+==============================  ==========  ==========  ==========
+
+The register gates' figure is the change of the register and
+combinational groups from release 1.1 to r39; the clock network rose by
+0.30 mW in r39 with the gates' subtrees.
+
+9.3 Sign-off
+------------
+
+The record row was written by a ``--record`` run of its own in a separate
+checkout on the layout of trial r40 (run r41), which gave ``SIGNOFF PASS
+kindula_ddc_lp: 30 passed``.
+
+The release run r42 cloned commit 3449b79 beside the specification's
+locked limits and ran ``make signoff SIGNOFF_FLAGS=--release`` in 106
+minutes. It gave ``SIGNOFF PASS kindula_ddc: 31 passed``, ``SIGNOFF PASS
+kindula_ddc_eco: 32 passed``, ``SIGNOFF PASS kindula_ddc_1250: 31
+passed``, ``SIGNOFF PASS kindula_ddc_compact: 31 passed`` and ``SIGNOFF
+PASS kindula_ddc_lp: 31 passed``. The four released layouts equalled their
+digests, and the low-power layout equalled that of r40. 52 of 53 own checks
+passed: the views check of the low-power build flagged 52 shift endpoints
+fed through logic from gated registers, which its rule excluded only when
+fed straight from one. Commit 7600d26 widened the rule to the whole data
+cone, and run r43 ran the sign-off part of ``make signoff`` again with the
+release bars on r42's layouts at that commit: SIGNOFF PASS for the five
+configurations, 53 of 53 own checks, and the digests 10 of 10 with the
+low-power build's added. A whole release run at 7600d26 was not made.
+
+9.4 Figures
+-----------
+
+The build's main figures are given below beside those of release 1.1. The
+Kindula-DDC design specification, section 15.5, gives the full table.
+
+=====================================  ==================  ==================
+figure                                 release 1.1         low-power (r41)
+=====================================  ==================  ==================
+power on the workload at TT            39.70 mW (r37)      26.78 mW
+standard cells                         10.35 mW (r37)      8.64 mW
+setup at SS                            +50.8 ps (r25)      +29.5 ps
+hold at FF                             +14.0 ps (r25)      +14.7 ps
+static IR drop, VDD / VSS              2.01% / 2.43%       1.22% / 1.64%
+routed wire length                     157,418 um          159,265 um
+cells placed                           38,288              40,395
+=====================================  ==================  ==================

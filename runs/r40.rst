@@ -58,9 +58,11 @@ the gated registers no longer switch on idle cycles.
 The second trial is the layout of the record run r41. On it the own
 checks of make signoff passed: floorplan targets (with every SRAM on its
 own gate), clock and loop reports and the clock report's fault, the
-ungated-macro fault on the final layout, shift simulation, views check,
-abstract check and its fault. The top clock measurement read the figures
-but failed for want of the record row, which r41 wrote.
+ungated-macro fault on the final layout, shift simulation, abstract check
+and its fault. The top clock measurement read the figures but failed for
+want of the record row, which r41 wrote. The views check failed its shift
+SDC item, which was not read until the release run r42 failed the same
+way (runs/r42.rst).
 
 At SS the clock tree reached ``clk``'s 5,787 sinks between 262.2 and
 328.1 ps (mean 297.6 ps, skew 65.9 ps), and 46.2 ps at FF. The worst

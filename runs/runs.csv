@@ -38,3 +38,5 @@ r38,8ba8cfd,power breakdown,,,,,,,,before column of the low-power build from the
 r39,ab4f8c6,6_final,32.1,0.0,18.4,0 grt,0,5985.5,32720,first low-power layout; DRT-1231 twice in the repair's routing; sign-off failed port skew (48.8 ps against 44.4) and record only; 26.551 mW and 8.409 mW in the cells
 r40,15a4c78,6_final,29.5,0.0,14.7,0 grt,0,5980.2,32720,BUFx4 before each register clock gate and the tree trial (BUFx4 to BUFx12 in clusters of 30); every net rerouted in the repair; 26.778 mW and 8.637 mW; the tree trial taken
 r41,4d316f3,6_final,29.5,0.0,14.7,0 grt,0,5980.2,32720,record run of the low-power build on r40's layout in a checkout of its own: SIGNOFF PASS kindula_ddc_lp 30 passed; its row of runs/signoff.csv
+r42,3449b79,6_final x 5,51.1 / 50.8 / 18.2 / 6.2 / 29.5,0.0,15.0 / 14.0 / 16.0 / 17.4 / 14.7,0 grt,0,5687.2 / 5700.2 / 6000.4 / 5902.4 / 5980.2,38163 / 38288 / 41211 / 40224 / 40395,release run of 1.5 from a clean checkout beside the lock: SIGNOFF PASS kindula_ddc 31; kindula_ddc_eco 32; kindula_ddc_1250 31; kindula_ddc_compact 31; kindula_ddc_lp 31 passed; own checks failed 1 of 53 (lp_views: shift endpoints fed through logic from gated registers; rule widened in 7600d26); digests 8 of 8; low-power layout equal to r40; 106 minutes
+r43,7600d26,sign-off part on r42's layouts,51.1 / 50.8 / 18.2 / 6.2 / 29.5,0.0,15.0 / 14.0 / 16.0 / 17.4 / 14.7,0 grt,0,,,scripts/signoff.sh with --release on the clone of r42 at 7600d26: SIGNOFF PASS for the five configurations (31 32 31 31 31); own checks failed 0 of 53; digests 10 of 10 with the low-power build's; 44 minutes

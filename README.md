@@ -10,7 +10,8 @@ macros, closed at 1.125 GHz at SS with OCV, with a 100 MHz register ring on
 its own clock. The ASIC carries four instances. A second speed grade of the
 same block, closed at 1.25 GHz, takes the same slot at the top, and a
 compact derivative with the function of release 1.1 at 1.125 GHz takes a
-slot 17.7% smaller.
+slot 17.7% smaller. A low-power build with that function takes the slot
+of release 1.0 and draws 26.8 mW on the workload against 39.7 mW.
 
 ![Final layout](doc/images/placed.png)
 
@@ -23,8 +24,51 @@ middle and east, the kernel table in orange, the register ring in pink, the
 settings block in brown and the record merge in red along the north-east
 edge. Clock-tree buffers are grey.
 
-**Release 1.4: the compact derivative (kindula_ddc_compact), signed off
-(current release).** Release 1.4 adds a compact derivative for a top that
+**Release 1.5: the low-power build (kindula_ddc_lp) (current release).**
+Release 1.5 adds a low-power build for a top with a tighter power budget:
+the function of release 1.1 in the outline, pins, clocks, port budgets,
+modes and feed points of release 1.0 at 1.125 GHz, with an abstract equal
+to 1.0's and timing models of its own (views/lp). Two patches on the 1.1
+copy (lp/patches) put a clock gate in front of each SRAM clock pin,
+enabled by the `ce_in` that the macro samples on the same edge, and 71
+more in front of the register banks that load on few cycles and the
+pipelines that load on valid pairs, so 4,925 of the 5,782 registers on
+`clk` are gated (1.1: 2,196). The tree stage keeps each SRAM on its gate,
+clocks the gate two levels above the nearest leaf and gives the pin a
+BUFx12; a floorplan check holds every SRAM to its own gate. The breakdown
+r38 of 1.1's sign-off gave the before column. On the sustained workload at
+TT, where the captured stream offers a beat on 65.0% of the cycles, the
+record run r41 gave 26.78 mW (goal at most 29.0, 1.1: 39.70) and 8.64 mW
+in the standard cells (goal at most 9.3, 1.1: 10.35): registers 3.54 mW
+(-2.15), clock network 4.26 mW (+0.52), logic 0.84 mW (-0.08), and the
+macros 18.14 mW (-11.22, an estimate, since the SRAM views charge their
+clock pin on every edge). Setup is +29.5 ps at SS, hold +14.7 ps at FF,
+drop 1.22% / 1.64%. The first layout r39 failed only the port skew, since
+the tree clocked the gated registers 45 ps ahead of the others; run r40
+put a BUFx4 in front of each register gate (+0.38 mW) and took smaller
+tree buffers in larger clusters (-0.15 mW). The release run r42 cloned
+commit 3449b79 beside the specification's locked limits and ran `make
+signoff SIGNOFF_FLAGS=--release` in 106 minutes: `SIGNOFF PASS
+kindula_ddc: 31 passed`, `SIGNOFF PASS kindula_ddc_eco: 32 passed`,
+`SIGNOFF PASS kindula_ddc_1250: 31 passed`, `SIGNOFF PASS
+kindula_ddc_compact: 31 passed` and `SIGNOFF PASS kindula_ddc_lp: 31
+passed`, the four released layouts equal to their digests and the
+low-power layout equal to r40's. 52 of its 53 own checks passed; the views
+check of the low-power build failed on shift endpoints fed through logic
+from gated registers, a limit of the check's own rule, which commit 7600d26
+widened. Run r43 ran the sign-off part again with the release bars on
+r42's layouts at 7600d26: SIGNOFF PASS for all five, 53 of 53 own checks,
+digests 10 of 10 with the low-power build's added (runs/r42.rst). A whole
+release run at 7600d26 was not made.
+
+![Final layout of the low-power build](doc/images/placed_lp.png)
+
+The picture above shows the low-power build's final layout from run r40
+(`make readme-picture PICTURE_DB=build/lp/flow/6_final.odb
+PICTURE_PNG=doc/images/placed_lp.png`), coloured as the first. Its units
+lie much as in release 1.0.
+
+**Release 1.4: the compact derivative (kindula_ddc_compact), signed off.** Release 1.4 adds a compact derivative for a top that
 gives the block a smaller slot: the function of release 1.1 with the
 clocks, port budgets, modes, constraints and pin order of the 1,125 MHz
 grade, in a 3:2 die of 137.970 x 93.420 um (12,889 um2, at most 12,950 by
@@ -153,30 +197,31 @@ netlist and views, and the release runs r19, r24 and r25 gave the same 1.0
 layout again. The 1.1 column is that of the release run r25, whose ECO
 layout equals that of the trial r20. The compact's column is that of its
 closure run r35, whose layout the release runs r36 and r37 rebuilt byte
-for byte.
+for byte. The low-power column is that of the record run r41 on
+the layout of trial r40, which the release run r42 rebuilt.
 
-| target | specification | release 1.0, run r19 | release 1.1, run r25 | release 1.2 (1,250 MHz), runs r29 and r31 | compact (release 1.4), runs r35 and r37 |
-|---|---|---|---|---|---|
-| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | WNS +50.8 ps, TNS 0 | 800 ps: WNS +18.2 ps, TNS 0 | WNS +6.2 ps, TNS 0 |
-| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | +21.5 ps at SS, +15.0 ps at FF | +21.2 ps at SS, +14.0 ps at FF (goal >= 10 ps) | +27.7 ps at SS, +16.0 ps at FF (goal >= 10 ps) | +37.1 ps at SS, +17.4 ps at FF (goal >= 10 ps) |
-| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | setup +120.5 ps, hold +14.0 ps | setup +137.1 ps, hold +16.0 ps | setup +74.7 ps, hold +17.4 ps |
-| loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | +90.6 / +432.5 ps | +30.5 / +358.3 ps | +44.9 / +409.8 ps |
-| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | +74.6 / +410.5 ps | +40.2 / +350.3 ps | +92.8 / +427.2 ps |
-| throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | 4.000, every record bit-exact | 4.000 at 800 ps (5.0 Gpixel/s), every record bit-exact | 4.000, every record bit-exact |
-| threshold test | 1.0 exceeds 16t, 1.1 at least 16t | bench run `limits` | patched `limits` run, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits only | that of 1.1: the patched `limits` run at 0.800 ns, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits | that of 1.1: the patched `limits` run, the 1.1 cases at 0.88888 ns; fails on the 1.0 test and on integer bits |
-| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | 34,419 synthesized, 38,288 placed | 34,419 synthesized, 41,211 placed (at most 70,000 synthesized) | 34,419 synthesized, 40,224 placed |
-| ECO | no start cell moved; LEF unchanged | | 297 added, 172 removed, 0 moved, 561 nets rerouted; LEF equal | new implementation; LEF equal to 1.0's | new implementation; new LEF (views/compact) |
-| outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | unchanged (frozen) | core and die of 1.0 at fixed coordinates, 53.95% synthesized (at most 56%) | at most 12,950 um2 at 66% or denser: 133.650 x 89.100 um core, die 137.970 x 93.420 um = 12,889 um2 at fixed coordinates, 66.02% synthesized, 74.2% placed after the tree; four instances 51,557 um2 against 62,616 um2 for 1.0 (-17.7%) |
-| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | 7.7% (2,933 of 38,288) | 8.1% (3,331 of 41,211); leakage 0.746 mW at TT against 0.733 mW | 5.5% (2,197 of 40,224); leakage 0.728 mW at TT |
-| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | unchanged (frozen), held by both checks | unchanged, held by both checks | same order and edges on the compact outline, held by both checks |
-| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | the same; M8 and M9 frozen | the same, M8 and M9 as in 1.0 | the same; M5 straps of its own over the macro row |
-| static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | at most 2.5% per rail: VDD 1.73% (12.1 mV), VSS 2.32% (16.3 mV) | at most 2.5% per rail, 40 feed points each: VDD 1.62% (11.3 mV), VSS 1.36% (9.5 mV) |
-| clk skew at SS | | 39.9 ps, insertion 217.7 to 257.6 ps | 40.0 ps | 45.6 ps, insertion 219.1 to 264.7 ps | 59.3 ps, insertion 223.7 to 283.0 ps |
-| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | 0 markers judged, LVS clean | 0 markers judged, LVS clean | 0 markers judged, LVS clean |
-| power on the workload (TT) | | 39.7 mW | 39.7 mW | 44.5 mW at 1.25 GHz | 39.8 mW; routed wire 167,196 um against 157,418 um for 1.1 |
-| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | LEF equal to 1.0's, Liberty rebuilt equal, read back by `make eco-check-views` | LEF equal to 1.0's, Liberty in views/1250 rebuilt equal, read back by `make grade-check-views` | LEF and late and early models in views/compact rebuilt equal, read back by `make compact-check-views` |
-| timing models (release 1.3) | a top can use them for setup and hold | late and early pair at SS and FF, 4,624 figures per corner against flat timing, none optimistic (r32, r33) | the same (r32, r33) | the same (r32, r33) | the same writer and check, 4,624 figures per corner, none optimistic (r35) |
-| hold behind a top clock path | | +14.99 ps at FF against +14.96 alone | +14.91 against +14.91 | +15.98 against +15.98 | +17.36 against +17.36 (r35) |
+| target | specification | release 1.0, run r19 | release 1.1, run r25 | release 1.2 (1,250 MHz), runs r29 and r31 | compact (release 1.4), runs r35 and r37 |low-power (release 1.5), runs r41 and r42 |
+|---|---|---|---|---|---|---|
+| core clock at SS with 5% OCV | 888.88 ps, setup slack >= 0 | WNS +51.1 ps, TNS 0 | WNS +50.8 ps, TNS 0 | 800 ps: WNS +18.2 ps, TNS 0 | WNS +6.2 ps, TNS 0 |WNS +29.5 ps, TNS 0 |
+| hold at FF and SS, both modes | slack >= 0; the block keeps 10 ps | +21.5 ps at SS, +15.0 ps at FF | +21.2 ps at SS, +14.0 ps at FF (goal >= 10 ps) | +27.7 ps at SS, +16.0 ps at FF (goal >= 10 ps) | +37.1 ps at SS, +17.4 ps at FF (goal >= 10 ps) |+25.4 ps at SS, +14.7 ps at FF (goal >= 10 ps) |
+| scan shift, both clocks at 10 ns | slack >= 0 | setup +120.5 ps, hold +15.0 ps | setup +120.5 ps, hold +14.0 ps | setup +137.1 ps, hold +16.0 ps | setup +74.7 ps, hold +17.4 ps |setup +109.4 ps, hold +14.7 ps |
+| loop_beam0 at SS / FF | slack > 0 | +90.5 / +432.5 ps | +90.6 / +432.5 ps | +30.5 / +358.3 ps | +44.9 / +409.8 ps |+53.9 / +407.4 ps |
+| loop_beam1 at SS / FF | slack > 0 | +74.4 / +410.4 ps | +74.6 / +410.5 ps | +40.2 / +350.3 ps | +92.8 / +427.2 ps |+65.4 / +417.2 ps |
+| throughput | 4 pixels per cycle, bit-exact | 4.000, every record bit-exact | 4.000, every record bit-exact | 4.000 at 800 ps (5.0 Gpixel/s), every record bit-exact | 4.000, every record bit-exact |4.000, every record bit-exact |
+| threshold test | 1.0 exceeds 16t, 1.1 at least 16t | bench run `limits` | patched `limits` run, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits only | that of 1.1: the patched `limits` run at 0.800 ns, 64 of 64 boundary cases; fails on the 1.0 test and on integer bits | that of 1.1: the patched `limits` run, the 1.1 cases at 0.88888 ns; fails on the 1.0 test and on integer bits |that of 1.1: the patched `limits` run, the 1.1 cases at 0.88888 ns; fails on the 1.0 test and on integer bits |
+| size | about 35,000 cells at TAPS = 8, at most 70,000 | 34,560 synthesized, 38,163 placed | 34,419 synthesized, 38,288 placed | 34,419 synthesized, 41,211 placed (at most 70,000 synthesized) | 34,419 synthesized, 40,224 placed |32,720 synthesized, 40,395 placed |
+| ECO | no start cell moved; LEF unchanged | | 297 added, 172 removed, 0 moved, 561 nets rerouted; LEF equal | new implementation; LEF equal to 1.0's | new implementation; new LEF (views/compact) |new implementation; LEF equal to 1.0's |
+| outline | 3:2 at 54% starting utilization, die at most 15,660 um2 | 147.852 x 98.550 um core, die 15,654 um2, 54.06% synthesized | unchanged (frozen) | core and die of 1.0 at fixed coordinates, 53.95% synthesized (at most 56%) | at most 12,950 um2 at 66% or denser: 133.650 x 89.100 um core, die 137.970 x 93.420 um = 12,889 um2 at fixed coordinates, 66.02% synthesized, 74.2% placed after the tree; four instances 51,557 um2 against 62,616 um2 for 1.0 (-17.7%) |core and die of 1.0 at fixed coordinates, 52.85% synthesized |
+| SLVT share | at most 32% of cells | 7.6% (2,900 of 38,163) | 7.7% (2,933 of 38,288) | 8.1% (3,331 of 41,211); leakage 0.746 mW at TT against 0.733 mW | 5.5% (2,197 of 40,224); leakage 0.728 mW at TT |4.8% (1,942 of 40,395); threshold voltages as in 1.0; leakage 0.727 mW at TT |
+| pin edges and order | north streams and clk in channel order, ring and scan south | held by the floorplan check and the views check | unchanged (frozen), held by both checks | unchanged, held by both checks | same order and edges on the compact outline, held by both checks |unchanged, held by both checks |
+| routing layers | signals M1-M7, M8-M9 power | held by sign-off and the floorplan check | the same; M8 and M9 frozen | the same, M8 and M9 as in 1.0 | the same; M5 straps of its own over the macro row |the same, M8 and M9 as in 1.0 |
+| static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | VDD 2.01% (14.1 mV), VSS 2.43% (17.0 mV) | at most 2.5% per rail: VDD 1.73% (12.1 mV), VSS 2.32% (16.3 mV) | at most 2.5% per rail, 40 feed points each: VDD 1.62% (11.3 mV), VSS 1.36% (9.5 mV) |VDD 1.22% (8.5 mV), VSS 1.64% (11.5 mV) at the 1.0 feed points |
+| clk skew at SS | | 39.9 ps, insertion 217.7 to 257.6 ps | 40.0 ps | 45.6 ps, insertion 219.1 to 264.7 ps | 59.3 ps, insertion 223.7 to 283.0 ps |65.9 ps, insertion 262.2 to 328.1 ps |
+| DRC and LVS | no class beyond a stock block's | 0 markers judged, LVS clean | 0 markers judged, LVS clean | 0 markers judged, LVS clean | 0 markers judged, LVS clean |0 markers judged, LVS clean |
+| power on the workload (TT) | | 39.7 mW | 39.7 mW | 44.5 mW at 1.25 GHz | 39.8 mW; routed wire 167,196 um against 157,418 um for 1.1 |26.78 mW (at most 29.0); standard cells 8.64 mW (at most 9.3): clock 4.26, registers 3.54, logic 0.84; macros 18.14 mW (estimate); 4,925 of 5,782 registers on clk gated |
+| hand-off views | pass sign-off from a clean checkout | rebuilt equal, read back by `make check-views` | LEF equal to 1.0's, Liberty rebuilt equal, read back by `make eco-check-views` | LEF equal to 1.0's, Liberty in views/1250 rebuilt equal, read back by `make grade-check-views` | LEF and late and early models in views/compact rebuilt equal, read back by `make compact-check-views` |LEF equal to 1.0's, late and early models in views/lp rebuilt equal, read back by `make lp-check-views` |
+| timing models (release 1.3) | a top can use them for setup and hold | late and early pair at SS and FF, 4,624 figures per corner against flat timing, none optimistic (r32, r33) | the same (r32, r33) | the same (r32, r33) | the same writer and check, 4,624 figures per corner, none optimistic (r35) |the same writer and check (r40 layout) |
+| hold behind a top clock path | | +14.99 ps at FF against +14.96 alone | +14.91 against +14.91 | +15.98 against +15.98 | +17.36 against +17.36 (r35) |+14.70 against +14.69 (r40 layout) |
 
 The SRAMs have typical-only views, so every path through them carries a 10%
 derate and their figures are estimates. The IR figure assumes supply bumps
@@ -194,8 +239,8 @@ flat.
 make ci
 ```
 
-CI runs `.ci/run`, which calls this command. It runs three groups side by
-side at pinned thread counts (6, 4 and 5 cores), each in order. The
+CI runs `.ci/run`, which calls this command. It runs four groups side by
+side at pinned thread counts (5, 4, 3 and 3 cores), each in order. The
 1,125 MHz group runs the model's own checks, regenerates the bench cases and
 compares them with the committed ones, runs `signoff run
 signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants`, the
@@ -214,27 +259,39 @@ After release 1.1's group, the compact's group runs `signoff run
 signoff/kindula_ddc_compact.toml --only lock,design`, the compact's flow
 through global placement with its constraint and floorplan checks, the
 fault of its outline (a die of 331 rows, 12,962 um2) and `signoff run
---early` on its placed database. Two steps read the configuration fragment
-for a top with `signoff validate` and with scripts/check_top_fragment.py on
-each layout, and see that check fail on three damaged fragments. CI ends with a line `N passed, N failed`,
-and gave `23 passed, 0 failed` in 635 s (10.6 minutes) on a clean clone of
-aaf5aa2 with an empty HOME on an otherwise idle machine, and in 688 s for
-a45973b at low priority beside the release run r36. Before the compact's
-group was added it gave `19 passed, 0 failed` in 638 s (commit 5b692ef).
+--early` on its placed database. The low-power group makes its sources
+(`make lp-src`), runs `signoff run signoff/kindula_ddc_lp.toml --only
+lock,design,bench,mutants`, the macro clock gate assertion against a gate
+enabled one cycle late (`make lp-gate-assertion`), the clock gate closing
+check and its mutant fault (`make lp-gate-closing`,
+`make lp-gate-closing-fails`), its flow through global placement with the
+constraint and floorplan checks, the fault of an ungated SRAM clock pin and
+`signoff run --early` on its placed database. Two steps read the
+configuration fragment for a top with `signoff validate` and with
+scripts/check_top_fragment.py on each layout, and see that check fail on
+three damaged fragments. CI ends with a line `N passed, N failed`, and
+gave `31 passed, 0 failed` in 1,033 s (17.2 minutes) on a clean clone of
+7600d26 with an empty HOME beside run r43, and in 1,565 s at the lowest
+priority beside the release run r42 (3449b79). The commits after 7600d26
+change documents and run records only. Before the
+low-power group it gave `23 passed, 0 failed` in 635 s (aaf5aa2).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0, then
 the ECO of release 1.1 on its final database, and beside them the 1,250 MHz
-grade and the compact derivative. It then runs the sign-off command on the
-four configurations and the project's own checks on each layout, as four
-parts side by side (scan shift simulation of every chain, four-state reset
-check, clock trees, loop groups, floorplan and scan targets, read-back of
-the hand-off views, for the ECO the list of removed gates, for the grade
-the fault of its utilization ceiling, for the compact the fault of its
-outline, the fault cases of the model comparison, the top clock
-measurement on each layout and its fault, and the digests of the three
-released layouts against r19, r25 and r31). The compact's RTL is that of
-release 1.1, whose four-state check runs on the same patched copy. It took 87 minutes on this machine's
-15 cores in run r37.
+grade, the compact derivative and the low-power build. It then runs the
+sign-off command on the five configurations and the project's own checks on
+each layout, as five parts side by side (scan shift simulation of every
+chain, four-state reset check, clock trees, loop groups, floorplan and scan
+targets, read-back of the hand-off views, for the ECO the list of removed
+gates, for the grade the fault of its utilization ceiling, for the compact
+the fault of its outline, for the low-power build the macro gate assertion,
+the gate closing check, the ungated-macro fault on the final layout, the
+abstract against release 1.0's and its fault and the power breakdown
+against r38, the fault cases of the model comparison, the top clock
+measurement on each layout and its fault, and the digests of the released
+layouts). The compact's RTL is that of release 1.1, whose four-state check
+runs on the same patched copy. It took 106 minutes on this machine's
+15 cores in run r42, and the sign-off part alone 44 minutes in run r43.
 
 ## Tools
 
@@ -256,9 +313,10 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | eco/ | release 1.1: source patches, the ECO stages and their make rules |
 | grade/ | release 1.2, the 1,250 MHz grade: its settings, synthesis setup, design file and make rules |
 | compact/ | release 1.4, the compact derivative: its settings, the 70% trial's settings, the feed-point generator and make rules |
+| lp/ | release 1.5, the low-power build: its clock gate patches, settings, design file and make rules |
 | scripts/ | CI, `make signoff` and the project's own checks |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
-| views/ | committed LEF and the late and early timing models that sign-off compares with a rebuild (those of 1.1 in views/1.1, the grade's in views/1250, the compact's with its own LEF in views/compact), the configuration fragment for a top in each, and the digests of the released 1.0, 1.1 and grade layouts |
+| views/ | committed LEF and the late and early timing models that sign-off compares with a rebuild (those of 1.1 in views/1.1, the grade's in views/1250, the compact's with its own LEF in views/compact, the low-power build's in views/lp), the configuration fragment for a top in each, and the digests of the released layouts |
 | doc/ | specification, interface, integration notes, review table, release notes |
 | runs/ | run table and records |
 
@@ -269,7 +327,7 @@ reason given.
 
 | check | reason |
 |---|---|
-| frozen | Release 1.0, the 1,250 MHz grade and the compact derivative: their configurations freeze nothing, and their hold ECO is a stage of the flow. The configuration of release 1.1 freezes the 1.0 layout, and there the check is judged. |
+| frozen | Release 1.0, the 1,250 MHz grade, the compact derivative and the low-power build: their configurations freeze nothing, and their hold ECO is a stage of the flow. The configuration of release 1.1 freezes the 1.0 layout, and there the check is judged. |
 | antenna | The ASAP7 kit has no antenna rules. |
 | levels | The block is flat and holds no hardened block. |
 | lock | Only where the specification's lock folder is not beside the checkout. In the release runs r19, r25, r31, r33 and r37 it was, and the check passed for every configuration. |
@@ -385,6 +443,43 @@ found by the runs, by probes of the bench or by reasoning.
   placement; its clock-tree settings name registers of this netlist, as
   the grade's do. Its four-state check is that of release 1.1, whose
   patched copy is its RTL.
+- The low-power build's clock network draws 4.26 mW, 0.52 mW more than
+  release 1.1's, although the gated registers no longer switch their leaves
+  on idle cycles: 146 gates with subtrees and dummy loads of their own, and
+  a BUFx4 at the full clock rate in front of each of the 141 register
+  gates (0.38 mW, run r40). The BUFx4 are there because the tree builder
+  clocked the gated registers about 45 ps ahead of the ungated ones, which
+  put the ungated port registers outside the port budgets' skew (run r39).
+  A tree that balanced gated and free branches itself would save that
+  power; none was tried. The smaller tree buffers and larger clusters of
+  r40 gave back 0.15 mW.
+- The low-power build's macro saving (11.2 mW) rests on the SRAMs' abstract
+  views, whose clock pin draws the same energy on every edge; a compiled
+  SRAM gates much of it inside, so that part is an estimate. The gains of
+  the pipelines gated on valid beats hold at the workload's offered rate of
+  65.0%, and shrink toward a third as the stream gets busier.
+- The sign-off's mutant run on the low-power RTL leaves one survivor (29 of
+  30): the beam-1 comparator output gate's test enable inverted, which keeps
+  that gate open and the function unchanged. The bench cannot see it. The
+  clock gate closing check (`make lp-gate-closing`, in CI and make signoff)
+  catches it, and its fault is that mutant.
+- In the low-power build's workload run 44 gates never open (the record
+  FIFO entries, entries 1 to 14 of each aligner FIFO and the overflow
+  gates), so for them the closing check judges only that no edge passes.
+  The gated pipeline stages keep old data on idle cycles, where release 1.1
+  shifted idle values; records are unchanged, since every reader checks
+  valid first, but the two differ register by register on idle cycles.
+- The macro gate assertion compares the gate's enable with the macro's
+  `ce_in` at each edge; the closing check compares the gated clock's edges
+  with the enable. Neither runs on the netlist.
+- The low-power repair stage routes all of about 36,000 signal nets again,
+  since the router stopped at DRT-1231 on untouched register pins beside
+  new hold buffers (runs r39 and r40). The router's cause was not examined.
+- The low-power build's clock-tree settings name registers of its netlist,
+  as the grade's do, and its chain-7 crossing entry names every
+  `u_ring.shift_q` register. Its worst clock-pin slew at SS is 74.8 ps, at
+  a line buffer's macro gate, which is clocked two levels above the leaves;
+  sign-off's clock and electrical checks pass.
 - At 0.800 ns two ring cycles are exactly 25 core cycles, so each bench run
   of the grade tries one phase of the ring clock against the core clock.
   The model covers every phase, the bench does not.
