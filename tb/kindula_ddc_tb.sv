@@ -19,6 +19,7 @@ module kindula_ddc_tb;
   localparam int MAX_BURST       = 64;
 
   real   period_ns;
+  int    ring_late_ns;
   string test_name;
   string case_dir;
 
@@ -127,6 +128,10 @@ module kindula_ddc_tb;
       phase_ns = 3.717;
     end
     #(phase_ns);
+
+    // late start, read from the case at time 0
+    #(ring_late_ns);
+
     forever begin
       ring_clk = 1'b1;
       #5.0;
@@ -313,7 +318,7 @@ module kindula_ddc_tb;
         fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, text));
         continue;
       end
-      if (!(op == "I" || op == "M" || op == "F" || op == "J" || op == "K")) begin
+      if (!(op == "I" || op == "M" || op == "F" || op == "J" || op == "K" || op == "S")) begin
         if (at < last_cycle) begin
           fail($sformatf("%s line %0d: cycle %0d before %0d", path, line_number, at, last_cycle));
         end
@@ -449,6 +454,13 @@ module kindula_ddc_tb;
           continue;
         end
         compare_mode = value;
+      end else if (op == "S") begin
+        count = $sscanf(text, "%d %s %d", at, op, value);
+        if (count != 3 || value < 1) begin
+          fail($sformatf("%s line %0d: bad ring start '%s'", path, line_number, text));
+          continue;
+        end
+        ring_late_ns = value;
       end else if (op == "F") begin
         count = $sscanf(text, "%d %s %s", at, op, figure_name);
         if (count != 3 || figure_name != "pixels_per_cycle") begin
@@ -1003,6 +1015,7 @@ module kindula_ddc_tb;
     error_count       = 0;
     message_count     = 0;
     compare_mode      = 0;
+    ring_late_ns      = 0;
     print_figure      = 1'b0;
     end_seen          = 1'b0;
     end_cycle         = 0;
@@ -1087,9 +1100,10 @@ module kindula_ddc_tb;
       $finish;
     end
 
-    // start-up reset, released after the ring reset
+    // start-up reset, released after the ring reset unless the ring clock
+    // starts late
     start_cycles = 0;
-    while (!(ring_ready && start_cycles >= START_CYCLES)) begin
+    while (!((ring_ready || ring_late_ns > 0) && start_cycles >= START_CYCLES)) begin
       @(negedge clk);
       core_step();
       start_cycles = start_cycles + 1;
@@ -1235,7 +1249,7 @@ module kindula_ddc_tb;
   always @(posedge clk) begin
     if (started) begin
       cycle_ended = cycle_ended + 1;
-      if (!ring_clk) begin
+      if (!ring_clk && ring_ready) begin
         ring_start();
         ring_drive();
       end
@@ -1286,7 +1300,7 @@ module kindula_ddc_tb;
     end
 
     // next reset and command
-    if (started) begin
+    if (started && ring_ready) begin
       ring_rst_n = 1'b1;
       ring_start();
     end
