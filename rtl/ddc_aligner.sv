@@ -209,6 +209,9 @@ module ddc_aligner (
   assign rule_match         = both_headers && lines_equal;
   assign rule_rendered_late = both_headers && c_after_r;
   assign rule_captured_late = both_headers && c_before_r;
+  // A line is noted when SEEK drops a captured line or PAIR aborts one, and
+  // forgotten when rule 3 starts a line, so only a rendered line whose
+  // captured line is gone is drained.
   assign rule_noted         = r_header && !c_header && noted_valid_q && !r_after_noted;
   // A full FIFO drops the waiting captured line also while rule 4 drops a
   // rendered one, since the incoming captured beat would be lost otherwise.
@@ -260,6 +263,8 @@ module ddc_aligner (
       pairing_q <= rule_match;
       if (rule_captured_late || rule_full) begin
         noted_valid_q <= 1'b1;
+      end else if (rule_match) begin
+        noted_valid_q <= 1'b0;
       end
     end
   end

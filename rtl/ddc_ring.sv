@@ -5,6 +5,7 @@
 module ddc_ring (
   input  logic         ring_clk,
   input  logic         rst,
+  input  logic         rst_n_pin,
   input  logic         ring_si,
   input  logic         ring_capture,
   input  logic         ring_shift,
@@ -122,7 +123,11 @@ module ddc_ring (
     end
   end
 
-  assign transfer_request = request_q;
+  // The ring's flops run from their power-up state until the synchronized
+  // reset acts, two edges after the clock starts. While the reset pin is low
+  // the core is shown no request, so no transfer can start from that state,
+  // whenever the ring clock starts.
+  assign transfer_request = request_q && rst_n_pin;
   assign transfer_frame   = transfer_q;
 
   // ==========================================================================
@@ -134,9 +139,12 @@ module ddc_ring (
     .q   (snapshot_request_sync)
   );
 
+  // The acknowledge is high in reset, so the ring copies nothing while it is
+  // reset and the core drops any open request; after the reset it follows
+  // the synchronized request.
   always_ff @(posedge ring_clk) begin
     if (rst) begin
-      snapshot_acknowledge_q <= 1'b0;
+      snapshot_acknowledge_q <= 1'b1;
     end else begin
       snapshot_acknowledge_q <= snapshot_request_sync;
     end
@@ -150,6 +158,9 @@ module ddc_ring (
     end
   end
 
-  assign snapshot_acknowledge = snapshot_acknowledge_q;
+  // While the reset pin is low the core sees the acknowledge high, whatever
+  // state the ring's flops power up in, so the core drops its request and
+  // loads no new snapshot until the ring has left reset and answered low.
+  assign snapshot_acknowledge = snapshot_acknowledge_q || !rst_n_pin;
 
 endmodule

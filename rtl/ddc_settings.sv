@@ -282,12 +282,19 @@ module ddc_settings (
     .q   (snapshot_acknowledge_sync)
   );
 
+  // A new snapshot is loaded only when the handshake is at rest: the request
+  // is low and the ring has answered it low. The ring copies only on a rising
+  // synchronized request, so from the load until the acknowledge is seen high
+  // the ring may copy the snapshot, and nothing else changes it then.
   assign snapshot_start = !snapshot_request_q && !snapshot_acknowledge_sync;
 
+  // The request is left out of the core reset: a reset that dropped an
+  // unanswered request could not tell whether the ring will still copy, so
+  // the handshake runs on through a core reset and ends as it would without
+  // one. Its power-up state is resolved by the ring reset, during which the
+  // ring shows the acknowledge high and so clears the request.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      snapshot_request_q <= 1'b0;
-    end else if (snapshot_start) begin
+    if (snapshot_start) begin
       snapshot_request_q <= 1'b1;
     end else if (snapshot_acknowledge_sync) begin
       snapshot_request_q <= 1'b0;

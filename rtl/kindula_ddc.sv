@@ -306,6 +306,7 @@ module kindula_ddc #(
   ddc_ring u_ring (
     .ring_clk             (ring_clk),
     .rst                  (ring_rst),
+    .rst_n_pin            (ring_rst_n),
     .ring_si              (ring_si),
     .ring_capture         (ring_capture),
     .ring_shift           (ring_shift),

@@ -27,9 +27,9 @@ reason = "scan flops are swapped in and stitched after synthesis; the RTL ties s
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.transfer_request*"]
+from   = ["u_ring.request_q*"]
 to     = ["u_settings.u_request_sync.stage1_q*"]
-reason = "four-phase settings request from the ring, two flops on clk"
+reason = "four-phase settings request from the ring, two flops on clk; held low by the ring reset pin, so no request leaves the ring before its reset has acted"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -45,9 +45,9 @@ reason = "four-phase status snapshot request from the core, two flops on ring_cl
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.snapshot_acknowledge*"]
+from   = ["u_ring.snapshot_acknowledge_q*"]
 to     = ["u_settings.u_snapshot_sync.stage1_q*"]
-reason = "status snapshot acknowledge from the ring, two flops on clk"
+reason = "status snapshot acknowledge from the ring, two flops on clk; held high by the ring reset pin, so the core drops its request while the ring is reset"
 
 # The settings frame goes only to the settings registers. Named so, the
 # entry leaves the compact's chain 7, which ends on a frame register, to the
@@ -62,7 +62,7 @@ reason = "settings frame held in the ring until acknowledged, taken when the syn
 scheme = "qualified"
 from   = ["u_settings.snapshot_data*"]
 to     = ["u_ring.snapshot_copy_q*"]
-reason = "status snapshot held in the core until acknowledged, copied when the synchronized request rises"
+reason = "status snapshot loaded only while the handshake is at rest and held in the core until acknowledged, also across a core reset, which leaves the request alone; copied when the synchronized request rises"
 
 [[crossing]]
 scheme = "reset"
@@ -74,7 +74,7 @@ reason = "core reset pin, synchronized by two flops on clk"
 scheme = "reset"
 from   = ["ring_rst_n"]
 modes  = ["func"]
-reason = "ring reset pin, synchronized by two flops on ring_clk"
+reason = "ring reset pin, synchronized by two flops on ring_clk; it also gates the settings request and the snapshot acknowledge ahead of the core's first synchronizer stages"
 
 # ----------------------------------------------------------------------------
 # Netlist structure

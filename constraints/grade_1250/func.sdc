@@ -130,6 +130,11 @@ set_max_delay 800.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_c
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Likewise from the ring to the core.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The ring reset pin also holds the settings request low and the snapshot
+# acknowledge high at the core's synchronizers while it is low. It reaches
+# only their first stages, and gets the bound of the other paths into the
+# core.
+set_max_delay 800.0 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 
 # ------------------------------------------------------------------------------
 # Path groups
