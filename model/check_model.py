@@ -66,7 +66,29 @@ def figures():
     # line order (section 2.2)
     checks.append(("0 after 511", km.after(0, 511), True))
     checks.append(("256 apart is neither", (km.after(256, 0), km.after(0, 256)), (False, False)))
+    checks.append(("noted line forgotten at a header pair", noted_lines(), [(1, "done"), (256, "done")]))
     return checks
+
+
+def noted_lines():
+    """Captured line 0 dropped by rule 5, then lines 1 and 256 with 4 idle cycles before each header.
+
+    Rendered header 256 waits for its captured header. Rule 6 would drop it
+    against a noted line 0 kept past the header pair of line 1.
+    """
+    def beats(number):
+        pixels = [km.Beat(0, int(i == km.LINE_BEATS - 1), i) for i in range(km.LINE_BEATS)]
+        return [km.Beat(1, 0, km.header_data(number))] + pixels
+
+    captured = {}
+    t = 20
+    for number in (0, 1, 256):
+        for i, beat in enumerate(beats(number)):
+            captured[t + i] = beat
+        t += km.LINE_BEATS + 1 + 4
+    rendered = [(18 + i, beat) for i, beat in enumerate(beats(1) + beats(256))]
+    lines, _, _ = km.simulate_aligner(0, captured, rendered, [(-10, 0)], t + 100)
+    return [(line.number, line.status) for line in lines]
 
 
 def case_figures(folder):

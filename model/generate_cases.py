@@ -1158,6 +1158,100 @@ def case_directed():
     return case
 
 
+LATE_RING_NS = 35
+
+
+def case_late_ring():
+    """Ring clock started after the core has left its start-up reset."""
+    case = Case("late_ring", 1515, [
+        "ring clock first rising %d ns late, after the core has left its start-up reset, lines"
+        % LATE_RING_NS,
+        "of both beams with the beams never enabled, and reads of the defaults once the ring",
+        "has sent its first snapshot and after the second header pair of each beam",
+    ])
+    case.add(0, "S", LATE_RING_NS)
+    ready, snapshot = km.late_ring_bounds(LATE_RING_NS)
+
+    # black rendered lines, so that b_line does not rest on the unwritten kernel table
+    b0 = Stream(case, 0, 22, 60)
+    b1 = Stream(case, 1, 22 + 29, 160)
+    for stream, drift in ((b0, 3), (b1, -2)):
+        for _ in range(4):
+            c = captured_pattern(case.rng, flat_line(0), KERNELS[0], 6 + drift, 1,
+                                 random_defects(case.rng, 3))
+            stream.headers.append(stream.t)
+            case.line(stream.beam, stream.t, stream.number, 0, flat_line(0), c)
+            stream.t += GAPLESS
+            stream.number += 1
+
+    first = case.read(max(ready, snapshot) + 1)
+    second = case.read(max(b0.headers[1], b1.headers[1]) + km.APPLY_SPREAD + 1)
+    case.finish(max(b0.t, b1.t) + 100)
+
+    # both reads hold every field, at its default
+    defaults = km.World.field_defaults()
+    for cmd in (first, second):
+        value, mask = cmd.expect
+        for (beam, name), (bit, width) in km.CAPTURE_FIELDS.items():
+            if km.field(mask, bit, width) != (1 << width) - 1:
+                raise km.Unspecified("late_ring: read at cycle %d masks %s of beam %d"
+                                     % (cmd.cycle, name, beam))
+            if name != "bline" and km.field(value, bit, width) != defaults[name]:
+                raise km.Unspecified("late_ring: read at cycle %d has %s of beam %d changed"
+                                     % (cmd.cycle, name, beam))
+    case.late_reads = (first, second)
+    return case
+
+
+NOTED_LINE  = 40
+NOTED_COUNT = 560
+FLYBACK     = 4
+
+
+def case_noted():
+    """Captured line d dropped by rule 5, then clean lines d+1 to d+560 on beam 0.
+
+    The rendered stream offers every beat as soon as TREADY allows and the
+    captured stream leaves FLYBACK idle cycles before each header, so each
+    rendered header waits at the rendered head for its captured header.
+    Rendered headers d+256 and d+512 are not after d, so a noted line kept
+    past the header pair of line d+1 would drain them (rule 6).
+    """
+    case = Case("noted", 1616, [
+        "beam 0: captured line %d dropped by rule 5 against rendered line %d, then lines %d to %d"
+        % (NOTED_LINE, NOTED_LINE + 1, NOTED_LINE + 1, NOTED_LINE + NOTED_COUNT),
+        "with %d idle cycles before each captured header and the rendered stream always offered,"
+        % FLYBACK,
+        "so that every rendered header waits for its captured header; every line pairs",
+    ])
+    ready = start_run(case, settings(1, 12, 4, 0), settings(0, 0, 3, 0))
+    t = ready[0] + 10 + FLYBACK
+    _, c = image(case, 0, 2)
+    case.captured(0, t, line_beats(NOTED_LINE, c))
+    rendered = []
+    for i in range(1, NOTED_COUNT + 1):
+        number = (NOTED_LINE + i) % km.LINE_MOD
+        r, c = image(case, 0, 2, case.rng.randint(1, 3))
+        t += GAPLESS + FLYBACK
+        case.captured(0, t, line_beats(number, c))
+        rendered += line_beats(number, r)
+    case.rendered(0, ready[0] + 10 + FLYBACK - 2, rendered)
+    end = t + GAPLESS
+    case.read(end + 200)
+    case.finish(end + 100)
+
+    lines = [l for l in case.result.lines if l.status == "done"]
+    paired = [l.number for l in lines]
+    wanted = [(NOTED_LINE + i) % km.LINE_MOD for i in range(1, NOTED_COUNT + 1)]
+    if paired != wanted or len(case.result.flags) != 2:
+        raise km.Unspecified("noted: lines paired %d of %d, flags %r"
+                             % (len(paired), len(wanted), case.result.flags))
+    for i in (256, 512):
+        if i <= NOTED_COUNT and not case.result.worlds[0].records.get(id(lines[i - 1])):
+            raise km.Unspecified("noted: line %d gives no record" % (NOTED_LINE + i))
+    return case
+
+
 def finish_picked(case, end, variants=((1, 1), (8, 8), (24, 24)), alternatives=False, bound=None):
     """Finish a run along two worlds: every open transfer taken early, or late.
 
@@ -1566,7 +1660,9 @@ def chain(name, about, parts, gap=1000):
         for cmd in part.commands:
             if cmd.op == "END":
                 continue
-            if cmd.op in ("I", "M", "F", "J"):
+            if cmd.op == "S" and index > 0:
+                raise km.Unspecified("%s: a late ring clock in a part after the first" % name)
+            if cmd.op in ("I", "M", "F", "J", "S"):
                 key = (cmd.op,) + tuple(cmd.args)
                 if cmd.op == "I" and key in statics:
                     raise km.Unspecified("%s: line %r is ignored in two parts" % (name, cmd.args))
@@ -1590,15 +1686,16 @@ def chain(name, about, parts, gap=1000):
 
 def case_lag_errors():
     return chain("errors", [
-        "two parts: rendered headers 15 to 18 cycles late (lag), then framing, header",
-        "mismatch and overflow errors (errors)",
-    ], [case_lag(), case_errors()])
+        "three parts: rendered headers 15 to 18 cycles late (lag), framing, header mismatch",
+        "and overflow errors (errors), then 560 lines after a dropped captured line (noted)",
+    ], [case_lag(), case_errors(), case_noted()])
 
 
 def case_review_directed():
     return chain("directed", [
-        "two parts: the cases of the second review, then the directed cases",
-    ], [case_review(), case_directed()])
+        "three parts: a ring clock started late (late_ring), the cases of the second review,",
+        "then the directed cases",
+    ], [case_late_ring(), case_review(), case_directed()])
 
 
 CASES = [case_workload, case_ring, case_reset_ring, case_reset_both, case_lag_errors, case_reset_core,

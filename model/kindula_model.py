@@ -35,6 +35,14 @@ RESET_RECORDS = 700
 TRANSFER_SURE = 7
 RING_PHASES   = (0.0, 0.125, 0.25, 0.375, 0.5, 0.625, 0.75, 0.875, 0.999)
 
+# Start-up of the bench. Cycle 0 ends at least START_CYCLES core periods
+# after power-up. A late ring clock (S) first rises within one ring period
+# after its S nanoseconds, and its reset pin is sampled low at ring edges 0
+# to RING_START_EDGES, so the ring's logic is reset to the edge after.
+START_CYCLES     = 24
+RING_START_EDGES = 8
+RING_READY_EDGES = 12
+
 FLAG_NAMES = ("fifo_overflow", "line_dropped", "header_mismatch", "framing")
 DEFAULT_SETTINGS = (0, 0, 3, 0)
 
@@ -330,6 +338,7 @@ def simulate_aligner(beam, captured, rendered, resets, cycles):
                         lines.append(line)
                         index = 0
                         seek = False
+                        noted = None
                     elif after(c, r):
                         pop_r = True
                         flags.append((t, "header_mismatch"))
@@ -503,6 +512,8 @@ def parse_stimulus(text):
             cmd = Command(cycle, op, int(rest[0], 16), int(rest[1]))
         elif op in ("T", "M"):
             cmd = Command(cycle, op, int(rest[0], 16))
+        elif op == "S":
+            cmd = Command(cycle, op, int(rest[0]))
         else:
             cmd = Command(cycle, op, *rest)
         commands.append(cmd)
@@ -519,6 +530,23 @@ def ring_edge_after(cycle, phase):
 
 def ring_time(edge, phase):
     return (edge + phase) * RING_CYCLE
+
+
+def late_ring_edge(late_ns, edge):
+    """Latest core time of ring edge edge (0 is the first) of a ring clock late_ns late."""
+    return (late_ns + RING_NS * (edge + 1)) / CORE_NS - START_CYCLES
+
+
+def late_ring_bounds(late_ns):
+    """Latest core times by which a late ring takes commands and has sent its first snapshot.
+
+    The start-up reset ends at edge F+1 of the ring clock, the edge after
+    the last one that samples the reset pin low, and the first snapshot
+    follows within 10 ring cycles (interface specification, section 5.3).
+    """
+    ready = late_ring_edge(late_ns, RING_READY_EDGES)
+    snapshot = late_ring_edge(late_ns, RING_START_EDGES + 2) + SNAPSHOT_NEW
+    return ready, snapshot
 
 
 def ring_schedule(ring_ops, ring_resets, phase):
@@ -718,6 +746,9 @@ class World:
         modeled = None
         if kernel_set is not None:
             modeled = edge_model(rendered, kernel_set)
+        elif not any(rendered):
+            # black rendered line, modeled as 0 by any kernel set
+            modeled = [0] * LINE_PIXELS
         if modeled is None or b is None:
             b = None
         else:
@@ -757,6 +788,7 @@ def evaluate(commands, lossy=None, pick=None, drops=()):
     commands = sorted(commands, key=lambda c: c.cycle)
     end_cycle = max(c.cycle for c in commands)
     mode = 0
+    late_ns = None
     captured = ({}, {})
     rendered = ([], [])
     core_resets = [(-10, 0)]
@@ -783,8 +815,20 @@ def evaluate(commands, lossy=None, pick=None, drops=()):
             mode = cmd.args[0]
         elif cmd.op == "T":
             ready_events.append((cmd.cycle, cmd.args[0]))
+        elif cmd.op == "S":
+            late_ns = cmd.args[0]
     if lossy is None:
         lossy = mode == 1
+
+    # late ring clock: ring commands only once the ring surely takes them
+    startup = None
+    if late_ns is not None:
+        ready, startup = late_ring_bounds(late_ns)
+        for cmd in commands:
+            waits = cmd.op in ("W", "Q", "P", "E", "V") or (cmd.op == "X" and cmd.args[0] != "core")
+            if waits and cmd.cycle < ready:
+                raise Unspecified("cycle %d: ring command before the late ring is ready at %.1f"
+                                  % (cmd.cycle, ready))
 
     # aligners
     horizon = end_cycle + 3000
@@ -812,7 +856,7 @@ def evaluate(commands, lossy=None, pick=None, drops=()):
             if cmd.op in ("W", "E"):
                 cmd.resolved = cmd.frame(lookup) if callable(cmd.frame) else cmd.frame
         result = evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops,
-                               ready_events, lossy, pick, drops)
+                               ready_events, lossy, pick, drops, startup)
         if result.q_results == q_results:
             break
         q_results = result.q_results
@@ -858,7 +902,7 @@ def evaluate(commands, lossy=None, pick=None, drops=()):
 
 
 def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, ready_events, lossy,
-                  pick=None, drops=()):
+                  pick=None, drops=(), startup=None):
     by_id = dict(ring_ops)
 
     # ring edges at every phase
@@ -998,6 +1042,11 @@ def evaluate_ring(commands, lines, flags, core_resets, ring_resets, ring_ops, re
     stale_differs = {}
     for op_id, times in captures.items():
         if any(t is None for t in times):
+            q_results[op_id] = (0, 0)
+            continue
+
+        # undefined before the first snapshot of a late ring
+        if startup is not None and min(times) <= startup + TIME_TOLERANCE:
             q_results[op_id] = (0, 0)
             continue
         windows = [snapshot_window(c, core_resets[1:], ring_reset_edges[phase], phase)

@@ -1,6 +1,6 @@
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -253,8 +253,14 @@
+@@ -288,8 +288,14 @@
                      count checked), dropped-run counts cleared by a status clear of 2047
  ``limits``          bias saturation at 2047 and -2048, residual peak 6128, thresholds 0
                      and 255, k of 3 and 10 and out of range 0 and 15, a run of 1,024
@@ -14,6 +14,6 @@
 +                    pixel pairs at k = 10 under the pass-through kernel set 4, and the
 +                    generator fails unless all 64 cases are reached. Last, an overflow
 +                    record of beam 1 alone that waits while the output stage is full
- ``directed``        first part: the four cases of the second review (a rendered stall
-                     that overflows the FIFO mid-line, lines locked one apart by a late
-                     rendered header, a captured frame written back over pending
+ ``directed``        first part: ``ring_clk`` first rising 35 ns late (``S 35``), after
+                     the core has left its start-up reset and sampled the settings
+                     request low for some cycles. Lines of both beams with black rendered
