@@ -96,6 +96,7 @@ include grade/grade.mk
 include compact/compact.mk
 include lp/lp.mk
 include flow/top_clock.mk
+include tb/checks.mk
 
 # ----------------------------------------------------------------------------
 # Layout picture of the README

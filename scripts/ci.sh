@@ -103,6 +103,10 @@ grade_1125() {
     step cases_current      scripts/cases_current.sh
     step signoff_function   signoff_step signoff/kindula_ddc.toml --only lock,design,bench,coverage,mutants -j 5
     step four_state         make xcheck
+    step random_start       make random-start-check
+    step random_start_fault make random-start-check-fails
+    step snapshot           make snapshot-check
+    step snapshot_fault     make snapshot-check-fails
     step flow_ci            make ci-flow FLOW_CORES=5
     step flow_ci_faults     make ci-flow-fails FLOW_CORES=5
     step floorplan_faults   make check-floorplan-fails
@@ -182,6 +186,7 @@ wait
 # A step without a result line was never reached, and fails. A result of a
 # step missing from the list is counted after the list.
 steps="model_check cases_current signoff_function four_state
+       random_start random_start_fault snapshot snapshot_fault
        eco_sources eco_function eco_boundary eco_boundary_fails
        flow_ci flow_ci_faults floorplan_faults signoff_early
        grade_sources grade_function grade_flow_ci grade_floorplan_fault grade_early

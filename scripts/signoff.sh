@@ -53,6 +53,10 @@ release_1_0() {
     run_signoff signoff/kindula_ddc.toml signoff.log
     own scan_shift          make scan-sim-final
     own four_state          make xcheck
+    own random_start        make random-start-check
+    own random_start_fault  make random-start-check-fails
+    own snapshot            make snapshot-check
+    own snapshot_fault      make snapshot-check-fails
     own clock_trees         make clock-report
     own clock_report_fault  make clock-report-fails
     own loop_groups         make loop-report
@@ -69,6 +73,8 @@ release_1_1() {
     own eco_removed             make eco-removed
     own eco_scan_shift          make eco-scan-sim
     own eco_four_state          make eco-xcheck
+    own eco_random_start        make random-start-eco
+    own eco_snapshot            make snapshot-eco
     own eco_clock_trees         make eco-clock-report
     own eco_clock_report_fault  make eco-clock-report-fails
     own eco_loop_groups         make eco-loop-report
@@ -113,6 +119,8 @@ lp() {
     run_signoff signoff/kindula_ddc_lp.toml signoff_lp.log
     own lp_scan_shift           make lp-scan-sim-final
     own lp_four_state           make lp-xcheck
+    own lp_random_start         make random-start-lp
+    own lp_snapshot             make snapshot-lp
     own lp_gate_assertion       make lp-gate-assertion
     own lp_gate_closing         make lp-gate-closing
     own lp_gate_closing_fault   make lp-gate-closing-fails
