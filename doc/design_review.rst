@@ -155,11 +155,14 @@ Kindula-DDC interface specification now gives is listed below.
        captured header, it meets header 6 and the streams lock one line
        apart, losing every later line.
      - serious
-     - SEEK rule 6 drains rendered lines up to the noted captured line, and
-       at a mismatch only the older line is dropped, compared modulo 512
-       (rules 4 and 5, section 2.2). After a core reset no line is noted
-       and a rendered header waits for the next captured header. Draining
-       every rendered line there was not taken, because the rendered stream
+     - SEEK rule 6 drains rendered lines whose captured line has been
+       dropped since the last line started, and at a mismatch only the older
+       line is dropped, compared modulo 512 (rules 4 and 5, section 2.2).
+       The lag then ends once the captured stream has been idle for as many
+       cycles as the rendered stream lags, and until then every gapless
+       captured line is dropped. After a core reset no line is noted and a
+       rendered header waits for the next captured header. Draining every
+       rendered line there was not taken, because the rendered stream
        normally runs ahead. A reset that swallows a captured header
        therefore leaves the streams a line apart until the captured stream
        idles for a line period, which section 8.1 states.

@@ -141,8 +141,11 @@ ports                                    ``func``            ``shift``
 
 The scan ports carry nothing in ``func``, where they are timed at the defect
 stream's budget so that the stitched paths stay timed. Each reset pin is
-asynchronous, and only its path to the first synchronizer stage is bounded,
-without hold and with clock latency ignored. The minimum input and output delay is 0 on every port.
+asynchronous, and only its paths to first synchronizer stages are bounded,
+without hold and with clock latency ignored. ``ring_rst_n`` also reaches the
+first stages of the core's two crossing synchronizers, and those paths are
+bounded at one core period. The minimum input and output delay is 0 on
+every port.
 
 4. Resets
 =========
@@ -158,21 +161,29 @@ reset             minimum low           clears
 ================  ====================  ========================================
 ``rst_n``         4 ``clk`` cycles,     every pipeline of the core, queued
                   with ``clk`` running  records and counts, the core side of
-                                        both crossings; settings to defaults
-``ring_rst_n``    4 ``ring_clk``        ring shift register, held update, the
-                  cycles, running       ring side of both crossings, an open
-                                        transfer; ``ring_so`` goes low
+                                        the settings crossing; settings to
+                                        defaults
+``ring_rst_n``    4 ``ring_clk``        ring shift register, held update, an
+                  cycles, running       open transfer's request; the snapshot
+                                        acknowledge is set; ``ring_so`` goes
+                                        low
 ================  ====================  ========================================
 
-The two resets need no order. A core reset leaves the ring domain as it is
-and does not need ``ring_clk``, and a ring reset leaves the core's settings,
-status and kernel table as they are. During a core reset no core port
-accepts a transfer, and after its release the first captured beat is taken
-two ``clk`` edges after ``rst_n`` is first sampled high, and the first
-rendered beat one edge later. A core reset discards the line in progress. A
-settings transfer open at a core reset is discarded, and its kernel write
-may or may not have been done. The kernel table is not reset and is
-undefined until written.
+The two resets need no order. A core reset leaves the ring domain as it is,
+and the core needs ``ring_clk`` neither during its reset nor afterwards. A
+ring reset leaves the core's settings, status and kernel table as they are.
+While ``ring_rst_n`` is low the ring shows the core no settings request,
+whatever state its flops powered up in and whether or not ``ring_clk`` has
+started. With ``ring_rst_n`` low from power-up until the ring reset has
+acted, the core therefore runs on its default settings until the first
+update step, whichever reset is released first.
+
+During a core reset no core port accepts a transfer, and after its release
+the first captured beat is taken two ``clk`` edges after ``rst_n`` is first
+sampled high, and the first rendered beat one edge later. A core reset
+discards the line in progress. A settings transfer open at a core reset is
+discarded, and its kernel write may or may not have been done. The kernel
+table is not reset and is undefined until written.
 
 5. Scan
 =======

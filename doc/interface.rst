@@ -160,19 +160,26 @@ no   heads                                            action
      in this cycle
 ===  ===============================================  ====================================================
 
-Otherwise the heads wait. "a after b" means that (a - b) modulo 512 lies in 1 to 255, and "a before
-b" that it lies in 256 to 511. A noted line is
-the last captured line that the aligner dropped, and no line is noted after
-a core reset. Rule 6 drains rendered lines whose captured line is already
-gone, so a lag between the streams does not lock them one line apart. After
-a reset the number is not known, and a rendered header then waits for the
-next captured header, since the rendered stream normally runs ahead.
+Otherwise the heads wait. "a after b" means that (a - b) modulo 512 lies
+in 1 to 255, and "a before b" that it lies in 256 to 511. The noted line is
+the last captured line that rule 5 or 7 dropped or that was aborted
+(section 2.3). It is forgotten when rule 3 starts a line and after a core
+reset. While no line is noted, a rendered header waits for the next captured
+header, since the rendered stream normally runs ahead.
 
-Because both streams move at most one beat per cycle, a lag of the rendered
-stream shrinks only while the captured stream is idle. A rendered header
-that reaches its pins up to 16 cycles after the captured header of the same
-line is paired. One that comes 17 or more cycles later finds the FIFO full
-(rule 7), and the captured line is dropped whole.
+Rule 6 drains rendered lines whose captured line has been dropped since the
+last line started. Because both streams move at most one beat per cycle, a
+lag of the rendered stream shrinks only while the captured stream is idle,
+and it ends once the captured stream has been idle for as many cycles as the
+rendered stream lags. A rendered header that reaches its pins up to 16
+cycles after the captured header of the same line is paired. Once the
+rendered stream lags by more than the 16 beats that the FIFO holds, each
+captured header finds the FIFO full (rule 7), so with gapless captured lines
+every captured line is dropped whole until the lag ends. Faults that leave
+the rendered stream this far behind include a missing or short captured
+line, a captured header with another line number, a rendered header 17 or
+more cycles late, an abort for ``fifo_overflow`` and a core reset of 16
+cycles or more (section 8.1).
 
 2.3 Aborting a line in PAIR
 ---------------------------
@@ -195,10 +202,10 @@ aborted line is discarded. It gives no record and no dropped-run count,
 its line buffer is released for the next line, and the offset loop returns
 to its state before the line's first pair (the bias, and the enable of the
 previous line for the load rule of section 3.2), so an aborted line leaves no
-trace in later lines. The aligner notes the
-aborted line's number and enters SEEK without popping the offending beat,
-and SEEK then drops the rest of the line on both streams. A line that ends
-correctly is never aborted afterwards.
+trace in later lines. In the abort cycle neither head is popped. The aligner
+notes the aborted line's number and enters SEEK, which then drops the rest
+of the line on both streams. A line that ends correctly is never aborted
+afterwards.
 
 3. Processing
 =============
@@ -281,7 +288,7 @@ bits    defect record            overflow record
 4.2 Order and back-pressure
 ---------------------------
 
-Line n is compared while line n+1 streams in. Its read-back starts within 5
+Line n is compared while line n+1 streams in. Its read-back starts 13
 cycles after its last pair and runs at two columns per cycle, so its runs end
 over the following 512 cycles, and its dropped-run count reaches the overflow
 register only after its last column has been compared.
@@ -308,8 +315,9 @@ columns. An overflow record can overtake defect records of earlier columns
 that still wait in the FIFO. The interleaving of the two beams follows the
 rules above, and a testbench that cannot predict cycle timing compares each
 beam's records separately. Which runs are dropped depends on the cycles in
-which ``m_defect_tready`` is low; every run of an enabled line is either
-delivered or counted in an overflow record.
+which ``m_defect_tready`` is low. Every run of an enabled line is either
+delivered or counted in an overflow record, until the count saturates at
+2047.
 
 5. Register ring
 ================
@@ -385,12 +393,18 @@ bits       status field
 123:107    0
 =========  ====================================================
 
-The flags are sticky. Status and applied settings reach the ring through a
-snapshot loop that runs continuously, so a capture returns values that are
-at most 12 ring cycles old. A ring reset does not clear the ring's copy, so a
+A line is completed, and its b_line enters the status, 12 cycles after its
+last pair. The flags are sticky.
+
+Status and applied settings reach the ring through a snapshot loop that runs
+continuously, so a capture returns values that are at most 12 ring cycles
+old. A core reset does not cut a snapshot short. The snapshot in flight
+completes and can hold the values from before the reset, and the next one
+holds those after it. A ring reset does not clear the ring's copy, so a
 capture after a ring reset alone returns the core's settings. Before the
 first snapshot after power-up the captured values are undefined, and the
-first snapshot arrives within 10 ring cycles after both resets end.
+first snapshot arrives within 10 ring cycles after the later of the two
+reset pins is released.
 
 5.4 Settings transfer
 ---------------------
@@ -400,7 +414,8 @@ to the core with a four-phase request and acknowledge, each synchronized by
 two flops. The transfer register holds its value until the acknowledge
 returns. An update step while a transfer is open is held, and the newest
 held update is sent when the transfer closes. An update that is replaced by
-a newer one before it is sent is lost, its kernel write included.
+a newer one before it is sent is lost, its kernel write included. Update
+steps 7 or more ring cycles apart are never lost in this way.
 
 The core takes a transfer when it sees the request rise. For each beam whose
 settings valid bit is 1, the four settings become that beam's pending
@@ -425,9 +440,10 @@ In a frame with status clear at 1 and kernel write valid at 0, bits 123 to
 53 are read as a status frame. Each flag whose bit is 1 is cleared, and each
 beam's dropped-run count is reduced by the frame's count, stopping at 0. An
 event in the same cycle as the clear still sets its flag or adds to its
-count. Flags at 0 and the b_line fields are ignored, so an error that
-occurred after the status was captured survives the clear. With kernel write
-valid at 1 the status clear bit is ignored.
+count. Flags at 0 and the b_line fields are ignored, so a flag that was 0 in
+the captured frame and has been set since survives the clear. A flag
+captured as 1 is cleared even if its event has occurred again. With kernel
+write valid at 1 the status clear bit is ignored.
 
 5.6 Defaults
 ------------
@@ -491,8 +507,9 @@ captured write and pop, FIFO full       both done, nothing lost (2.1)
 rising edge at which ``rst_n`` is sampled low and F the first later edge at
 which it is sampled high. The core logic is reset at edges E+2 to F+1. The
 minimum reset is ``rst_n`` low for 4 ``clk`` cycles with ``clk`` running,
-which clears every pipeline of the core domain and the core's side of both
-crossings. ``ring_clk`` need not run.
+which clears every pipeline of the core domain and the core's side of the
+settings crossing. The snapshot crossing runs on through a core reset
+(section 5.3). ``ring_clk`` need not run during a core reset or after it.
 
 During the reset no port of the core domain accepts a transfer.
 ``s_rendN_tready`` and ``m_defect_tvalid`` are low after edge E+2 until after
@@ -507,11 +524,11 @@ With the rendered stream offering its beats whenever TREADY allows and
 gapless captured lines, a core reset that falls inside a line loses that line
 only, and pairing resumes at the next line when ``rst_n`` is low for up to 15
 cycles. With 16 cycles or more, the rendered stream lags by more than the
-FIFO holds, and each captured line is dropped (rule 7) until the captured
-stream has been idle for as many cycles as the rendered stream lags. A reset
-that swallows a captured header leaves the rendered header of that line
-waiting, so the rendered stream then lags by a whole line and pairing resumes
-only after an idle time of one line period on the captured stream.
+FIFO holds, and captured lines are dropped until the lag ends, as section
+2.2 gives. A reset that swallows a captured header leaves the rendered
+header of that line waiting, so the rendered stream then lags by a whole
+line and pairing resumes only after an idle time of one line period on the
+captured stream.
 
 8.2 Ring reset
 --------------
@@ -519,10 +536,20 @@ only after an idle time of one line period on the captured stream.
 ``ring_rst_n`` is synchronized by two flops clocked by ``ring_clk``, with
 the same timing in ``ring_clk`` edges. The minimum reset is ``ring_rst_n``
 low for 4 ``ring_clk`` cycles. It clears the shift register, the held
-update and the ring's side of both crossings, and drives
+update and the transfer request, sets the snapshot acknowledge, and drives
 ``ring_so`` low. Steps at edges E+2 to F+1 are ignored. An open transfer is
 abandoned, and the core may or may not have taken it. The core's settings,
 status and kernel table are not changed.
+
+While ``ring_rst_n`` is low, the core sees no settings request and a
+snapshot acknowledge of 1, taken from the pin itself. This holds before
+``ring_clk`` starts and before the synchronized reset acts, whatever state
+the ring's flops powered up in. No transfer therefore reaches the core, the
+ring copies no snapshot, and the core withdraws its snapshot request. With
+``ring_rst_n`` low from power-up until the ring reset has acted, the core
+takes no transfer before the first update step, whether its own reset ends
+before or after the ring's. Until then its settings stay the defaults, no
+record appears, and no status clear or kernel write is done.
 
 9. Scan
 =======

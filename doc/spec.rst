@@ -127,7 +127,8 @@ The crossings are bounded rather than cut. Paths between the domains have a
 maximum delay of one core period with clock latency ignored and no hold
 check, because the data waits in held registers while the request or
 acknowledge passes a two-flop synchronizer. The path from each reset pin to
-its synchronizer has the same kind of bound, one period of its own clock.
+every synchronizer that it reaches has the same kind of bound, one period of
+that synchronizer's clock.
 
 The loop of each beam, ``bias_q`` to ``bias_q``, forms its own path group
 (``loop_beam0``, ``loop_beam1``), reported at SS and FF. In ``shift``,
@@ -139,9 +140,10 @@ The loop of each beam, ``bias_q`` to ``bias_q``, forms its own path group
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
 pin enters a two-flop synchronizer in its own domain, whose output serves
 as a synchronous reset. No flop has an asynchronous reset, and the
-synchronizers' own flops are not reset. Reset timing, minimum lengths, what
-each reset clears and the ports' behaviour during reset are given in the
-Kindula-DDC interface specification, section 8.
+synchronizers' own flops are not reset. ``ring_rst_n`` also acts directly on
+the two signals that the ring sends to the core (section 6). Reset timing,
+minimum lengths, what each reset clears and the ports' behaviour during
+reset are given in the Kindula-DDC interface specification, section 8.
 
 4. Pipeline
 ===========
@@ -231,11 +233,33 @@ reset it acknowledges without taking a request until it has seen the request
 low, as the Kindula-DDC interface specification gives in section 5.4.
 
 The snapshot crossing runs continuously in the other direction. The core
-side holds the status and the applied settings in a snapshot register while
-the request is open, and the ring side copies them into the ring's capture
-source. A ring reset does not clear that copy. The status clear is applied
-on the core side by the rule of interface specification section 5.5, so a
-flag set after the capture survives the clear.
+loads the status and the applied settings into a snapshot register only when
+the handshake is at rest, with its request low and the acknowledge seen low,
+and then raises the request. The ring copies the register into its capture
+source when its synchronized request rises, and the core holds the register
+unchanged until it sees the acknowledge. The ring therefore never copies
+data that is changing, at any phase of the handshake. The core's snapshot
+request and register are left out of the core reset, so the request is
+never withdrawn before the acknowledge. A reset that withdrew an open
+request could not tell whether the ring was still about to copy, and a new
+snapshot loaded then could change under the copy. A core reset therefore
+lets the snapshot in flight complete, and a stopped ``ring_clk`` only holds
+the handshake where it is. A ring reset does not clear the ring's copy. The
+status clear is applied on the core side by the rule of interface
+specification section 5.5.
+
+``ring_rst_n`` gates the two signals that leave the ring for the core. While
+the pin is low the settings request is held low and the snapshot
+acknowledge high, whatever state the ring's flops powered up in, so no
+transfer reaches the core from that state, the ring copies no snapshot and
+the core withdraws its request. This also settles the core's request from
+its power-up state. The ring's acknowledge register resets to 1, so the
+acknowledge stays high until the synchronized reset has ended. The first
+snapshot after a ring reset is copied about 5 ring cycles after the pin is
+released, once the synchronized reset has ended, the acknowledge has fallen
+and the new request has passed the ring's synchronizer. The pin reaches only
+the first stages of the core's two synchronizers, and those paths are
+bounded at one core period (section 2).
 
 7. Floorplan
 ============
@@ -815,8 +839,9 @@ between the ring and the settings are bounded at one core period, now
 800 ps, for the same reason as at 888.88 ps. The data waits in held
 registers while the request or acknowledge passes a two-flop synchronizer,
 and one core period lies well inside the two synchronizer edges that the
-other side takes to see it. The path from ``rst_n`` to its synchronizer is
-bounded at 800 ps in the same way.
+other side takes to see it. The paths from ``rst_n`` to its synchronizer
+and from ``ring_rst_n`` to the core's two crossing synchronizers are bounded
+at 800 ps in the same way.
 
 12.3 Limits
 -----------

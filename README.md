@@ -380,9 +380,13 @@ found by the runs, by probes of the bench or by reasoning.
   first judged by `signoff run --only design,bench,coverage,mutants` and by
   `--only gatesim` on the netlists of r19, and the release run
   r21 ran them again through a full sign-off of both releases.
-- A core reset that swallows a captured header leaves gapless streams a line
-  apart until the captured stream idles for a line period, as the interface
-  specification states in section 8.1.
+- Any fault that leaves the rendered stream more than 16 beats behind (a
+  missing or short captured line, a captured header with another line
+  number, a rendered header 17 or more cycles late, an abort for
+  `fifo_overflow`, a long core reset) drops every gapless captured line
+  until the captured stream has been idle for as many cycles as the rendered
+  stream lags, as the interface specification states in section 2.2. A core
+  reset that swallows a captured header is the case of a whole line period.
 - The RTL of release 1.0 is frozen at commit 540bba6. Release 1.1 changes
   it only by eco/patches/01_comparator.patch.
 - The ECO's [frozen] exceptions name the 172 gates that the transplant
