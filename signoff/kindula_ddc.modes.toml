@@ -26,12 +26,13 @@ output_ns = [0.0, 0.400]
 # ----------------------------------------------------------------------------
 # Scan chain 7 in the functional mode
 # ----------------------------------------------------------------------------
-# Chain 7 ends on the ring reset synchronizer's second stage. Its port is
-# used only in shift, where both are on ring_clk, while the functional SDC
-# times the scan ports on clk.
+# Chain 7 ends on a register of the ring, which the stitching by placement
+# chooses (u_ring.transfer_frame[117] in run r44). Its port is used only in
+# shift, where both are on ring_clk, while the functional SDC times the scan
+# ports on clk.
 [[crossing]]
 scheme = "other"
-from   = ["u_ring_reset.stage2_q"]
+from   = ["u_ring*"]
 to     = ["scan_out[7]"]
 modes  = ["func"]
 reason = "scan_out[7] carries chain 7 in shift only; in func it is a test port that nothing outside samples"

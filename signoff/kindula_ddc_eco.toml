@@ -24,28 +24,24 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
 reason = "gates of the four old threshold cones, which drive nothing once the flag registers take the new cones"
 except = [
-  "_57034_", "_57035_", "_57036_", "_57037_", "_57038_", "_57039_", "_57040_", "_57041_",
-  "_57042_", "_57043_", "_57044_", "_57045_", "_57046_", "_57047_", "_57048_", "_57049_",
-  "_57050_", "_57051_", "_57052_", "_57053_", "_57054_", "_57055_", "_57056_", "_57057_",
-  "_57058_", "_57059_", "_57060_", "_57061_", "_57062_", "_57063_", "_57064_", "_57065_",
-  "_57066_", "_57067_", "_57068_", "_57069_", "_57070_", "_57071_", "_57072_", "_57073_",
-  "_57074_", "_57075_", "_57076_", "_57077_", "_57078_", "_57079_", "_57080_", "_57081_",
-  "_57082_", "_57083_", "_57084_", "_57085_", "_57086_", "_57087_", "_57088_", "_57089_",
-  "_57090_", "_57091_", "_57092_", "_57093_", "_57094_", "_57095_", "_57096_", "_57097_",
-  "_57098_", "_57099_", "_57100_", "_57101_", "_57102_", "_57103_", "_57104_", "_57105_",
-  "_57106_", "_57107_", "_57108_", "_57109_", "_57110_", "_57111_", "_57112_", "_57113_",
-  "_57114_", "_57115_", "_57116_", "_57117_", "_57118_", "_57119_", "_57120_", "_57121_",
-  "_57122_", "_57123_", "_57198_", "_57199_", "_57200_", "_57201_", "_57202_", "_57203_",
-  "_57204_", "_57205_", "_57206_", "_57207_", "_57208_", "_57209_", "_57210_", "_57211_",
-  "_57212_", "_57213_", "_57214_", "_57215_", "_57216_", "_57217_", "_57218_", "_57219_",
-  "_57220_", "_57221_", "_57222_", "_57223_", "_57224_", "_57225_", "_57226_", "_57227_",
-  "_57228_", "_57229_", "_57230_", "_57231_", "_57232_", "_57233_", "_57234_", "_57235_",
-  "_57236_", "_57237_", "_57238_", "_57239_", "_57240_", "_57241_", "_57242_", "_57243_",
-  "_57244_", "_57245_", "_57246_", "_57247_", "_57248_", "_57249_", "_57250_", "_57251_",
-  "_57252_", "_57253_", "_57254_", "_57255_", "_57256_", "_57257_", "_57258_", "_57259_",
-  "_57260_", "_57261_", "_57262_", "_57263_", "_57264_", "_57265_", "_57266_", "_57267_",
-  "_57268_", "_57269_", "_57270_", "_57271_", "_57272_", "_57273_", "_57274_", "_57275_",
-  "_57276_", "_57277_", "_57278_", "_57279_",
+  "_56622_", "_56623_", "_56624_", "_56625_", "_56626_", "_56627_", "_56628_", "_56629_",
+  "_56630_", "_56631_", "_56632_", "_56633_", "_56634_", "_56635_", "_56636_", "_56637_",
+  "_56638_", "_56639_", "_56640_", "_56641_", "_56642_", "_56643_", "_56644_", "_56645_",
+  "_56646_", "_56647_", "_56648_", "_56649_", "_56650_", "_56651_", "_56652_", "_56653_",
+  "_56654_", "_56655_", "_56656_", "_56657_", "_56658_", "_56659_", "_56660_", "_56661_",
+  "_56662_", "_56663_", "_56664_", "_56665_", "_56666_", "_56667_", "_56668_", "_56669_",
+  "_56670_", "_56671_", "_56672_", "_56673_", "_56674_", "_56675_", "_56676_", "_56677_",
+  "_56678_", "_56679_", "_56680_", "_56681_", "_56682_", "_56683_", "_56684_", "_56685_",
+  "_56686_", "_56687_", "_56688_", "_56689_", "_56690_", "_56766_", "_56767_", "_56768_",
+  "_56769_", "_56770_", "_56771_", "_56772_", "_56773_", "_56774_", "_56775_", "_56776_",
+  "_56777_", "_56778_", "_56779_", "_56780_", "_56781_", "_56782_", "_56783_", "_56784_",
+  "_56785_", "_56786_", "_56787_", "_56788_", "_56789_", "_56790_", "_56791_", "_56792_",
+  "_56793_", "_56794_", "_56795_", "_56796_", "_56797_", "_56798_", "_56799_", "_56800_",
+  "_56801_", "_56802_", "_56803_", "_56804_", "_56805_", "_56806_", "_56807_", "_56808_",
+  "_56809_", "_56810_", "_56811_", "_56812_", "_56813_", "_56814_", "_56815_", "_56816_",
+  "_56817_", "_56818_", "_56819_", "_56820_", "_56821_", "_56822_", "_56823_", "_56824_",
+  "_56825_", "_56826_", "_56827_", "_56828_", "_56829_", "_56830_", "_56831_", "_56832_",
+  "_56833_", "_56834_", "_56835_", "_56836_"
 ]
 
 # ----------------------------------------------------------------------------
@@ -63,10 +59,10 @@ max    = 0
 figure = "cells_added"
 max    = 360
 
-# trial run r20: 172, the gates of the old cones that [frozen] lists
+# run r44: 140, the gates of the old cones that [frozen] lists
 [[goal]]
 figure = "cells_removed"
-max    = 172
+max    = 140
 
 # trial run r20: 561, of which 374 were routed again by the ECO's own stages
 [[goal]]
