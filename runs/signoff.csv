@@ -1,32 +1,32 @@
 name,figure,value
 kindula_ddc,bench_pixels_per_cycle,4
-kindula_ddc,cell_area_um2,5687.22
+kindula_ddc,cell_area_um2,5669.81
 kindula_ddc,core_area_um2,14570.8
 kindula_ddc,die_area_um2,15653.9
-kindula_ddc,excepted_endpoints,1060
-kindula_ddc,exceptions,18
-kindula_ddc,hold_slack_ns,0.014961
+kindula_ddc,excepted_endpoints,1070
+kindula_ddc,exceptions,19
+kindula_ddc,hold_slack_ns,0.014788
 kindula_ddc,max_delays_ns,10.888
 kindula_ddc,period_ns,0.88888
-kindula_ddc,power_mw,39.6815
-kindula_ddc,setup_slack_ns,0.051076
-kindula_ddc,synth_cells,34560
+kindula_ddc,power_mw,39.6927
+kindula_ddc,setup_slack_ns,0.044408
+kindula_ddc,synth_cells,34262
 kindula_ddc,timed_endpoints,26094
-kindula_ddc,wire_length_um,156320
+kindula_ddc,wire_length_um,158153
 kindula_ddc_1250,bench_pixels_per_cycle,4
-kindula_ddc_1250,cell_area_um2,6000.37
+kindula_ddc_1250,cell_area_um2,5974.45
 kindula_ddc_1250,core_area_um2,14570.8
 kindula_ddc_1250,die_area_um2,15653.9
-kindula_ddc_1250,excepted_endpoints,1060
-kindula_ddc_1250,exceptions,18
-kindula_ddc_1250,hold_slack_ns,0.015983
+kindula_ddc_1250,excepted_endpoints,1070
+kindula_ddc_1250,exceptions,19
+kindula_ddc_1250,hold_slack_ns,0.018847
 kindula_ddc_1250,max_delays_ns,11.688
 kindula_ddc_1250,period_ns,0.8
-kindula_ddc_1250,power_mw,44.475
-kindula_ddc_1250,setup_slack_ns,0.018182
-kindula_ddc_1250,synth_cells,34419
+kindula_ddc_1250,power_mw,44.3581
+kindula_ddc_1250,setup_slack_ns,0.001699
+kindula_ddc_1250,synth_cells,34590
 kindula_ddc_1250,timed_endpoints,26094
-kindula_ddc_1250,wire_length_um,160765
+kindula_ddc_1250,wire_length_um,160570
 kindula_ddc_compact,bench_pixels_per_cycle,4
 kindula_ddc_compact,cell_area_um2,5902.44
 kindula_ddc_compact,core_area_um2,11908.2
@@ -56,17 +56,17 @@ kindula_ddc_eco,synth_cells,34419
 kindula_ddc_eco,timed_endpoints,26094
 kindula_ddc_eco,wire_length_um,157418
 kindula_ddc_lp,bench_pixels_per_cycle,4
-kindula_ddc_lp,cell_area_um2,5980.23
-kindula_ddc_lp,cell_power_mw,8.63698
+kindula_ddc_lp,cell_area_um2,5945.93
+kindula_ddc_lp,cell_power_mw,8.52788
 kindula_ddc_lp,core_area_um2,14570.8
 kindula_ddc_lp,die_area_um2,15653.9
-kindula_ddc_lp,excepted_endpoints,1060
-kindula_ddc_lp,exceptions,18
-kindula_ddc_lp,hold_slack_ns,0.014692
+kindula_ddc_lp,excepted_endpoints,1070
+kindula_ddc_lp,exceptions,19
+kindula_ddc_lp,hold_slack_ns,0.014435
 kindula_ddc_lp,max_delays_ns,10.888
 kindula_ddc_lp,period_ns,0.88888
-kindula_ddc_lp,power_mw,26.7782
-kindula_ddc_lp,setup_slack_ns,0.029522
-kindula_ddc_lp,synth_cells,32720
+kindula_ddc_lp,power_mw,26.6692
+kindula_ddc_lp,setup_slack_ns,0.012961
+kindula_ddc_lp,synth_cells,32735
 kindula_ddc_lp,timed_endpoints,26258
-kindula_ddc_lp,wire_length_um,159265
+kindula_ddc_lp,wire_length_um,157294

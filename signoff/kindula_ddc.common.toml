@@ -50,8 +50,8 @@ to     = ["u_settings.u_snapshot_sync.stage1_q*"]
 reason = "status snapshot acknowledge from the ring, two flops on clk; held high by the ring reset pin, so the core drops its request while the ring is reset"
 
 # The settings frame goes only to the settings registers. Named so, the
-# entry leaves the compact's chain 7, which ends on a frame register, to the
-# compact's own entry.
+# entry leaves a chain 7 that ends on a frame register to each
+# configuration's own chain-7 entry.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.transfer_frame*"]

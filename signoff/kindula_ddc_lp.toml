@@ -42,12 +42,12 @@ input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 # Chain 7 holds the ring_clk registers and ends on whichever of them the
-# stitching by placement puts last: u_ring.shift_q[121] in the low-power
-# build (run r39). Its port is used only in shift, where both are on
+# stitching by placement puts last: u_ring.update_step_q in the low-power
+# build (run r44). Its port is used only in shift, where both are on
 # ring_clk, while the functional SDC times the scan ports on clk.
 [[crossing]]
 scheme = "other"
-from   = ["u_ring.shift_q*"]
+from   = ["u_ring*"]
 to     = ["scan_out[7]"]
 modes  = ["func"]
 reason = "scan_out[7] carries chain 7 in shift only; in func it is a test port that nothing outside samples"
