@@ -2,22 +2,26 @@
 # ============================================================================
 # random_start_check.sh : bench run from 64 random start states
 # ============================================================================
-# Usage: random_start_check.sh [--rtl DIR] [--cases DIR] [--build DIR] RUN
+# Usage: random_start_check.sh [--rtl DIR] [--netlist FILE] [--cases DIR] [--build DIR] RUN
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=$root/rtl
+netlist=""
 cases=$root/tests/cases
 build=$root/build/random_start
 while [ $# -gt 1 ]; do
   case $1 in
     --rtl)   rtl=$(cd "$2" && pwd) || exit 1; shift 2 ;;
+    --netlist)
+      [ -f "$2" ] || { echo "RANDOM START FAIL: netlist $2 is missing"; exit 1; }
+      netlist=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
     --cases) cases=$(cd "$2" && pwd) || exit 1; shift 2 ;;
     --build) mkdir -p "$2" && build=$(cd "$2" && pwd) || exit 1; shift 2 ;;
     *)       echo "RANDOM START FAIL: unknown option $1"; exit 1 ;;
   esac
 done
-run=${1:?usage: random_start_check.sh [--rtl DIR] [--cases DIR] [--build DIR] RUN}
+run=${1:?usage: random_start_check.sh [--rtl DIR] [--netlist FILE] [--cases DIR] [--build DIR] RUN}
 seeds=64
 jobs=4
 
@@ -25,19 +29,34 @@ for file in "$cases/$run/stim.txt" "$rtl/kindula_ddc.sv"; do
   [ -f "$file" ] || { echo "RANDOM START FAIL: $file is missing"; exit 1; }
 done
 
+rm -rf "$build/obj" "$build/runs" "$build/netlist"
+mkdir -p "$build/runs"
+
+# Design sources
+# A netlist is simulated with cell models from the slow ASAP7 Liberty and
+# without delays. The RTL top then gives only the expected ports.
+if [ -n "$netlist" ]; then
+  : "${FLOW_HOME:?FLOW_HOME must name the ORFS flow folder}"
+  mkdir -p "$build/netlist"
+  python3 "$root/tb/random_start/netlist_models.py" --netlist "$netlist" --build "$build/netlist" \
+    --rtl-top "$rtl/kindula_ddc.sv" --icg-model "$root/tb/four_state/icg_model.v" \
+    --liberty-dir "$FLOW_HOME/platforms/asap7/lib/NLDM" \
+    || { echo "RANDOM START FAIL: no models for $netlist"; exit 1; }
+  design=$(ls "$build"/netlist/cells.v "$build"/netlist/netlist.v "$build"/netlist/wrapper.v 2>/dev/null)
+else
+  design=$(ls "$root/tb/four_state/icg_model.v" "$rtl"/*.sv)
+fi
+
 # Bench build
 # The flags follow the sign-off bench build. Every variable without an
 # initial value starts from the seed's random value, not from zero.
-rm -rf "$build/obj" "$build/runs"
-mkdir -p "$build/runs"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
   --x-assign unique --x-initial unique -j "$jobs" -O1 \
   --Mdir "$build/obj" --top-module kindula_ddc_tb -o bench \
-  "$root/tb/four_state/icg_model.v" \
   "$root/tb/random_start/fakeram_256x64.sv" \
   "$root"/tb/models/*.sv \
-  "$rtl"/*.sv \
+  $design \
   "$root/tb/kindula_ddc_tb.sv" > "$build/build.log" 2>&1
 if [ ! -x "$build/obj/bench" ]; then
   tail -n 20 "$build/build.log"

@@ -57,6 +57,9 @@ release_1_0() {
     own random_start_fault  make random-start-check-fails
     own snapshot            make snapshot-check
     own snapshot_fault      make snapshot-check-fails
+    own random_start_netlist make random-start-netlist
+    own snapshot_netlist    make snapshot-netlist
+    own netlist_faults      make random-start-netlist-fails snapshot-netlist-fails
     own clock_trees         make clock-report
     own clock_report_fault  make clock-report-fails
     own loop_groups         make loop-report
@@ -75,6 +78,8 @@ release_1_1() {
     own eco_four_state          make eco-xcheck
     own eco_random_start        make random-start-eco
     own eco_snapshot            make snapshot-eco
+    own eco_random_start_netlist make random-start-netlist-eco
+    own eco_snapshot_netlist    make snapshot-netlist-eco
     own eco_clock_trees         make eco-clock-report
     own eco_clock_report_fault  make eco-clock-report-fails
     own eco_loop_groups         make eco-loop-report
@@ -121,6 +126,8 @@ lp() {
     own lp_four_state           make lp-xcheck
     own lp_random_start         make random-start-lp
     own lp_snapshot             make snapshot-lp
+    own lp_random_start_netlist make random-start-netlist-lp
+    own lp_snapshot_netlist     make snapshot-netlist-lp
     own lp_gate_assertion       make lp-gate-assertion
     own lp_gate_closing         make lp-gate-closing
     own lp_gate_closing_fault   make lp-gate-closing-fails

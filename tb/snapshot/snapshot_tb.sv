@@ -104,7 +104,17 @@ module snapshot_tb;
   // ==========================================================================
   // Snapshot monitor
   // ==========================================================================
-  wire copy_enable = dut.u_ring.snapshot_request_sync && !dut.u_ring.snapshot_acknowledge_q;
+  // A netlist names its flops after the RTL registers, and its run script
+  // writes their outputs into the probe file.
+`ifdef NETLIST
+  `include "snapshot_probes.svh"
+`else
+  wire [103:0] snapshot_data_seen = dut.u_settings.snapshot_q;
+  wire         request_sync_seen  = dut.u_ring.snapshot_request_sync;
+  wire         acknowledge_seen   = dut.u_ring.snapshot_acknowledge_q;
+`endif
+
+  wire copy_enable = request_sync_seen && !acknowledge_seen;
 
   bit  checking;
   real last_change = -1.0e9;
@@ -119,7 +129,7 @@ module snapshot_tb;
   // Changes of the data while the ring has seen the request and not yet
   // copied are counted apart, since a stopped ring clock can hide them from
   // the timing test.
-  always @(dut.u_settings.snapshot_q) begin
+  always @(snapshot_data_seen) begin
     last_change = $realtime;
     if (checking) begin
       changes = changes + 1;

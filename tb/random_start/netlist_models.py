@@ -1,0 +1,256 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# netlist_models.py : Verilator sources for a gate-level netlist
+# ==============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scan"))
+import cells_from_liberty  # noqa: E402
+
+TOP = "kindula_ddc"
+RENAMED_TOP = "kindula_ddc_netlist"
+MACROS = ("fakeram_256x64", "fakeram7_128x64")
+VT_ORDER = ("L", "SL", "R")
+LIBRARY_FILES = ("AO_{vt}VT_SS_nldm_211120.lib.gz", "INVBUF_{vt}VT_SS_nldm_220122.lib.gz",
+                 "OA_{vt}VT_SS_nldm_211120.lib.gz", "SIMPLE_{vt}VT_SS_nldm_211120.lib.gz",
+                 "SEQ_{vt}VT_SS_nldm_220123.lib")
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", re.M)
+PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
+
+
+def fail(message):
+    print("netlist_models: %s" % message, file=sys.stderr)
+    sys.exit(1)
+
+
+def module_text(text, name):
+    match = re.search(r"^module\s+%s\s*\(" % name, text, re.M)
+    if not match:
+        return None, None
+    end = text.find("endmodule", match.end())
+    if end < 0:
+        fail("module %s has no endmodule" % name)
+    return match.start(), text[match.start():end]
+
+
+def ports(body):
+    """Direction and range of every port declared in a module body."""
+    found = {}
+    for direction, vector, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+|logic\s+)?(\[[^\]]*\]\s*)?([^;]*);", body, re.M):
+        for name in names.split(","):
+            found[name.strip()] = (direction, vector.strip())
+    return found
+
+
+def reference_ports(path):
+    with open(path) as source:
+        header = source.read()
+    found = {}
+    for direction, name in re.findall(
+            r"^\s*(input|output)\s+logic\s*(?:\[[^\]]*\])?\s*([A-Za-z_][A-Za-z0-9_]*)", header, re.M):
+        found[name] = direction
+    return found
+
+
+def instances(body):
+    """Yields (cell, name, {pin: net}) of every instance in a module body."""
+    for match in INSTANCE.finditer(body):
+        cell, name = match.group(1), match.group(2)
+        if cell in KEYWORDS:
+            continue
+        end = body.find(";", match.end())
+        connections = {}
+        for pin in PIN.finditer(body, match.end(), end):
+            depth = 1
+            position = pin.end()
+            while depth:
+                depth += {"(": 1, ")": -1}.get(body[position], 0)
+                position += 1
+            connections[pin.group(1)] = body[pin.end():position - 1].strip()
+        yield cell, name, connections
+
+
+def plain(name):
+    return name[1:].replace("\\", "") if name.startswith("\\") else name
+
+
+# ------------------------------------------------------------------------------
+# Cell models
+# ------------------------------------------------------------------------------
+def write_cells(body, liberty_dir, icg_model, output):
+    used = {}
+    for cell, _, connections in instances(body):
+        used[cell] = used.get(cell, True) and not connections
+
+    with open(icg_model) as source:
+        icg_text = source.read()
+    icg_name = re.search(r"^module\s+(\S+)", icg_text, re.M).group(1)
+    icg_body = icg_text[icg_text.index("module"):]
+
+    # Every clock gate cell gets the model of the RTL's clock gate
+    models = {}
+    for cell in used:
+        if cell.startswith("ICG"):
+            models[cell] = re.sub(r"\b%s\b" % icg_name, cell, icg_body)
+    for vt in VT_ORDER:
+        for pattern in LIBRARY_FILES:
+            path = os.path.join(liberty_dir, "asap7sc7p5t_" + pattern.format(vt=vt))
+            if not os.path.isfile(path):
+                fail("no Liberty file %s" % path)
+            library = next(cells_from_liberty.groups(cells_from_liberty.read_text(path), "library"))[1]
+            widths = cells_from_liberty.bus_widths(library)
+            for name, cell_body in cells_from_liberty.groups(library, "cell"):
+                if name in used and name not in models:
+                    # The clock-to-output delay is taken out. Verilator settles
+                    # the clock gates and clock buffers before any flop
+                    # updates, as it does for the clock gates of the RTL.
+                    text = cells_from_liberty.model(name, cell_body, widths)
+                    models[name] = re.sub(r"<= #[0-9.]+ ", "<= ", text)
+
+    missing = []
+    for name, empty in sorted(used.items()):
+        if name in models or name in MACROS:
+            continue
+        if empty:
+            models[name] = "module %s ();\nendmodule\n" % name
+        else:
+            missing.append(name)
+    if missing:
+        fail("no Liberty cell for %s" % " ".join(missing))
+
+    with open(output, "w") as target:
+        target.write("// Generated by tb/random_start/netlist_models.py from the ASAP7 Liberty\n")
+        target.write("`timescale 1ns/1ps\n\n")
+        for name in sorted(models):
+            target.write(models[name] + "\n")
+    return len(models)
+
+
+# ------------------------------------------------------------------------------
+# Wrapper
+# ------------------------------------------------------------------------------
+# Ports that only the netlist has are inputs held at 0 or outputs left open.
+def write_wrapper(netlist_ports, expected, output):
+    lines = ["// Generated by tb/random_start/netlist_models.py", "",
+             "module %s (" % TOP]
+    lines.append(",\n".join("  %s %s%s" % (netlist_ports[name][0],
+                                            netlist_ports[name][1] + " " if netlist_ports[name][1] else "",
+                                            name) for name in expected))
+    lines += [");", "", "  %s u_netlist (" % RENAMED_TOP]
+    connections = []
+    for name, (direction, _) in netlist_ports.items():
+        if name in expected:
+            connections.append("    .%s(%s)" % (name, name))
+        elif direction == "input":
+            connections.append("    .%s('0)" % name)
+        else:
+            connections.append("    .%s()" % name)
+    lines.append(",\n".join(connections))
+    lines += ["  );", "", "endmodule", ""]
+    with open(output, "w") as target:
+        target.write("\n".join(lines))
+
+
+# ------------------------------------------------------------------------------
+# Snapshot probes
+# ------------------------------------------------------------------------------
+def flop_output(prefix, name, connections):
+    reference = "%s.%s" % (prefix, name + " " if name.startswith("\\") else name)
+    if "Q" in connections:
+        return "%s.Q" % reference
+    if "QN" in connections:
+        return "~%s.QN" % reference
+    fail("flop %s has neither Q nor QN connected" % plain(name))
+
+
+# Synthesis names a register that drives a port after the port, so each flop
+# is looked for under both names.
+def write_probes(body, prefix, output):
+    data = {}
+    request = []
+    acknowledge = []
+    for cell, name, connections in instances(body):
+        if not re.match(r"DFF|SDF", cell):
+            continue
+        instance = plain(name)
+        match = re.match(r"u_settings\.snapshot_(?:q|data)\[(\d+)\]", instance)
+        if match:
+            data.setdefault(int(match.group(1)), []).append(flop_output(prefix, name, connections))
+        if re.match(r"u_ring\.u_snapshot_sync\.(?:stage2_q|q)(?:\[0\])?\$", instance):
+            request.append(flop_output(prefix, name, connections))
+        if re.match(r"u_ring\.snapshot_acknowledge(?:_q)?(?:\[0\])?\$", instance):
+            acknowledge.append(flop_output(prefix, name, connections))
+
+    if sorted(data) != list(range(104)) or any(len(flops) != 1 for flops in data.values()):
+        fail("expected 104 flops u_settings.snapshot_q or u_settings.snapshot_data, bits 0 to 103, "
+             "found %d flops on %d bits"
+             % (sum(len(flops) for flops in data.values()), len(data)))
+    if len(request) != 1:
+        fail("expected one flop u_ring.u_snapshot_sync.stage2_q or u_ring.u_snapshot_sync.q, found %d"
+             % len(request))
+    if len(acknowledge) != 1:
+        fail("expected one flop u_ring.snapshot_acknowledge_q or u_ring.snapshot_acknowledge, found %d"
+             % len(acknowledge))
+
+    lines = ["// Generated by tb/random_start/netlist_models.py", "",
+             "wire [103:0] snapshot_data_seen = {"]
+    lines.append(",\n".join("  %s" % data[bit][0] for bit in range(103, -1, -1)))
+    lines += ["};", "wire request_sync_seen = %s;" % request[0],
+              "wire acknowledge_seen = %s;" % acknowledge[0], ""]
+    with open(output, "w") as target:
+        target.write("\n".join(lines))
+    print("netlist_models: 104 snapshot data flops, request stage 2 and acknowledge flops found")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--rtl-top", required=True)
+    parser.add_argument("--icg-model", required=True)
+    parser.add_argument("--liberty-dir", required=True)
+    parser.add_argument("--probes")
+    arguments = parser.parse_args()
+
+    with open(arguments.netlist) as source:
+        text = source.read()
+    start, body = module_text(text, TOP)
+    if body is None:
+        fail("no module %s in %s" % (TOP, arguments.netlist))
+    netlist_ports = ports(body)
+    expected = reference_ports(arguments.rtl_top)
+    missing = [name for name in expected if name not in netlist_ports]
+    if missing:
+        fail("netlist lacks the ports %s" % " ".join(missing))
+
+    # Netlist copy, with the top renamed behind a wrapper when it has ports
+    # that the RTL does not
+    extra = [name for name in netlist_ports if name not in expected]
+    netlist_copy = os.path.join(arguments.build, "netlist.v")
+    wrapper = os.path.join(arguments.build, "wrapper.v")
+    prefix = "dut"
+    if extra:
+        text = text[:start] + re.sub(r"^module\s+%s\b" % TOP, "module " + RENAMED_TOP, text[start:], count=1)
+        write_wrapper(netlist_ports, list(expected), wrapper)
+        prefix = "dut.u_netlist"
+        print("netlist_models: wrapper ties %s" % " ".join(extra))
+    elif os.path.exists(wrapper):
+        os.remove(wrapper)
+    with open(netlist_copy, "w") as target:
+        target.write(text)
+
+    count = write_cells(body, arguments.liberty_dir, arguments.icg_model, os.path.join(arguments.build, "cells.v"))
+    print("netlist_models: %d cell models" % count)
+    if arguments.probes:
+        write_probes(body, prefix, arguments.probes)
+
+
+if __name__ == "__main__":
+    main()
