@@ -42,19 +42,19 @@ kindula_ddc_compact,synth_cells,34419
 kindula_ddc_compact,timed_endpoints,26094
 kindula_ddc_compact,wire_length_um,167196
 kindula_ddc_eco,bench_pixels_per_cycle,4
-kindula_ddc_eco,cell_area_um2,5700.23
+kindula_ddc_eco,cell_area_um2,5681.83
 kindula_ddc_eco,core_area_um2,14570.8
 kindula_ddc_eco,die_area_um2,15653.9
-kindula_ddc_eco,excepted_endpoints,1060
-kindula_ddc_eco,exceptions,18
-kindula_ddc_eco,hold_slack_ns,0.014042
+kindula_ddc_eco,excepted_endpoints,1070
+kindula_ddc_eco,exceptions,19
+kindula_ddc_eco,hold_slack_ns,0.015004
 kindula_ddc_eco,max_delays_ns,10.888
 kindula_ddc_eco,period_ns,0.88888
-kindula_ddc_eco,power_mw,39.7027
-kindula_ddc_eco,setup_slack_ns,0.050773
-kindula_ddc_eco,synth_cells,34419
+kindula_ddc_eco,power_mw,39.7108
+kindula_ddc_eco,setup_slack_ns,0.044408
+kindula_ddc_eco,synth_cells,34590
 kindula_ddc_eco,timed_endpoints,26094
-kindula_ddc_eco,wire_length_um,157418
+kindula_ddc_eco,wire_length_um,159352
 kindula_ddc_lp,bench_pixels_per_cycle,4
 kindula_ddc_lp,cell_area_um2,5945.93
 kindula_ddc_lp,cell_power_mw,8.52788

@@ -54,7 +54,7 @@ except = [
 figure = "cells_moved"
 max    = 0
 
-# trial run r20: 297 added (291 in the new cones, 6 hold buffers)
+# run r44: 266 added (261 in the new cones, 5 hold buffers)
 [[goal]]
 figure = "cells_added"
 max    = 360
@@ -64,7 +64,7 @@ max    = 360
 figure = "cells_removed"
 max    = 140
 
-# trial run r20: 561, of which 374 were routed again by the ECO's own stages
+# run r44: 512 nets rerouted
 [[goal]]
 figure = "nets_rerouted"
 max    = 700
