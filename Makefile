@@ -53,8 +53,7 @@ release-layouts: final handoff eco-layout grade-layout compact-layout lp-layout
 # Released layouts
 # ----------------------------------------------------------------------------
 # The final DEF and netlists of 1.0, 1.1, the grade, the compact and the
-# low-power build against the digests of the release runs r19, r25, r31, r36
-# and r42.
+# low-power build against the digests of run r44.
 .PHONY: check-digests check-digests-fails
 
 check-digests:
