@@ -28,19 +28,19 @@ kindula_ddc_1250,synth_cells,34590
 kindula_ddc_1250,timed_endpoints,26094
 kindula_ddc_1250,wire_length_um,160570
 kindula_ddc_compact,bench_pixels_per_cycle,4
-kindula_ddc_compact,cell_area_um2,5902.44
+kindula_ddc_compact,cell_area_um2,5921.26
 kindula_ddc_compact,core_area_um2,11908.2
 kindula_ddc_compact,die_area_um2,12889.2
-kindula_ddc_compact,excepted_endpoints,1060
-kindula_ddc_compact,exceptions,18
-kindula_ddc_compact,hold_slack_ns,0.017364
+kindula_ddc_compact,excepted_endpoints,1070
+kindula_ddc_compact,exceptions,19
+kindula_ddc_compact,hold_slack_ns,0.017243
 kindula_ddc_compact,max_delays_ns,10.888
 kindula_ddc_compact,period_ns,0.88888
-kindula_ddc_compact,power_mw,39.8188
-kindula_ddc_compact,setup_slack_ns,0.006172
-kindula_ddc_compact,synth_cells,34419
+kindula_ddc_compact,power_mw,39.8253
+kindula_ddc_compact,setup_slack_ns,0.001032
+kindula_ddc_compact,synth_cells,34590
 kindula_ddc_compact,timed_endpoints,26094
-kindula_ddc_compact,wire_length_um,167196
+kindula_ddc_compact,wire_length_um,166814
 kindula_ddc_eco,bench_pixels_per_cycle,4
 kindula_ddc_eco,cell_area_um2,5681.83
 kindula_ddc_eco,core_area_um2,14570.8
