@@ -348,13 +348,12 @@ covers each.
        them all.
      - serious
      - ``make signoff`` compares SHA-256 digests of the final DEF and final
-       netlists of releases 1.0 and 1.1 with digests committed from the
-       release runs r19 and r25. The grade's constraints and settings live
+       netlists of every released layout with digests committed from the
+       run that built them. The grade's constraints and settings live
        in files that the 1.0 and ECO build rules never read, and the shared
        scripts keep the 1.0 value of every setting that is not given.
      - ``make check-digests`` in ``make signoff``, with its fault ``make
-       check-digests-fails``, digests of r19 and r25 in
-       views/release_digests.sha256
+       check-digests-fails``, digests in views/release_digests.sha256
    * - G5
      - Sign-off reads the ``cells`` setting of 70,000 as the planned size
        and allows 1.5 times it in logic cells, so a netlist of 105,000
@@ -462,8 +461,8 @@ are listed below with the fix taken and the check or run that covers each.
        DEF and netlists of 1.0 and 1.1.
      - minor
      - The models are replaced by H2 and H3, and the run record tables
-       how far each port group's arcs moved. The digests now hold the
-       grade's final DEF and netlist of run r31 as well.
+       how far each port group's arcs moved. The digests hold the
+       grade's final DEF and netlist as well.
      - ``make check-digests`` and ``make check-digests-fails`` in ``make
        signoff``, run record r32
 

@@ -12,9 +12,9 @@ comparator of its column. The ports and their rules are defined in the
 Kindula-DDC interface specification, and the design, floorplan and budgets
 in the Kindula-DDC design specification. These notes give what the top
 receives and what it must provide. Every measured figure names the run that
-made it. Runs r17 and r18 are two clean rebuilds of one commit with
-byte-identical final layouts, and the release run named in the release
-notes repeats them. Release 1.2 adds a 1,250 MHz grade that takes the same
+made it. The layouts described here are those of run r44, built from one
+clean checkout, and the sign-off command's figures on them are those of
+run r45. Release 1.2 adds a 1,250 MHz grade that takes the same
 slot (section 11). Release 1.3 gives each layout a late and an early timing
 model, whose contract and use at a top section 8 gives, signed off by the
 release run r33. Release 1.4 adds a compact derivative with the function of
@@ -69,7 +69,7 @@ netlist. Section 8 gives the models' contract and how a top reads them.
 All data streams and ``clk`` are on the north edge and the core reset, scan
 and ring ports on the south edge. Every signal pin is a 0.024 x 0.192 um
 shape on M5. The pin positions below are the pin centres of the LEF of run
-r17, in micrometres from the die's west edge, with the origin at the die's
+r44, in micrometres from the die's west edge, with the origin at the die's
 south-west corner. The die is 152.172 x 102.870 um.
 
 ==============================  ====  =====  =====  ================  ================
@@ -108,15 +108,15 @@ no top-level signal may be routed across the block.
 The block has two clocks, asynchronous to each other, with 27 ps of setup
 and 8 ps of hold uncertainty and 5% on-chip variation in the block's own
 analysis. Their insertion delays from the clock pin to the register and
-macro clock pins were read on the final layout of run r17 with its extracted
+macro clock pins were read on the final layout of run r44 with its extracted
 parasitics, in the functional mode, by scripts/clock_report.tcl (the script
 of ``make clock-report``). They are given below in ps.
 
 ============  =========  =========  ==============  =======  ==============  =======  =======  =======
 clock         ``func``   ``shift``  SS insertion    SS mean  FF insertion    FF mean  SS skew  FF skew
 ============  =========  =========  ==============  =======  ==============  =======  =======  =======
-``clk``       888.88 ps  10 ns      217.7 to 257.6  243.1    126.5 to 155.2  143.4    39.9     28.7
-``ring_clk``  10 ns      10 ns      168.1 to 187.9  179.2    94.1 to 115.3   106.0    19.7     21.2
+``clk``       888.88 ps  10 ns      216.4 to 265.2  248.0    124.9 to 156.8  146.3    48.9     31.9
+``ring_clk``  10 ns      10 ns      190.7 to 202.8  196.5    107.0 to 120.3  114.0    12.1     13.3
 ============  =========  =========  ==============  =======  ==============  =======  =======  =======
 
 The timing models carry these latencies. The port budgets below are the
@@ -192,28 +192,28 @@ Scan uses 8 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 placement and not inverting. Both clocks run at 10 ns in shift, with
 ``scan_en`` at 1, and ``scan_en`` must be 0 in functional operation. The
 chains below, with their clock, length and number of falling-edge flops, are
-those of run r17's stitching, which equals that of runs r13, r14 and r18. Each chain runs from its first flop at ``scan_in[i]`` to its last flop
+those of run r44's stitching. Each chain runs from its first flop at ``scan_in[i]`` to its last flop
 at ``scan_out[i]``.
 
 =====  ============  =====  =======  ==============================================
 chain  clock         flops  falling  first flop and last flop
 =====  ============  =====  =======  ==============================================
-0      ``clk``       826    0        u_back0.u_line_buffer.u_buffer_a.read_data[1]
-                                     u_back0.u_line_buffer.u_buffer_b.read_data[5]
-1      ``clk``       826    0        u_back0.u_line_buffer.u_buffer_b.read_data[2]
-                                     u_front0.u_fir.u_lane1.active_taps_q[38]
-2      ``clk``       826    0        u_kernel.u_table.read_data[11]
-                                     u_kernel.u_table.write_data_q[44]
-3      ``clk``       826    0        u_settings.kernel_write_data[44]
-                                     u_kernel.u_table.read_data[42]
-4      ``clk``       826    0        u_front1.u_fir.pending_taps_q[39]
-                                     u_back1.u_line_buffer.u_buffer_a.read_data[5]
-5      ``clk``       826    0        u_back1.u_line_buffer.u_buffer_b.read_data[3]
-                                     u_back1.u_line_buffer.u_buffer_b.enable_q
+0      ``clk``       826    0        u_front0.u_loop.pair_modeled[5]
+                                     u_back0.u_line_buffer.u_buffer_a.read_data[1]
+1      ``clk``       826    0        u_back0.u_line_buffer.u_buffer_b.read_data[1]
+                                     u_front0.u_fir.u_lane1.product_q[1][41]
+2      ``clk``       826    0        u_kernel.u_table.read_data[9]
+                                     u_kernel.u_table.read_data[4]
+3      ``clk``       826    0        u_kernel.u_table.write_data_q[24]
+                                     u_kernel.u_table.read_data[41]
+4      ``clk``       826    0        u_front1.u_fir.pending_taps_q[36]
+                                     u_back1.u_line_buffer.u_buffer_b.read_data[3]
+5      ``clk``       826    0        u_back1.u_line_buffer.u_buffer_b.read_data[4]
+                                     u_front1.u_fir.u_lane1.active_taps_q[48]
 6      ``clk``       826    0        u_core_reset.stage1_q
                                      u_back1.u_line_buffer.column_modeled[7]
-7      ``ring_clk``  492    125      u_ring.update_q[64]
-                                     u_ring_reset.stage2_q
+7      ``ring_clk``  492    125      u_ring.update_q[67]
+                                     u_ring.transfer_frame[117]
 =====  ============  =====  =======  ==============================================
 
 The flop names above leave out the suffix that synthesis adds to each
@@ -263,11 +263,12 @@ row    y (um)        VDD strap x (um)        VSS strap x (um)
 =====  ============  ======================  ======================
 
 This gives 10 VDD bumps (50 points) and 8 VSS bumps (40 points). The
-sign-off power figure on the sustained workload at TT is 39.7 mW (run r17),
-of which 29.4 mW are the SRAMs, whose power rests on their Liberty views and
-the specification's figures, so the figure is an estimate. Divided by the analysis supply of 0.7 V,
-each rail carries 56.7 mA, or about 5.7 mA per VDD bump and 7.1 mA per VSS
-bump on average. The current of each bump was not read out.
+sign-off power figure on the sustained workload at TT is 39.7 mW (run r45),
+of which 29.4 mW are the SRAMs, whose power rests on their Liberty views
+and the specification's figures, so the figure is an estimate. Divided by
+the analysis supply of 0.7 V, each rail carries 56.7 mA, or about 5.7 mA
+per VDD bump and 7.1 mA per VSS bump on average. The current of each bump
+was not read out.
 
 The specification limits the static drop to 3% of the supply on each rail,
 and drops add across the hierarchy, so the top's drop from its supply to
@@ -275,10 +276,10 @@ these points comes on top of the block's. The top must keep its own drop to
 each rail within the rest of the limit, as given below.
 
 =====  ==========================  ==========================
-rail   block's drop (run r17)      left for the top
+rail   block's drop (run r45)      left for the top
 =====  ==========================  ==========================
 VDD    2.01% (14.1 mV)             0.99% (6.9 mV at 0.7 V)
-VSS    2.43% (17.0 mV)             0.57% (4.0 mV at 0.7 V)
+VSS    2.44% (17.1 mV)             0.56% (3.9 mV at 0.7 V)
 =====  ==========================  ==========================
 
 A top that feeds the block through fewer or other points than the table
@@ -325,11 +326,12 @@ pins                                    range         reason
 ======================================  ============  ==================================
 ``clk``, ``ring_clk``                   10 to 60 ps   60 ps is the sign-off's clock-slew
                                                       limit at ASAP7 clock pins
-``ring_shift``                          10 to 70 ps   a BUFx2 gives 65 ps at SS over the
-                                                      pin's 8.3 fF input wire
-every other input                       10 to 40 ps   a BUFx2 gives at most 13 ps at SS,
-                                                      and 40 ps leaves room for the
-                                                      top's wire
+``ring_shift``                          10 to 70 ps   a BUFx2 gave 65 ps at SS over the
+                                                      pin's 8.3 fF input wire (1.0
+                                                      layout of run r31)
+every other input                       10 to 40 ps   a BUFx2 gave at most 13 ps at SS
+                                                      (run r31), and 40 ps leaves room
+                                                      for the top's wire
 ======================================  ============  ==================================
 
 Each arc is written at the end of its ranges that is pessimistic for its
@@ -422,48 +424,44 @@ name their cell ``kindula_ddc``, so a top includes one fragment only.
 Each clock pin drives the block's tree through its own root buffers, so a
 top's clock path and its transition at the pin are common to every internal
 launch and capture, and common-path pessimism removal takes the top's part
-back. ``make top-clock`` (``eco-top-clock``, ``grade-top-clock``) measures
-this on each layout. It times the final netlist and SPEF at SS and FF in
+back. ``make top-clock`` (``eco-top-clock``, ``grade-top-clock``,
+``compact-top-clock``, ``lp-top-clock``) measures this on each layout. It
+times the final netlist and SPEF at SS and FF in
 ``func``, once alone as the block's sign-off does and once behind a top
 clock path of nine BUFx12 stages, each driving 90 um of M7, with the block's
 5% derates reaching the stages. The last stage drives ``clk`` through 42 fF
-of top route, which gives 59.9 ps at the pin at SS (31.4 ps at FF). Paths
+of top route, which gives 59.8 ps at the pin at SS (31.4 ps at FF). Paths
 from inputs and to outputs are left out. The results on the layouts of run
-r31 are given below in ps.
-
-======  ======  ===========  ===========  ===========  ===========  ==========
-layout  corner  top path     setup alone  setup, top   hold alone   hold, top
-======  ======  ===========  ===========  ===========  ===========  ==========
-1.0     SS      372 to 418   +51.08       +54.33       +28.98       +32.24
-1.0     FF      231 to 260   +410.39      +410.39      +14.96       +14.99
-1.1     SS      372 to 418   +50.77       +54.03       +28.99       +32.24
-1.1     FF      231 to 260   +410.48      +410.48      +14.91       +14.91
-grade   SS      372 to 418   +18.18       +18.21       +36.28       +37.27
-grade   FF      231 to 260   +336.15      +336.15      +15.98       +15.98
-======  ======  ===========  ===========  ===========  ===========  ==========
-
-On the compact's layout (run r35, the same in r36) the same path gives
-the figures below; no internal endpoint lost more than 0.004 ps.
+r44 are given below in ps.
 
 =======  ======  ===========  ===========  ===========  ===========  ==========
 layout   corner  top path     setup alone  setup, top   hold alone   hold, top
 =======  ======  ===========  ===========  ===========  ===========  ==========
-compact  SS      373 to 418   +6.17        +8.25        +37.14       +40.67
-compact  FF      231 to 260   +384.59      +384.59      +17.36       +17.36
+1.0      SS      372 to 418   +44.41       +44.41       +32.85       +33.51
+1.0      FF      231 to 260   +403.00      +403.00      +14.79       +15.00
+1.1      SS      372 to 418   +44.41       +44.41       +32.80       +33.45
+1.1      FF      231 to 260   +402.59      +402.59      +15.00       +15.00
+grade    SS      372 to 418   +1.70        +5.01        +37.67       +40.08
+grade    FF      231 to 260   +332.80      +332.80      +18.85       +18.85
+compact  SS      372 to 418   +1.03        +4.37        +35.89       +39.23
+compact  FF      231 to 260   +395.66      +397.00      +17.24       +17.58
+lp       SS      372 to 418   +12.96       +12.96       +31.35       +34.76
+lp       FF      231 to 260   +395.42      +395.42      +14.44       +14.44
 =======  ======  ===========  ===========  ===========  ===========  ==========
 
-No internal endpoint lost more than 0.002 ps behind the top path. Between
-3,250 and 3,660 of about 12,930 endpoints gained 1.0 to 3.3 ps, because the
+No internal endpoint lost more than 0.1 ps behind the top path on any of
+the five layouts (the worst moved by -0.006 ps). Between 2,797 and 3,764 of
+about 12,930 endpoints gained 1.0 to 3.4 ps, because the
 ``clk`` pin feeds two root buffers and the block alone, timed with a derated
 driving cell at the pin, takes no pessimism back there. These measurements
 replace the 4 to 6 ps that earlier notes assumed from another design: on
 this block a top's clock path costs no internal hold, provided that the
 top's timer removes common-path pessimism. With that removal turned off,
-1.0 reads -33.7 ps of hold at FF behind the same path (``make
-top-clock-fails``). Timing the block flat at a top with ``read_spef -path``
-left the 170 nets that cross the boundary, ``clk`` among them, partly
-annotated, and the measurement writes their block-side parasitics again at
-the top's level. A top that times the block flat must do the same.
+1.0 read -33.7 ps of hold at FF behind the same path on the layout of run
+r31 (``make top-clock-fails``). Timing the block flat at a top with
+``read_spef -path`` left the 170 nets that cross the boundary, ``clk``
+among them, partly annotated, and the measurement writes their block-side
+parasitics again at the top's level. A top that times the block flat must do the same.
 
 9. What was not checked
 =======================
@@ -567,8 +565,8 @@ of the grade's final layout, read as in section 3, are given below in ps.
 ============  ==============  =======  ==============  =======  =======  =======  ======
 clock         SS insertion    SS mean  FF insertion    FF mean  SS skew  FF skew  run
 ============  ==============  =======  ==============  =======  =======  =======  ======
-``clk``       219.1 to 264.7  247.3    126.9 to 155.5  146.0    45.6     28.6     r29
-``ring_clk``  175.6 to 191.8  183.1    99.7 to 117.3   109.4    16.2     17.6     r29
+``clk``       217.1 to 262.9  246.7    125.8 to 156.1  144.9    45.8     30.4     r44
+``ring_clk``  183.9 to 215.3  189.8    105.0 to 126.1  111.4    31.4     21.1     r44
 ============  ==============  =======  ==============  =======  =======  =======  ======
 
 11.3 Power and timing at the top
@@ -583,18 +581,18 @@ The block's drop and what it leaves for the top are given below.
 =====  ==========================  ==========================  ======
 rail   block's drop                left for the top            run
 =====  ==========================  ==========================  ======
-VDD    1.73% (12.1 mV)             1.27% (8.9 mV)              r29
-VSS    2.32% (16.3 mV)             0.68% (4.7 mV)              r29
+VDD    1.93% (13.5 mV)             1.07% (7.5 mV)              r45
+VSS    2.32% (16.2 mV)             0.68% (4.8 mV)              r45
 =====  ==========================  ==========================  ======
 
-The sign-off power on the sustained workload at TT at 1.25 GHz is 44.5 mW
-(run r29), beside 39.7 mW for the 1,125 MHz grade. Like that figure it
+The sign-off power on the sustained workload at TT at 1.25 GHz is 44.4 mW
+(run r45), beside 39.7 mW for the 1,125 MHz grade. Like that figure it
 rests on the SRAMs' Liberty views and the specification's macro powers, so
 it is an estimate.
 
 Hold was repaired to 20 ps on the extracted layout, 5 ps more than in
 release 1.0, and the grade's sign-off requires at least 10 ps. Its worst
-hold slack is +27.7 ps at SS and +16.0 ps at FF (run r29). Its timing
+hold slack is +32.4 ps at SS and +18.8 ps at FF (run r45). Its timing
 models, their contract and the hold behind a top's clock path are those of
 section 8, and the items of section 9 that were not checked apply to the
 grade as well.
@@ -697,26 +695,26 @@ the macro powers of release 1.0, so that the top keeps at least 0.5% of the
 =====  ==========================  ==========================  ======
 rail   block's drop                left for the top            run
 =====  ==========================  ==========================  ======
-VDD    1.62% (11.3 mV)             1.38% (9.7 mV)              r35
-VSS    1.36% (9.5 mV)              1.64% (11.5 mV)             r35
+VDD    1.62% (11.3 mV)             1.38% (9.7 mV)              r45
+VSS    1.36% (9.5 mV)              1.64% (11.5 mV)             r45
 =====  ==========================  ==========================  ======
 
-The sign-off power on the sustained workload at TT is 39.8 mW (run r35),
+The sign-off power on the sustained workload at TT is 39.8 mW (run r45),
 an estimate like that of section 7.
 
 12.4 Timing at the top
 ----------------------
 
 Hold was repaired to 20 ps on the extracted layout, and the compact's
-sign-off requires at least 10 ps: its worst hold slack is +37.1 ps at SS
-and +17.4 ps at FF (run r35). Its setup slack at SS is +6.2 ps, on a path
-inside the block (``u_front0.u_aligner.r_beat[1]`` to
-``u_front0.u_aligner.u_fifo.store_count_q[3]``); the ports keep the
+sign-off requires at least 10 ps: its worst hold slack is +35.9 ps at SS
+and +17.2 ps at FF (run r45). Its setup slack at SS is +1.0 ps (run r45),
+on a path inside the block (``u_front1.u_aligner.u_fifo.head_data[4]`` to
+``u_front1.u_aligner.u_fifo.write_pointer_q[0]``); the ports keep the
 budgets of section 3. Its timing models, their contract, transition ranges
 and derates are those of section 8, and the items of section 9 that were
 not checked apply to the compact as well. Its scan chains are the 8 chains
 of section 5 with the same ports and clocks, stitched from the compact's
-own placement: chain 7 ends on ``u_ring.transfer_frame[115]``.
+own placement: chain 7 ends on ``u_ring.shift_q[126]`` (run r44).
 
 The clock figures of the compact's final layout, read as in section 3, are
 given below in ps.
@@ -724,8 +722,8 @@ given below in ps.
 ============  ==============  =======  ==============  =======  =======  =======  ======
 clock         SS insertion    SS mean  FF insertion    FF mean  SS skew  FF skew  run
 ============  ==============  =======  ==============  =======  =======  =======  ======
-``clk``       223.7 to 283.0  253.1    129.3 to 165.0  149.6    59.3     35.7     r35
-``ring_clk``  168.5 to 193.8  179.6    94.9 to 119.0   105.5    25.3     24.1     r35
+``clk``       219.1 to 268.2  248.3    126.7 to 160.4  146.7    49.1     33.8     r44
+``ring_clk``  175.4 to 206.5  180.5    99.7 to 118.3   104.6    31.2     18.6     r44
 ============  ==============  =======  ==============  =======  =======  =======  ======
 
 12.5 What differs from release 1.1
@@ -778,35 +776,35 @@ were not checked apply to it as well.
 ----------
 
 The power on the sustained workload at TT is given below per instance and
-for the four instances of the ASIC, beside release 1.1 (run r37). The
-captured stream offers a beat on 65.0% of the workload's cycles, and the
-gates in front of the pipelines save in proportion to the idle cycles, so
-a top with a busier stream draws more. The macros' part rests on the
+for the four instances of the ASIC, beside release 1.1, both from run r45.
+The captured stream offers a beat on 65.0% of the workload's cycles, and
+the gates in front of the pipelines save in proportion to the idle cycles,
+so a top with a busier stream draws more. The macros' part rests on the
 SRAMs' abstract views and the specification's fixed figures, and is an
 estimate.
 
 =====================================  ==================  ==================
-group                                  release 1.1         low-power (r41)
+group                                  release 1.1         low-power
 =====================================  ==================  ==================
-standard cells, one instance           10.35 mW            8.64 mW
+standard cells, one instance           10.35 mW            8.53 mW
 macros, one instance                   29.36 mW            18.14 mW
-whole, one instance                    39.70 mW            26.78 mW
-whole, four instances                  158.8 mW            107.1 mW
+whole, one instance                    39.71 mW            26.67 mW
+whole, four instances                  158.8 mW            106.7 mW
 =====================================  ==================  ==================
 
 13.3 Supply and drop
 --------------------
 
 The supply pins and the feed points are those of section 7. At the
-low-power build's power each rail carries 38.3 mA at 0.7 V. The block's
+low-power build's power each rail carries 38.1 mA at 0.7 V. The block's
 static drop and what is left for the top within the specification's 3% are
 given below.
 
 =====  ==========================  ==========================  ======
 rail   block's drop                left for the top            run
 =====  ==========================  ==========================  ======
-VDD    1.22% (8.5 mV)              1.78% (12.5 mV)             r41
-VSS    1.64% (11.5 mV)             1.36% (9.5 mV)              r41
+VDD    1.21% (8.5 mV)              1.79% (12.5 mV)             r45
+VSS    1.64% (11.5 mV)             1.36% (9.5 mV)              r45
 =====  ==========================  ==========================  ======
 
 A top that budgets its own drop for release 1.1 (section 7) keeps within
@@ -816,12 +814,12 @@ the limit with the low-power build.
 ----------------------
 
 Hold was repaired to 20 ps on the extracted layout, and the build's
-sign-off requires at least 10 ps: its worst hold slack is +25.4 ps at SS
-and +14.7 ps at FF, and its setup slack at SS is +29.5 ps (run r41). The
+sign-off requires at least 10 ps: its worst hold slack is +31.4 ps at SS
+and +14.4 ps at FF, and its setup slack at SS is +13.0 ps (run r45). The
 ports keep the budgets of section 3. Its scan chains are the 8 chains of
 section 5 with the same ports and clocks, stitched from its own placement:
-chain 7 ends on ``u_ring.shift_q[121]``. In scan shift every clock gate is
-held open by ``scan_en``.
+chain 7 ends on ``u_ring.update_step_q`` (run r44). In scan shift every
+clock gate is held open by ``scan_en``.
 
 The clock figures of the final layout, read as in section 3, are given
 below in ps. The SRAMs are clocked through gates of their own, each
@@ -830,8 +828,8 @@ behind a buffer beside its macro.
 ============  ==============  =======  ==============  =======  =======  =======  ======
 clock         SS insertion    SS mean  FF insertion    FF mean  SS skew  FF skew  run
 ============  ==============  =======  ==============  =======  =======  =======  ======
-``clk``       262.2 to 328.1  297.6    152.6 to 198.8  173.2    65.9     46.2     r41
-``ring_clk``  167.5 to 180.8  175.6    93.7 to 105.0   100.4    13.4     11.3     r41
+``clk``       252.4 to 325.8  292.0    145.0 to 187.7  169.4    73.4     42.7     r44
+``ring_clk``  176.0 to 215.5  182.3    100.2 to 123.4  105.6    39.6     23.2     r44
 ============  ==============  =======  ==============  =======  =======  =======  ======
 
 13.5 What differs from release 1.1

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : release notes of Kindula-DDC 1.0 to 1.3
+.. release.rst : release notes of Kindula-DDC 1.0 to 1.6
 .. ============================================================================
 
 ==============================
@@ -571,3 +571,50 @@ static IR drop, VDD / VSS              2.01% / 2.43%       1.22% / 1.64%
 routed wire length                     157,418 um          159,265 um
 cells placed                           38,288              40,395
 =====================================  ==================  ==================
+
+10. Release 1.6: three RTL faults mended
+========================================
+
+10.1 Change
+-----------
+
+Release 1.6 mends three faults of the RTL that every configuration shares,
+and builds every layout anew from the mended RTL. The function, ports,
+clocks, outlines, pins and abstracts stay as released.
+
+=====================================  ==========================================
+fault                                  mend
+=====================================  ==========================================
+rule 6 dropped a clean line every 256  the noted line is forgotten when rule 3
+line numbers after any dropped line    starts a line (interface specification,
+                                       section 2.2)
+a core that left reset before the      the ring reset pin holds the settings
+ring's reset had acted took a          request low and the snapshot acknowledge
+transfer of the ring's power-up state  high (design specification, section 6)
+a minimum core reset reloaded the      the snapshot request is left out of the
+snapshot while the ring could still    core reset, and the ring's acknowledge
+copy it                                resets high, so the snapshot changes only
+                                       while the handshake is at rest
+=====================================  ==========================================
+
+The constraints bound the ring reset pin's two new paths, into the first
+stages of the core's synchronizers, to one core period. The hand-off
+timing models of every configuration are new. The LEF of release 1.0,
+which releases 1.1, 1.2 and 1.5 share, and the compact's LEF are unchanged.
+
+10.2 Tests
+----------
+
+Each fault has a test that failed before its mend. The ``errors`` run
+drops captured line 40 and then streams 560 clean lines with a 4-cycle
+gap before each captured header. On the previous aligner it lost lines 296
+and 552. The ``directed`` run starts ``ring_clk`` 35 ns late, after the
+core has left reset, streams lines with no update step and reads the
+defaults back. ``make random-start-check`` runs it from 64 random start
+states, and the previous RTL failed 9 of them. ``make snapshot-check``
+sweeps 2,000 minimum core resets across the snapshot handshake and 240
+with ``ring_clk`` stopped, and fails when the ring copies less than one
+core period after the snapshot changed. On the previous RTL 131 copies came
+too soon. Both checks also run on netlists, and fail on the reverted RTL
+and on a netlist synthesized from it.
+

@@ -651,7 +651,7 @@ table below comes from a second synthesis that keeps every module, made by
 ``make unit-size`` (flow/unit_size.mk and scripts/unit_size.tcl). It runs
 the flow's synthesis settings of flow/config.mk and its list of barred cells,
 with ``SYNTH_HIERARCHICAL`` = 1 and ``SYNTH_MINIMUM_KEEP_SIZE`` = 0, on the
-frozen RTL of commit 540bba6, and adds up each unit's modules. Beam units are
+RTL of commit 540bba6, and adds up each unit's modules. Beam units are
 counted for each beam, and the cells column gives both beams together. The
 five macros are counted in neither the cells nor the area.
 
@@ -692,8 +692,9 @@ section 7.1, is fixed by the first synthesis. Measured figures name the run
 that made them, which runs/ records, and the README summarizes them.
 
 RTL freeze is declared at commit 540bba6, whose RTL every flow run from r03
-on was built from. From then on an RTL change needs a reason from a report,
-a review or a failing test.
+to r43 was built from. From then on an RTL change needs a reason from a
+report, a review or a failing test. Release 1.6 changes it for three faults
+that failing tests show (release notes, section 10).
 
 11. Release 1.1
 ===============
@@ -905,9 +906,9 @@ where none is given, so releases 1.0 and 1.1 read no new value. The sign-off che
 release cannot show that it still repeats, because the LEF's obstructions
 are one rectangle per layer, Liberty may differ by 1%, and the frozen check
 of release 1.1 compares with the 1.0 database of the same run. ``make
-signoff`` therefore compares the final DEF and final netlists of releases
-1.0 and 1.1 with SHA-256 digests committed from the release runs r19 and
-r25, and fails when one differs.
+signoff`` therefore compares the final DEF and final netlists of every
+released layout with SHA-256 digests committed from the run that built
+them (views/release_digests.sha256), and fails when one differs.
 
 12.5 Bench
 ----------
@@ -1020,7 +1021,7 @@ throughput, pixels per cycle           4.000                     4.000          
 Release 1.3 replaces the hand-off timing models of release 1.0, the 1.1 ECO
 and the 1,250 MHz grade. No RTL, constraint, flow stage or layout changes,
 and ``make signoff`` compares the final DEF and netlists of the three
-layouts with those of their release runs r19, r25 and r31. Each layout has,
+layouts with their committed digests. Each layout has,
 at SS and at FF, a late model for max analysis and an early model for min
 analysis. A top that reads the pair, applies the derates of the
 integration notes and keeps each pin's transition within its stated range
