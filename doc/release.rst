@@ -618,3 +618,37 @@ core period after the snapshot changed. On the previous RTL 131 copies came
 too soon. Both checks also run on netlists, and fail on the reverted RTL
 and on a netlist synthesized from it.
 
+
+10.3 Sign-off
+-------------
+
+Run r44 built every layout from the mended RTL. The ECO of release 1.1
+removes 140 gates of the old threshold cones on r44's 1.0 layout, and the
+compact's hold repair routes every net again, as the low-power build's
+does. Every abstract equals the committed LEF byte for byte. The record
+rows were written by ``--record`` runs of their own on r44's layouts (run
+r45).
+
+The release run r46 cloned commit 159c9b1 beside the specification's
+locked limits and ran ``make signoff SIGNOFF_FLAGS=--release`` in 123
+minutes. It gave ``SIGNOFF PASS kindula_ddc: 31 passed``, ``SIGNOFF PASS
+kindula_ddc_eco: 32 passed``, ``SIGNOFF PASS kindula_ddc_1250: 31
+passed``, ``SIGNOFF PASS kindula_ddc_compact: 31 passed`` and ``SIGNOFF
+PASS kindula_ddc_lp: 31 passed``, and all 68 own checks passed. Its ten
+final DEF and netlist files equal those of r44.
+
+10.4 Figures
+------------
+
+The main sign-off figures of the five layouts (run r45, equal in r46) are
+given below.
+
+==================  ========  ========  ========  ================
+configuration       setup SS  hold FF   power     IR VDD / VSS
+==================  ========  ========  ========  ================
+release 1.0         +44.4 ps  +14.8 ps  39.69 mW  2.01% / 2.44%
+release 1.1         +44.4 ps  +15.0 ps  39.71 mW  2.01% / 2.44%
+1,250 MHz grade     +1.7 ps   +18.8 ps  44.36 mW  1.93% / 2.32%
+compact             +1.0 ps   +17.2 ps  39.83 mW  1.62% / 1.36%
+low-power build     +13.0 ps  +14.4 ps  26.67 mW  1.21% / 1.64%
+==================  ========  ========  ========  ================

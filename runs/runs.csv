@@ -42,3 +42,4 @@ r42,3449b79,6_final x 5,51.1 / 50.8 / 18.2 / 6.2 / 29.5,0.0,15.0 / 14.0 / 16.0 /
 r43,7600d26,sign-off part on r42's layouts,51.1 / 50.8 / 18.2 / 6.2 / 29.5,0.0,15.0 / 14.0 / 16.0 / 17.4 / 14.7,0 grt,0,,,scripts/signoff.sh with --release on the clone of r42 at 7600d26: SIGNOFF PASS for the five configurations (31 32 31 31 31); own checks failed 0 of 53; digests 10 of 10 with the low-power build's; 44 minutes
 r44,eaaf37d,6_final x 5,44.4 / 44.4 / 1.7 / 1.0 / 13.0,0.0,14.8 / 15.0 / 18.8 / 17.2 / 14.4,0 grt,0,5669.8 / 5681.8 / 5974.4 / 5921.3 / 5945.9,34262 / 34590 / 34590 / 34590 / 32735,layouts of the mended RTL from a clone at make -k -j 4 release-layouts: ECO transplant removed 140 gates (except list rewritten); compact hold repair stopped at DRT-1231 and routes every net again; chain-7 ends moved to other ring registers; digests and timing models of r44 committed
 r45,725b7f0 / 159c9b1,signoff --record x 5 on r44,44.4 / 44.4 / 1.7 / 1.0 / 13.0,0.0,14.8 / 15.0 / 18.8 / 17.2 / 14.4,0 grt,0,5669.8 / 5681.8 / 5974.4 / 5921.3 / 5945.9,34262 / 34590 / 34590 / 34590 / 32735,record runs in checkouts of their own: SIGNOFF PASS kindula_ddc_eco 31; kindula_ddc_1250 30; kindula_ddc_compact 30; kindula_ddc and kindula_ddc_lp FAIL on crossings only (chain-7 entries; 11 of 11 once mended); rows in runs/signoff.csv
+r46,159c9b1,6_final x 5,44.4 / 44.4 / 1.7 / 1.0 / 13.0,0.0,14.8 / 15.0 / 18.8 / 17.2 / 14.4,0 grt,0,5669.8 / 5681.8 / 5974.4 / 5921.3 / 5945.9,34262 / 34590 / 34590 / 34590 / 32735,release run of 1.6 from a clean checkout beside the lock: SIGNOFF PASS kindula_ddc 31; kindula_ddc_eco 32; kindula_ddc_1250 31; kindula_ddc_compact 31; kindula_ddc_lp 31 passed; own checks failed 0 of 68; digests 10 of 10 (layouts equal to r44); 123 minutes
