@@ -5,9 +5,9 @@ r44 : layouts of the mended RTL, and r45, the record runs on them
 r44
 ===
 
-The mended RTL (commit eaaf37d, the same content as its first commit
-64448b4, with the constraints and crossing entries of that commit) was
-cloned into an empty folder and ``make -k -j 4 release-layouts`` built the
+The mended RTL, with the constraints and crossing entries of commit
+eaaf37d (built from a commit of the same content before the model and
+documents were committed), was cloned into an empty folder and ``make -k -j 4 release-layouts`` built the
 five layouts with the pinned thread counts of ``make signoff``, beside
 other work on the machine.
 
