@@ -315,6 +315,14 @@ found by the runs, by probes of the bench or by reasoning.
   that the sign-off command's guidance gives for all runs together; its
   bench, gate-level and mutant runs pass. The `errors` run's stimulus file
   is about 11 MB.
+- The interface specification's statement that update steps 7 or more
+  ring cycles apart are never lost (section 5.4) rests on a measurement of
+  the design outside this repository's runs; no bench run probes the
+  spacing of update steps.
+- The timing models' transition range for `ring_shift` rests on the 8.3 fF
+  input wire of run r31's layout; r44's 1.0 SPEF gives that net 13.9 fF,
+  and the pin's transition behind the range's driver was not measured
+  again.
 - The `duplicates` tool lists shapes shared by the new benches and scripts
   with older ones (the 256x64 SRAM model of the random-start check with the
   128x64 model, port lists of the snapshot bench with the locked bench and
