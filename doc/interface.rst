@@ -398,10 +398,13 @@ last pair. The flags are sticky.
 
 Status and applied settings reach the ring through a snapshot loop that runs
 continuously, so a capture returns values that are at most 12 ring cycles
-old. A core reset does not cut a snapshot short. The snapshot in flight
-completes and can hold the values from before the reset, and the next one
-holds those after it. A ring reset does not clear the ring's copy, so a
-capture after a ring reset alone returns the core's settings. Before the
+old. The ring copies no snapshot while ``ring_rst_n`` is low and a ring
+reset does not clear the ring's copy, so until the first snapshot after a
+ring reset, within 10 ring cycles after the pin is released, a capture
+returns the copy made before the reset, which can be older than 12 ring
+cycles, the more so the longer the reset. A core reset does not cut a
+snapshot short. The snapshot in flight completes and can hold the values
+from before the reset, and the next one holds those after it. Before the
 first snapshot after power-up the captured values are undefined, and the
 first snapshot arrives within 10 ring cycles after the later of the two
 reset pins is released.
