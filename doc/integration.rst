@@ -123,7 +123,7 @@ The timing models carry these latencies. The port budgets below are the
 time left outside the block, counted from the mean clock arrival at the
 block's registers. A stream's TREADY takes its stream's budget. Every input
 is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every output to drive
-4 fF.
+4 fF. Section 8.2 gives the stronger drive that three ring pins need.
 
 =======================================  ==================  ==================
 ports                                    ``func``            ``shift``
@@ -326,13 +326,29 @@ pins                                    range         reason
 ======================================  ============  ==================================
 ``clk``, ``ring_clk``                   10 to 60 ps   60 ps is the sign-off's clock-slew
                                                       limit at ASAP7 clock pins
-``ring_shift``                          10 to 70 ps   a BUFx2 gave 65 ps at SS over the
-                                                      pin's 8.3 fF input wire (1.0
-                                                      layout of run r31)
-every other input                       10 to 40 ps   a BUFx2 gave at most 13 ps at SS
-                                                      (run r31), and 40 ps leaves room
-                                                      for the top's wire
+``ring_shift``                          10 to 70 ps   the largest load of the data pins
+                                                      (table below)
+every other input                       10 to 40 ps   a BUFx2 gives at most 29 ps at SS
+                                                      (scan_en, 4.2 fF), except at the
+                                                      pins of the table below
 ======================================  ============  ==================================
+
+Three ring pins load their driver more than a ``BUFx2_ASAP7_75t_L`` can
+drive within the range on some layouts. The table gives each pin's load in
+the SS timing model of each released layout (run r44) and the transition of
+a BUFx2 at SS in ps, interpolated in the ASAP7 LVT SS Liberty at 10 ps at
+its input and no wire. Where that is out of range (marked \*), a
+``BUFx6f_ASAP7_75t_L`` keeps the pin within it, with at most 34 ps (at 14.72
+fF). The top's wire to the pin adds to these loads, and at 0.7 fF without it
+a BUFx2 gives 9.7 ps, just under the lower end.
+
+==================  ===========  ===============  ===============  ===============  ===============
+pin                 range        1.0 and 1.1      1,250 MHz grade  compact          low-power build
+==================  ===========  ===============  ===============  ===============  ===============
+``ring_shift``      10 to 70 ps  14.43 fF, 87\*   14.72 fF, 89\*   9.50 fF, 59      13.89 fF, 84\*
+``ring_rst_n``      10 to 40 ps  12.47 fF, 76\*   7.67 fF, 49\*    0.68 fF, 10      7.27 fF, 46\*
+``ring_capture``    10 to 40 ps  13.55 fF, 82\*   0.69 fF, 10      0.68 fF, 10      0.68 fF, 10
+==================  ===========  ===============  ===============  ===============  ===============
 
 Each arc is written at the end of its ranges that is pessimistic for its
 use: the latest clock-to-output at a 60 ps clock, the earliest at 10 ps,

@@ -8,8 +8,9 @@ namespace eval boundary {
   # Stated conditions
   # ----------------------------------------------------------------------------
   # Transition ranges at the pins, ps. The clock pins reach the sign-off's
-  # clock-slew limit. A BUFx2 gives at most 13 ps at a data pin at SS, except at
-  # ring_shift, whose long input wire takes it to 65 ps.
+  # clock-slew limit. ring_shift has the largest load of the data pins. The
+  # integration notes (section 8.2) give the drive that keeps each pin within
+  # its range on each layout.
   variable clock_slew {10.0 60.0}
   variable data_slew  {10.0 40.0}
   variable wide_slew  {ring_shift {10.0 70.0}}

@@ -238,11 +238,12 @@ found by the runs, by probes of the bench or by reasoning.
   conditions of the integration notes, section 8: each pin's transition
   within its stated range, the top's derates of 0.95 and 1.05 on delay arcs
   and none on check arcs. The lower end of each range (10 ps) has no
-  Liberty form. The models carry no arc for the block's exceptions: each
-  reset pin and `scan_in[7]` get the plain checks of their first register,
-  and the top bounds them itself. The views check and the model writer
-  share the boundary constraints (flow/boundary.tcl), so a fault in those
-  constraints would reach both sides.
+  Liberty form, and a BUFx2 at the smallest pin loads gives 9.7 ps at SS
+  without the top's wire. The models carry no arc for the block's
+  exceptions: each reset pin and `scan_in[7]` get the plain checks of their
+  first register, and the top bounds them itself. The views check and the
+  model writer share the boundary constraints (flow/boundary.tcl), so a
+  fault in those constraints would reach both sides.
 - The installed sign-off command takes one Liberty per corner for a
   hardened block, so a top judged by it reads the pair only as the paired
   corners of the fragment in views/ (integration notes, section 8.5).
@@ -319,10 +320,6 @@ found by the runs, by probes of the bench or by reasoning.
   ring cycles apart are never lost (section 5.4) rests on a measurement of
   the design outside this repository's runs; no bench run probes the
   spacing of update steps.
-- The timing models' transition range for `ring_shift` rests on the 8.3 fF
-  input wire of run r31's layout; r44's 1.0 SPEF gives that net 13.9 fF,
-  and the pin's transition behind the range's driver was not measured
-  again.
 - The `duplicates` tool lists shapes shared by the new benches and scripts
   with older ones (the 256x64 SRAM model of the random-start check with the
   128x64 model, port lists of the snapshot bench with the locked bench and
